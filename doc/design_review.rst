@@ -1,0 +1,151 @@
+Cuckoo-DPC design review
+========================
+
+The plan was reviewed by reviewers with no part in it, who worked concrete cases through it by
+hand, and nothing was simulated in the review. Rows R1 to R14 come from that review and rows S1
+to S5 from a second review of the revised plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - Configuration crossed to pclk only at a frame end, and finding the frame end needed the new
+       frame height. Written after reset, it never arrived, and the halves never swapped. A frame
+       with one row too many or too few never ended cleanly.
+     - serious
+     - Until the first frame after reset the pclk domain transfers the configuration every 256
+       cycles. Rows beyond the height are ignored and counted. An early start of frame ends the old
+       frame as a short frame.
+     - bench run config (pending)
+   * - R2
+     - The frame end refilled two of the three prefetch FIFOs. With the static-map FIFO left
+       behind, no factory defect was flagged from frame 1 on. With the old-list FIFO left behind,
+       every candidate was dropped.
+     - serious
+     - All three FIFOs are refilled at every frame end.
+     - bench run workload (pending)
+   * - R3
+     - Static-map entries 4, 4 and 3 in three consecutive beats are within the burst limit, but an
+       8-entry FIFO delivered two entries of the third beat late, and they were counted missed.
+       The candidate table failed at 4, 4 and 1.
+     - serious
+     - 12-entry FIFOs, refilled while occupancy plus reads in flight is below 12. The burst limits
+       stay 8 + k and 8 + floor(k/2).
+     - bench runs limits_map and limits_table (pending)
+   * - R4
+     - A reset of one domain while a map-load toggle was in flight cleared the held pair after
+       the other side had seen the toggle, so pclk wrote a cleared word and then saw a second
+       toggle.
+     - serious
+     - Four-phase handshakes. The receiver acts only on a rising request, the held data has no
+       reset, and a map write that ends in PSLVERR is safe to repeat.
+     - bench run reset_sweep (pending)
+   * - R5
+     - Software cleared the map enable, loaded the map and set the enable again within one frame.
+       The pclk copy never changed, so the words were either written under the merge's reads or
+       refused with an OKAY response.
+     - serious
+     - Each word is checked against the pclk copy of the enable and refused with PSLVERR while it
+       is set. The copy is readable as STATUS.MAP_IN_USE.
+     - bench run config (pending)
+   * - R6
+     - Configuration and counts were sampled on a pclk strobe while APB could change them.
+       thresh_hot moving from 0x7FF to 0x800 at the capture edge could be taken as 0x000 for a
+       whole frame, and a count read during its capture was torn.
+     - serious
+     - The configuration crosses through a shadow that APB writes and the APB reset leave alone.
+       The counts are copied into APB registers on a request from pclk.
+     - bench run frame_end (pending)
+   * - R7
+     - At the centre of a 3x3 static cluster all eight neighbours are flagged, and the median was
+       taken over an empty set.
+     - serious
+     - Nothing is detected with fewer than two unflagged neighbours. A flagged pixel with none
+       passes unchanged and is counted as uncorrectable. The specification states the limitation.
+     - bench run limits_map (pending)
+   * - R8
+     - 3 x 683.1 + 2 x 60 = 2,169 um of a 2,200 um width left 31 um for the west pins of the
+       first macro column, the clock trunk and the port 1 tie-off strips.
+     - serious
+     - A west channel of at least 60 um and north and east strips of at least 14 um, giving a
+       first outline of about 2,270 x 1,620 um.
+     - to be added
+   * - R9
+     - One idle cycle inside every line delayed every later pixel to line period + 17, and g gap
+       cycles left 56 - g cycles of blanking, too few to drain 48 entries for g of 9 or more.
+     - serious
+     - TVALID stays high within a row. A gap is counted as a framing error, and the row is still
+       processed and output late by the gap. The latency figure holds for rows without gaps.
+     - bench run gap (pending)
+   * - R10
+     - The placeable area of 0.9 mm2 included 0.29 mm2 of routing channels. Over the bands alone
+       utilization was about 51% before taps, clock tree and repair.
+     - minor
+     - Utilization is measured over the bands and pockets only, and the outline grows to about
+       2,270 x 1,620 um.
+     - to be added
+   * - R11
+     - The flag-store read pins are over 600 um from band 1, with 27.6 fF of output load, so
+       the half-cycle read could not be captured there with nothing but the bank select in the
+       path.
+     - minor
+     - Repeaters are allowed on the path. The estimate closes at about 2.3 of 6.2 ns.
+     - to be added
+   * - R12
+     - The throughput figure reached 4 pixels per clock only when counted over whole frames.
+     - minor
+     - The workload streams whole frames with two line periods of vertical blanking and prints
+       its figures after the last row is output.
+     - bench run workload (pending)
+   * - R13
+     - The wrappers tied off port 1, which the flag store reads through.
+     - minor
+     - The wrappers expose both ports. Only the line-store and static-map instances tie port 1
+       off.
+     - to be added
+   * - R14
+     - Mirrored borders counted one outlier twice at an edge and four times at a corner.
+     - minor
+     - Neighbours outside the frame are left out of the rank order as if flagged.
+     - bench run borders (pending)
+   * - S1
+     - One stored flag cannot tell a static defect from a promoted candidate. Skipping every
+       flagged detection dropped each promoted candidate in the frame it was first flagged, so the
+       defect was corrected in only one frame out of every N + 1.
+     - serious
+     - An entry matched under a set flag is carried if its counter has reached N and dropped
+       otherwise. An unmatched detection under a set flag is not entered.
+     - bench runs limits_table and workload (pending)
+   * - S2
+     - New detections high in the frame filled the new half, so promoted defects lower down were
+       dropped as table-full and lost their correction.
+     - serious
+     - A new entry is accepted only while the entries accepted this frame plus the old entries not
+       yet retired are below 256.
+     - bench run limits_table (pending)
+   * - S3
+     - Nothing marked the end of the static map, so the merge read stale words beyond the loaded
+       ones and flagged pixels that no factory test had listed.
+     - serious
+     - MAP_COUNT gives the number of map entries, and the merge reads no further.
+     - bench runs config and limits_map (pending)
+   * - S4
+     - An APB reset spanning a frame end left the configuration request unanswered. The APB side
+       answered it after the reset, with reset values, in the middle of the next frame.
+     - serious
+     - The transfer is skipped while the APB domain is seen in reset. A request not answered
+       within 64 pclk cycles is withdrawn and a later answer is ignored.
+     - bench run frame_end (pending)
+   * - S5
+     - An asynchronous pclk reset could change the static map's address, csb0 or web0 between
+       clock edges, so the macro could write a corrupted word.
+     - serious
+     - The whole merge, which holds the static-map access registers, resets synchronously on a
+       copy of ``prst_n`` taken through two pclk flops with no asynchronous clear.
+     - bench run resets (pending)
