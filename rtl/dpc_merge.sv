@@ -1,0 +1,322 @@
+// Ordered merge of each beat with the static map and the confirmed list.
+module dpc_merge (
+  input  logic        pclk,
+  input  logic        pclk_srst_n,
+
+  // Input register (S1)
+  input  logic        s1_valid,
+  input  logic        s1_virtual,
+  input  logic        s1_row0_new,
+  input  logic [11:0] s1_row,
+  input  logic [9:0]  s1_beat,
+
+  // Configuration
+  input  logic        cfg_map_enable,
+  input  logic        cfg_list_enable,
+  input  logic [9:0]  cfg_map_count,
+  input  logic [2:0]  cfg_confirm_n,
+  input  logic        fifo_hold,
+
+  // Map load
+  input  logic        map_write_valid,
+  input  logic [8:0]  map_write_addr,
+  input  logic [23:0] map_write_data,
+  output logic        map_written,
+
+  // Confirmed list from the candidate table
+  output logic        list_request,
+  input  logic        list_grant,
+  input  logic        list_word_valid,
+  input  logic [27:0] list_word,
+
+  // Results
+  output logic [3:0]  s3_flags,
+  output logic [3:0]  missed_count
+);
+
+  // Every register here resets synchronously, so the static-map pins only move on a clock edge.
+
+  // INPUT CAPTURE
+  logic        beat_valid;
+  logic        beat_row0_new;
+  logic        short_start;
+  logic [11:0] beat_row;
+  logic [9:0]  beat_index;
+  logic        hold;
+  logic        map_enable;
+  logic        list_enable;
+  logic [9:0]  map_count;
+  logic [2:0]  confirm_n;
+  logic        write_pending;
+  logic [8:0]  write_addr;
+  logic [23:0] write_data;
+
+  always_ff @(posedge pclk) begin
+    if (!pclk_srst_n) begin
+      beat_valid <= 1'b0;
+      beat_row0_new <= 1'b0;
+      beat_row <= '0;
+      beat_index <= '0;
+      hold <= 1'b1;
+      map_enable <= 1'b0;
+      list_enable <= 1'b0;
+      map_count <= '0;
+      confirm_n <= 3'd3;
+      write_pending <= 1'b0;
+    end else begin
+      beat_valid <= s1_valid && !s1_virtual && !s1_row0_new;
+      beat_row0_new <= s1_valid && s1_row0_new;
+      beat_row <= s1_row;
+      beat_index <= s1_beat;
+      hold <= fifo_hold;
+      map_enable <= cfg_map_enable;
+      list_enable <= cfg_list_enable;
+      map_count <= cfg_map_count;
+      confirm_n <= cfg_confirm_n;
+      write_pending <= map_write_valid;
+    end
+  end
+
+  // Held map word
+  always_ff @(posedge pclk) begin
+    if (map_write_valid) begin
+      write_addr <= map_write_addr;
+      write_data <= map_write_data;
+    end
+  end
+
+  // HEAD COMPARE
+  logic [3:0][23:0] static_head;
+  logic [3:0]       static_head_valid;
+  logic [3:0]       static_retire_mask;
+  logic [3:0]       static_behind_mask;
+  logic [3:0]       static_at_mask;
+  logic [2:0]       static_retire;
+  logic [3:0][23:0] list_head;
+  logic [3:0]       list_head_valid;
+  logic [3:0]       list_retire_mask;
+  logic [3:0]       list_behind_mask;
+  logic [3:0]       list_at_mask;
+  logic [2:0]       list_retire;
+
+  dpc_head_compare u_static_compare (
+    .enable      (beat_valid && !hold),
+    .beat_row    (beat_row),
+    .beat_index  (beat_index),
+    .head        (static_head),
+    .head_valid  (static_head_valid),
+    .retire_mask (static_retire_mask),
+    .behind_mask (static_behind_mask),
+    .at_mask     (static_at_mask),
+    .retire_count(static_retire)
+  );
+
+  dpc_head_compare u_list_compare (
+    .enable      (beat_valid && !hold),
+    .beat_row    (beat_row),
+    .beat_index  (beat_index),
+    .head        (list_head),
+    .head_valid  (list_head_valid),
+    .retire_mask (list_retire_mask),
+    .behind_mask (list_behind_mask),
+    .at_mask     (list_at_mask),
+    .retire_count(list_retire)
+  );
+
+  // Lane flags and misses
+  logic [3:0] flags;
+  logic [3:0] missed;
+
+  logic [3:0][3:0] static_lane;
+  logic [3:0][3:0] list_lane;
+
+  for (genvar i = 0; i < 4; i++) begin : g_lane_decode
+    logic [23:0] static_entry;
+    logic [23:0] list_entry;
+    assign static_entry = static_head[i];
+    assign list_entry = list_head[i];
+    assign static_lane[i] = static_at_mask[i] ? 4'(1 << static_entry[1:0]) : 4'h0;
+    assign list_lane[i] = list_at_mask[i] ? 4'(1 << list_entry[1:0]) : 4'h0;
+  end
+
+  assign flags = static_lane[0] | static_lane[1] | static_lane[2] | static_lane[3]
+                 | list_lane[0] | list_lane[1] | list_lane[2] | list_lane[3];
+
+  // After a short frame, row 0 passes without merge, so its entries retire uncounted at row 1
+  always_ff @(posedge pclk) begin
+    if (!pclk_srst_n) begin
+      short_start <= 1'b0;
+    end else if (beat_row0_new) begin
+      short_start <= 1'b1;
+    end else if (beat_valid && beat_row == 12'd0) begin
+      short_start <= 1'b0;
+    end
+  end
+
+  logic [3:0] static_counted;
+  logic [3:0] list_counted;
+
+  for (genvar i = 0; i < 4; i++) begin : g_counted
+    logic [23:0] static_entry;
+    logic [23:0] list_entry;
+    assign static_entry = static_head[i];
+    assign list_entry = list_head[i];
+    assign static_counted[i] = static_behind_mask[i] && !(short_start && static_entry[23:12] == 12'd0);
+    assign list_counted[i] = list_behind_mask[i] && !(short_start && list_entry[23:12] == 12'd0);
+  end
+
+  always_comb begin
+    missed = '0;
+    for (int i = 0; i < 4; i++) begin
+      missed = missed + 4'(static_counted[i]) + 4'(list_counted[i]);
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (!pclk_srst_n) begin
+      s3_flags <= '0;
+      missed_count <= '0;
+    end else begin
+      s3_flags <= flags;
+      missed_count <= missed;
+    end
+  end
+
+  // STATIC MAP FETCH
+  logic [9:0]  static_pointer;
+  logic [3:0]  static_slots;
+  logic [9:0]  static_limit;
+  logic        static_more;
+  logic        static_issue;
+  logic        static_read_1;
+  logic        static_read_2;
+  logic        static_read_3;
+  logic [23:0] static_read_data;
+  logic        map_csb0;
+  logic        map_web0;
+  logic [8:0]  map_addr0;
+  logic [31:0] map_din0;
+  logic [31:0] map_dout0;
+  logic [31:0] map_dout1;
+
+  assign static_limit = map_count[9] ? 10'd512 : map_count;
+  assign static_more = map_enable && static_pointer < static_limit;
+  assign static_issue = static_more && !hold && !write_pending
+                        && (static_slots < 4'd12 || static_retire != 3'd0);
+
+  always_ff @(posedge pclk) begin
+    if (!pclk_srst_n || hold) begin
+      static_pointer <= '0;
+      static_slots <= '0;
+      static_read_1 <= 1'b0;
+      static_read_2 <= 1'b0;
+      static_read_3 <= 1'b0;
+    end else begin
+      static_pointer <= static_pointer + 10'(static_issue);
+      static_slots <= static_slots - 4'(static_retire) + 4'(static_issue);
+      static_read_1 <= static_issue;
+      static_read_2 <= static_read_1;
+      static_read_3 <= static_read_2;
+    end
+  end
+
+  // Read data is valid after the falling edge and is captured here
+  always_ff @(posedge pclk) begin
+    if (static_read_2) begin
+      static_read_data <= map_dout0[23:0];
+    end
+  end
+
+  // The macro takes a write one edge after it enters the access registers, and the synchronous
+  // reset cannot act before that edge, so the acknowledge may be raised from here.
+  always_ff @(posedge pclk) begin
+    if (!pclk_srst_n) begin
+      map_written <= 1'b0;
+    end else begin
+      map_written <= write_pending;
+    end
+  end
+
+  // Static-map access registers
+  always_ff @(posedge pclk) begin
+    if (!pclk_srst_n) begin
+      map_csb0 <= 1'b1;
+      map_web0 <= 1'b1;
+      map_addr0 <= '0;
+      map_din0 <= '0;
+    end else if (write_pending) begin
+      map_csb0 <= 1'b0;
+      map_web0 <= 1'b0;
+      map_addr0 <= write_addr;
+      map_din0 <= {8'h00, write_data};
+    end else if (static_issue) begin
+      map_csb0 <= 1'b0;
+      map_web0 <= 1'b1;
+      map_addr0 <= static_pointer[8:0];
+    end else begin
+      map_csb0 <= 1'b1;
+      map_web0 <= 1'b1;
+    end
+  end
+
+  dpc_sram_512x32 u_map (
+    .clk0  (pclk),
+    .csb0  (map_csb0),
+    .web0  (map_web0),
+    .wmask0(4'hF),
+    .addr0 (map_addr0),
+    .din0  (map_din0),
+    .dout0 (map_dout0),
+    .clk1  (pclk),
+    .csb1  (1'b1),
+    .addr1 (9'd0),
+    .dout1 (map_dout1)
+  );
+
+  dpc_prefetch_fifo #(
+    .WIDTH     (24),
+    .SYNC_RESET(1'b1)
+  ) u_static_fifo (
+    .clk       (pclk),
+    .rst_n     (pclk_srst_n),
+    .clear     (hold),
+    .retire    (static_retire),
+    .push      (static_read_3 && !hold),
+    .push_data (static_read_data),
+    .head      (static_head),
+    .head_valid(static_head_valid)
+  );
+
+  // CONFIRMED LIST FETCH
+  logic [3:0] list_slots;
+  logic [2:0] list_threshold;
+  logic       list_keep;
+
+  assign list_threshold = (confirm_n == 3'd0) ? 3'd1 : confirm_n;
+  assign list_keep = list_word[27:25] >= list_threshold;
+  assign list_request = list_enable && !hold && (list_slots < 4'd12 || list_retire != 3'd0);
+
+  always_ff @(posedge pclk) begin
+    if (!pclk_srst_n || hold) begin
+      list_slots <= '0;
+    end else begin
+      list_slots <= list_slots - 4'(list_retire) + 4'(list_grant)
+                    - 4'(list_word_valid && !list_keep);
+    end
+  end
+
+  dpc_prefetch_fifo #(
+    .WIDTH     (24),
+    .SYNC_RESET(1'b1)
+  ) u_list_fifo (
+    .clk       (pclk),
+    .rst_n     (pclk_srst_n),
+    .clear     (hold),
+    .retire    (list_retire),
+    .push      (list_word_valid && list_keep && !hold),
+    .push_data (list_word[23:0]),
+    .head      (list_head),
+    .head_valid(list_head_valid)
+  );
+
+endmodule
