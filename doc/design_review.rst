@@ -20,16 +20,16 @@ to S5 from a second review of the revised plan.
        with one row too many or too few never ended cleanly.
      - serious
      - Until the first frame after reset the pclk domain transfers the configuration every 256
-       cycles. Rows beyond the height are ignored and counted. An early start of frame ends the old
-       frame as a short frame.
-     - bench run config (pending)
+       cycles. Rows beyond the height are dropped and counted, and the last row is still output
+       in full. An early start of frame ends the old frame as a short frame.
+     - bench run config
    * - R2
      - The frame end refilled two of the three prefetch FIFOs. With the static-map FIFO left
        behind, no factory defect was flagged from frame 1 on. With the old-list FIFO left behind,
        every candidate was dropped.
      - serious
      - All three FIFOs are refilled at every frame end.
-     - bench run workload (pending)
+     - bench run workload
    * - R3
      - Static-map entries 4, 4 and 3 in three consecutive beats are within the burst limit, but an
        8-entry FIFO delivered two entries of the third beat late, and they were counted missed.
@@ -37,7 +37,7 @@ to S5 from a second review of the revised plan.
      - serious
      - 12-entry FIFOs, refilled while occupancy plus reads in flight is below 12. The burst limits
        stay 8 + k and 8 + floor(k/2).
-     - bench runs limits_map and limits_table (pending)
+     - bench runs limits_map and limits_table
    * - R4
      - A reset of one domain while a map-load toggle was in flight cleared the held pair after
        the other side had seen the toggle, so pclk wrote a cleared word and then saw a second
@@ -45,7 +45,7 @@ to S5 from a second review of the revised plan.
      - serious
      - Four-phase handshakes. The receiver acts only on a rising request, the held data has no
        reset, and a map write that ends in PSLVERR is safe to repeat.
-     - bench run reset_sweep (pending)
+     - bench run reset_sweep
    * - R5
      - Software cleared the map enable, loaded the map and set the enable again within one frame.
        The pclk copy never changed, so the words were either written under the merge's reads or
@@ -53,7 +53,7 @@ to S5 from a second review of the revised plan.
      - serious
      - Each word is checked against the pclk copy of the enable and refused with PSLVERR while it
        is set. The copy is readable as STATUS.MAP_IN_USE.
-     - bench run config (pending)
+     - bench run config
    * - R6
      - Configuration and counts were sampled on a pclk strobe while APB could change them.
        thresh_hot moving from 0x7FF to 0x800 at the capture edge could be taken as 0x000 for a
@@ -61,59 +61,60 @@ to S5 from a second review of the revised plan.
      - serious
      - The configuration crosses through a shadow that APB writes and the APB reset leave alone.
        The counts are copied into APB registers on a request from pclk.
-     - bench run frame_end (pending)
+     - bench run frame_end
    * - R7
      - At the centre of a 3x3 static cluster all eight neighbours are flagged, and the median was
        taken over an empty set.
      - serious
      - Nothing is detected with fewer than two unflagged neighbours. A flagged pixel with none
        passes unchanged and is counted as uncorrectable. The specification states the limitation.
-     - bench run limits_map (pending)
+     - bench run limits_map
    * - R8
      - 3 x 683.1 + 2 x 60 = 2,169 um of a 2,200 um width left 31 um for the west pins of the
        first macro column, the clock trunk and the port 1 tie-off strips.
      - serious
      - A west channel of at least 60 um and north and east strips of at least 14 um, giving a
        first outline of about 2,270 x 1,620 um.
-     - to be added
+     - placement run, runs/ record
    * - R9
      - One idle cycle inside every line delayed every later pixel to line period + 17, and g gap
        cycles left 56 - g cycles of blanking, too few to drain 48 entries for g of 9 or more.
      - serious
      - TVALID stays high within a row. A gap is counted as a framing error, and the row is still
        processed and output late by the gap. The latency figure holds for rows without gaps.
-     - bench run gap (pending)
+     - bench run gap
    * - R10
      - The placeable area of 0.9 mm2 included 0.29 mm2 of routing channels. Over the bands alone
        utilization was about 51% before taps, clock tree and repair.
      - minor
      - Utilization is measured over the bands and pockets only, and the outline grows to about
        2,270 x 1,620 um.
-     - to be added
+     - placement run, runs/ record
    * - R11
      - The flag-store read pins are over 600 um from band 1, with 27.6 fF of output load, so
        the half-cycle read could not be captured there with nothing but the bank select in the
        path.
      - minor
      - Repeaters are allowed on the path. The estimate closes at about 2.3 of 6.2 ns.
-     - to be added
+     - placement run, runs/ record
    * - R12
      - The throughput figure reached 4 pixels per clock only when counted over whole frames.
      - minor
      - The workload streams whole frames with two line periods of vertical blanking and prints
        its figures after the last row is output.
-     - bench run workload (pending)
+     - bench run workload
    * - R13
      - The wrappers tied off port 1, which the flag store reads through.
      - minor
      - The wrappers expose both ports. Only the line-store and static-map instances tie port 1
        off.
-     - to be added
+     - RTL structure, in which the wrappers expose both ports and the line-store and
+       static-map instances tie off port 1, and the design check of ``signoff``
    * - R14
      - Mirrored borders counted one outlier twice at an edge and four times at a corner.
      - minor
      - Neighbours outside the frame are left out of the rank order as if flagged.
-     - bench run borders (pending)
+     - bench run borders
    * - S1
      - One stored flag cannot tell a static defect from a promoted candidate. Skipping every
        flagged detection dropped each promoted candidate in the frame it was first flagged, so the
@@ -121,31 +122,31 @@ to S5 from a second review of the revised plan.
      - serious
      - An entry matched under a set flag is carried if its counter has reached N and dropped
        otherwise. An unmatched detection under a set flag is not entered.
-     - bench runs limits_table and workload (pending)
+     - bench runs limits_table and workload
    * - S2
      - New detections high in the frame filled the new half, so promoted defects lower down were
        dropped as table-full and lost their correction.
      - serious
      - A new entry is accepted only while the entries accepted this frame plus the old entries not
        yet retired are below 256.
-     - bench run limits_table (pending)
+     - bench run limits_table
    * - S3
      - Nothing marked the end of the static map, so the merge read stale words beyond the loaded
        ones and flagged pixels that no factory test had listed.
      - serious
      - MAP_COUNT gives the number of map entries, and the merge reads no further.
-     - bench runs config and limits_map (pending)
+     - bench runs config and limits_map
    * - S4
      - An APB reset spanning a frame end left the configuration request unanswered. The APB side
        answered it after the reset, with reset values, in the middle of the next frame.
      - serious
      - The transfer is skipped while the APB domain is seen in reset. A request not answered
        within 64 pclk cycles is withdrawn and a later answer is ignored.
-     - bench run frame_end (pending)
+     - bench run frame_end
    * - S5
      - An asynchronous pclk reset could change the static map's address, csb0 or web0 between
        clock edges, so the macro could write a corrupted word.
      - serious
      - The whole merge, which holds the static-map access registers, resets synchronously on a
        copy of ``prst_n`` taken through two pclk flops with no asynchronous clear.
-     - bench run resets (pending)
+     - bench run resets

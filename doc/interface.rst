@@ -60,7 +60,9 @@ Sizes and margins.
 
 H is the frame height from FRAME_HEIGHT. The line period L is the number of cycles between the
 first beats of two consecutive rows. The block measures it between rows 0 to H-1 of each frame and
-keeps the last value, which LINE_PERIOD shows after the frame. It is 1,080 after ``prst_n``.
+keeps the last value, which LINE_PERIOD shows after the frame. It is 1,080 after ``prst_n``. A
+frame of one row uses the value kept from an earlier frame, for its virtual row and in the rule on
+vertical blanking above.
 
 Beat b of output row r leaves in cycle k+16, where k is the cycle in which beat b of input row r+1,
 the pacing row, was on ``s_axis``. An output row has the beat count of its pacing row. Row H-1 has
@@ -83,19 +85,17 @@ beats after ``prst_n``, before the    ignored and not counted, and the first bea
 first beat with TUSER                 frame 0
 TUSER on a beat that is not the       ignored
 first of a row
-a row after row H-1                   not output, EXTRA_ROWS + 1
+a row after row H-1                   dropped, EXTRA_ROWS + 1 and no other count, row H-1 still
+                                      output in full at latency 16, LINE_PERIOD unchanged
 a gap inside a row                    output from the last beat before the gap on late by the gap,
                                       FRAMING_ERRORS + 1 for each gap
 a row of a different length           FRAMING_ERRORS + 1, output beat count follows the pacing row,
                                       pixel values of the output rows it paces or centres not
                                       specified
-a beat after the TLAST of row H-1     output row H-1 ends with the virtual beats already passed,
-and before the last virtual beat      with TLAST on its last beat, and has no beat when none has
-                                      passed, FRAMING_ERRORS + 1
-a start of frame before the last      the last received row is not output, or only in part as
-virtual beat                          above, SHORT_FRAMES + 1, candidate lists as before the frame,
-                                      and FRAMING_ERRORS + 1 as above if it comes after the TLAST
-                                      of row H-1
+a start of frame before the last      the last received row is not output, or during the virtual
+virtual beat                          row only up to the virtual beats already issued, with TLAST
+                                      on the last, SHORT_FRAMES + 1, candidate lists as before the
+                                      frame
 a start of frame after the last       SHORT_FRAMES + 1, candidate lists updated as after a normal
 virtual beat, before the frame-end    frame
 step has completed
@@ -103,8 +103,8 @@ either early start of frame           row 0 of the new frame has no merge flags,
                                       entries are not counted missed
 ====================================  ==============================================================
 
-A row after row H-1 that comes at the normal line period therefore leaves row H-1 without output.
-The Cuckoo-DPC specification, section Vertical blanking, bounds the frame-end step.
+Only a start of frame ends the output of row H-1 early. The Cuckoo-DPC specification, section
+Vertical blanking, bounds the frame-end step.
 
 Registers
 ---------
@@ -144,8 +144,7 @@ Offset  Name              Access  Reset         Fields
                                                 without a match
 0x05C   CORRECTED         RO      0x0000_0000   [23:0] flagged pixels replaced
 0x060   UNCORRECTABLE     RO      0x0000_0000   [23:0] flagged pixels with no unflagged neighbour
-0x064   FRAMING_ERRORS    RO      0x0000_0000   [23:0] gaps, row length changes, beats that end the
-                                                output of row H-1
+0x064   FRAMING_ERRORS    RO      0x0000_0000   [23:0] gaps and row length changes
 0x068   SHORT_FRAMES      RO      0x0000_0000   [23:0] starts of frame before the frame-end step
                                                 completed
 0x06C   EXTRA_ROWS        RO      0x0000_0000   [23:0] rows beyond row H-1
@@ -180,8 +179,9 @@ the pclk domain and waits for its reply.
   PSLVERR and MAP_ADDR is unchanged.
 - If the pclk domain enters reset while the access waits, it completes with PSLVERR.
 
-A map write that completes OKAY has been written. One that ends in PSLVERR may or may not have
-been written, and repeating it is safe. The map's contents are not defined after power-up.
+The pclk side acknowledges an accepted word only after it has been written, so a map write that
+completes OKAY has been written. One that ends in PSLVERR may or may not have been written, and
+repeating it is safe. The map's contents are not defined after power-up.
 
 Where requests meet
 -------------------

@@ -24,9 +24,13 @@ Unit                   Module                    Job
 Input                  ``dpc_input``             port register, row and beat counters, line period,
                                                  framing, the virtual last row
 Ordered merge          ``dpc_merge``             flags from the static map and the confirmed list
+List heads             ``dpc_prefetch_fifo``,    12-entry prefetch FIFO and head-window compare,
+                       ``dpc_head_compare``      used by the merge and the confirmation
 Line store             ``dpc_linestore``         six line-store macros, the flag store, bank select
                                                  and write-back
 Window                 ``dpc_window``            3x3 window and exclusion bits for each lane
+Lane                   ``dpc_lane`` (4)          clock gate, valid pipeline, rank order, detector
+                                                 and correction of one lane
 Rank order             ``dpc_rank`` (4)          sorts the unexcluded neighbours of a centre
 Detector               ``dpc_detect`` (4)        hot and cold outliers
 Correction             ``dpc_correct`` (4)       median of the unexcluded neighbours
@@ -34,7 +38,8 @@ Temporal confirmation  ``dpc_confirm``           old list against detections, in
                                                  list
 Frame sequencer        ``dpc_frame``             frame-end step, pclk configuration, counts, pclk
                                                  side of the crossings
-Output                 ``dpc_output``            alignment and the output register
+Output                 ``dpc_output``            row and beat pipeline to the confirmation,
+                                                 alignment and the output register
 Registers              ``dpc_regs``              APB3 slave, configuration, map load, count copies
 Wrappers               ``dpc_sram_512x32``,      one macro or cell each
                        ``dpc_sram_1024x8``,
@@ -213,7 +218,8 @@ Let n be the number of unexcluded neighbours and v[0] to v[n-1] their values in 
 - Detection runs on every centre, flagged or not, while DETECT_ENABLE is set and n is at least 2.
   The centre c is hot if c > v[n-2] + thresh_hot, compared on 13 bits. Otherwise it is cold if
   c < v[1] - thresh_cold, compared signed. For n of 3 or more the two tests exclude each other.
-  With n = 2 both can hold, and the centre is then hot. With n below 2 nothing is detected.
+  With n = 2 both can hold when the two neighbours lie far apart, and the centre then counts as
+  hot. With n below 2 nothing is detected.
 - Correction runs while CORRECT_ENABLE is set. A centre whose merge flag is set is replaced by
   v[(n-1)/2], the lower median, if n is at least 1, and counts as corrected. With n = 0 it passes
   unchanged and counts as uncorrectable. Unflagged centres pass unchanged. While CORRECT_ENABLE is
@@ -229,8 +235,10 @@ then on a start of frame is TUSER on the first beat of a row, and TUSER on any o
 ignored. The row whose TLAST arrives with a row index of H-1 or more is the last row of the frame.
 
 - Rows 0 to H-1 are processed and output. Every row after the last row and before the next start
-  of frame is neither stored nor output, and counts one EXTRA_ROWS. Its gaps and length are not
-  checked.
+  of frame is dropped. It is neither stored nor output, counts one EXTRA_ROWS and nothing else, and
+  its gaps and length are not checked. It changes neither the measured line period nor the virtual
+  row, which is issued beside it, so row H-1 is output in full at latency 16 whenever the extra row
+  comes.
 - Rows are 1 to 1,024 beats long, and all rows of a frame must have one length. A row other than
   row 0 whose length differs from the previous row counts one FRAMING_ERRORS. The pixel values of
   the output rows that it paces or centres are then not specified, although the number of output
@@ -239,14 +247,12 @@ ignored. The row whose TLAST arrives with a row index of H-1 or more is the last
   FRAMING_ERRORS. The row is still processed. A beat's window fires when the next beat of its row
   arrives, so the output of the last beat before a gap, and of every later beat, is delayed by the
   length of the gap. The last beat of a row fires one cycle after it arrives, whatever follows.
-- A beat that arrives after the TLAST of the last row and before the last virtual beat ends the
-  virtual row and counts one FRAMING_ERRORS. The virtual beats already issued are output, and the
-  last of them carries TLAST. An extra row sent at the normal line period therefore leaves row H-1
-  without any output.
 - A start of frame before the virtual row has completed, whether in the middle of the frame or
-  after its last row, makes the frame short. The last received row is not output, or only the part
-  issued before the start of frame when it comes during the virtual row. The frame-end step runs
-  without the swap, so the old list is kept and the new list is discarded.
+  after its last row, makes the frame short. It is the only beat that ends the wait for the virtual
+  row or the virtual row itself, and it counts no FRAMING_ERRORS. The last received row is not
+  output, or only the beats paced by the virtual beats issued before the start of frame, the last
+  of them with TLAST. The frame-end step runs without the swap, so the old list is kept and the new
+  list is discarded.
 - A start of frame after the virtual row but before the frame-end step has completed lets the step
   complete with its swap.
 - After either kind of early start of frame, row 0 of the new frame carries no merge flags on any
@@ -288,18 +294,27 @@ An entry out of raster order waits behind its predecessor and is then counted mi
 must load the map in strictly increasing order. The candidate table is always in order.
 
 The FIFO depth covers the macro's read latency and, for the candidate table, the round robin on
-port 1. Within any run of k beats of one row, the static map may hold at most 8 + k entries, and
-the old half of the candidate table at most 8 + floor(k/2) entries, confirmed or not, that fall in
-those beats. Within these burst limits every entry flags its pixel and every old entry reaches the
-confirmation in time. Beyond them entries may be missed. A missed static-map or confirmed-list
-entry is counted in MISSED_ENTRIES, and a missed old-list entry is dropped and counted in DROPS.
+port 1. Within any run of k beats of one row, the static map may hold at most 8 + k entries that
+fall in those beats, and the candidate table at most 8 + floor(k/2). The candidate-table limit
+counts every entry of the old half in those beats, confirmed or not, because the confirmed-list
+fetch reads and skips the unconfirmed ones and the old-list FIFO needs them all.
+
+- Within these burst limits every entry flags its pixel and every old entry reaches the
+  confirmation in time.
+- Beyond them entries may be missed, and which ones is not specified. Every static-map or
+  confirmed-list entry that the frame reaches either flags its pixel or is counted in
+  MISSED_ENTRIES. Row 0 after an early start of frame is the exception described under Framing.
+- A missed old-list entry is dropped and counted in DROPS.
 
 At each frame-end step the three prefetch FIFOs (static map, confirmed list, old list) are refilled
 from the head of their lists. Entries not reached during a frame are not counted as missed.
 
 The static map is loaded over APB one word at a time. A word is written only while the pclk copy of
 MAP_ENABLE is clear, so the merge never reads the map while it is being loaded. The pclk copy is
-readable as STATUS.MAP_IN_USE. The load sequence and its responses are in the Cuckoo-DPC interface.
+readable as STATUS.MAP_IN_USE. The pclk side acknowledges an accepted word only once the merge
+holds it in its access registers, and the macro takes it from them at the next edge, before the
+synchronous reset can act. An OKAY response therefore means that the word has been written. The
+load sequence and its responses are in the Cuckoo-DPC interface.
 
 Temporal confirmation
 ---------------------
@@ -358,12 +373,12 @@ confirmed-list FIFO of the merge, share port 1 of ``u_table`` in round robin.
 Frame-end step and configuration
 --------------------------------
 
-A normal frame-end step starts when the last beat of the virtual row leaves the input register, or
-when an extra row ends the virtual row. It waits at least 16 cycles, and until the insert buffer is
-empty, and then runs these steps in order.
+A normal frame-end step starts when the last beat of the virtual row leaves the input register. It
+waits at least 16 cycles, and until the insert buffer is empty, and then runs these steps in order.
 
 1. Drop the old entries never retired, counted in DROPS.
-2. Capture the per-frame counts into the pclk snapshot and clear them.
+2. Three cycles later, once the drops have reached the counters, capture the per-frame counts
+   into the pclk snapshot and clear them.
 3. Hold the three prefetch FIFOs (static map, confirmed list, old list) empty, with their read
    pointers at the head of their lists and their reads in flight discarded.
 4. Swap the candidate halves. The old count becomes the number of entries written.
@@ -402,10 +417,12 @@ is not disturbed.
 After the capture the pclk side sends the snapshot, with FRAME_COUNT, LINE_PERIOD and CANDIDATES,
 through the count crossing, and the APB side copies it at one edge. FRAME_COUNT is the number of
 captures since ``prst_n``, so the first frame reads 1, and CANDIDATES is the old count after the
-step. A snapshot is sent only if the previous one has been acknowledged. Otherwise that frame's
-counts are not sent, and the APB copies keep the previous ones. The request has no time-out, so a
-request that is up while the APB domain is in reset stays up and is taken after the reset. The
-counts of a frame cover the events from the previous frame-end step to its own.
+step. A capture sends its snapshot whenever the previous handshake has completed, that is, with the
+request and the synchronized acknowledge both low. It does so also while the APB side is in reset.
+Otherwise that frame's counts are not sent, and the APB copies keep the previous ones. The request
+has no time-out. A request that is up while the APB side is in reset stays up and is taken after
+the reset ends, so the APB copies then show that frame. The counts of a frame cover the events
+from the previous frame-end step to its own.
 
 Limitations
 -----------
@@ -420,8 +437,6 @@ Limitations
 - A row with a gap is output late by the gap, so the latency figure holds only for rows without
   gaps.
 - Row 0 after an early start of frame carries no merge flags.
-- An extra row at the normal line period ends the virtual row before it starts, so row H-1 of that
-  frame is not output.
 - A new list holds at most 256 entries, and a row raises without loss only what the insert buffer
   absorbs, as derived below.
 
@@ -451,33 +466,41 @@ entries a beat for 13 beats in a row.
 Vertical blanking
 ~~~~~~~~~~~~~~~~~
 
-Let T be the port cycle of the TLAST of row H-1 and L the line period. The frame-end step must be
-complete before the next start of frame, or that frame is short. We budget it as follows.
+Let T be the port cycle of the TLAST of row H-1 and L the line period that paces the virtual row.
+The frame-end step must be complete before the next start of frame, or that frame is short. We
+take the worst case, a full insert buffer of 48 entries at the end of the row and a configuration
+acknowledge in the last cycle before the time-out.
 
-===========================================================  ===================
-Event                                                        Cycles after T
-===========================================================  ===================
-last virtual beat leaves the input register, step starts     L + 2
-its detections pass the confirmation into the insert buffer  L + 17
-insert buffer empty, 48 entries and the write                L + 66
-end drops, count capture, FIFO hold, swap                    L + 70
-configuration transferred, or the 64-cycle time-out          L + 134
-four hold cycles and 32 refill cycles, step complete         L + 170
-===========================================================  ===================
+=============================================================  ===================
+Event                                                          Cycles after T
+=============================================================  ===================
+last virtual beat, counted as at the port                      L
+last virtual beat leaves the input register, step starts       L + 2
+last detections written into the insert buffer                 L + 16
+insert buffer empty after 48 writes, end of the wait           L + 65
+end drops                                                      L + 66
+count capture                                                  L + 69
+FIFO hold, then the swap and the start of the transfer         L + 70, L + 71
+configuration loaded in the 64th cycle of the transfer         L + 134
+configuration applied                                          L + 135
+four hold cycles                                               L + 136 to L + 139
+32 refill cycles, step complete                                L + 140 to L + 171
+=============================================================  ===================
 
-L + 170 is at most 2L for every line period of 170 cycles or more, and below 512 for every shorter
-period. The next start of frame must therefore come at least two line periods, and at least 512
-cycles, after T.
+A start of frame in cycle T + L + 172 or later finds the step complete. L + 172 is at most 2L for
+every line period of 172 cycles or more, and below 512 for every shorter period. The next start of
+frame must therefore come at least two line periods, and at least 512 cycles, after T.
 
 Configuration before the first frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A configuration write that reaches the APB registers just after an idle transfer has copied them
-waits for the next one, at most 256 cycles later. The transfer takes at most 64 cycles, and the
-hold and refill 36, so the write is in use, with its FIFOs refilled, at most 356 cycles after it
-completes. We require 1,024 pclk cycles between the last configuration write and the first start
-of frame. That leaves almost three times the need, and the idle transfers that the start of frame
-can meet then carry an unchanged configuration.
+waits for the next one, which starts at most 256 cycles later. An idle step loads the shadow within
+65 cycles of its start and applies the new values in the next cycle, and the hold and refill take
+36 more. The write is thus in use, with its FIFOs refilled, at most 358 cycles after it completes.
+We require 1,024 pclk cycles between the last configuration write and the first start of frame.
+That leaves almost three times the need, and the idle transfers that the start of frame can meet
+then carry an unchanged configuration.
 
 Port budgets
 ~~~~~~~~~~~~
