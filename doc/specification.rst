@@ -439,6 +439,10 @@ Limitations
 - Row 0 after an early start of frame carries no merge flags.
 - A new list holds at most 256 entries, and a row raises without loss only what the insert buffer
   absorbs, as derived below.
+- A start of frame in the first two cycles after the last beat of the virtual row is taken as an
+  ordinary start, neither counted in SHORT_FRAMES nor stripped of its row 0 merge flags, because
+  the frame-end step has not yet raised its busy flag. Such a start lies inside the least vertical
+  blanking given below, which the sender must keep.
 
 Sizes and margins
 -----------------
