@@ -45,7 +45,8 @@
       "+test=resets",
       "+test=reset_sweep",
       "+test=frame_end",
-      "+test=gap"
+      "+test=gap",
+      "+test=insert"
     ]
   },
   "spec": "doc/specification.rst",

@@ -108,6 +108,7 @@ package dpc_model_pkg;
   class dpc_frame;
     dpc_row rows[$];
     bit follows_short;   // previous frame ended by an early start of frame
+    longint cut_cycle;   // start of the next frame when it comes before the last virtual beat, else 0
   endclass
 
   // Prediction of one frame under one configuration
@@ -301,6 +302,7 @@ package dpc_model_pkg;
       int rows_real = (received < height) ? received : height;
       bit short_frame = (received < height);
       int rows_out = short_frame ? received - 1 : height;
+      bit cut = 0;
       bit flag[][];
       bit row_unknown[];
       dpc_entry static_list[$] = {};
@@ -325,7 +327,7 @@ package dpc_model_pkg;
       // rows after the last one are not rows of the frame
       for (int y = 1; y < rows_real; y++) begin
         longint d = f.rows[y].cycle[0] - f.rows[y - 1].cycle[0];
-        lmeas = int'(d) & 'hffff;
+        lmeas = (d > 65535) ? 65535 : int'(d);
       end
       for (int y = 0; y < received; y++) begin
         if (y >= height) begin
@@ -336,8 +338,18 @@ package dpc_model_pkg;
         if (y > 0 && f.rows[y].beats != f.rows[y - 1].beats) res.counts[FRAMING_ERRORS]++;
       end
       if (short_frame) res.counts[SHORT_FRAMES] = 1;
-      // rows after the last one neither end the wait nor cut the virtual row
+      // rows after the last one neither end the wait nor cut the virtual row; a start of frame before the
+      // last virtual beat does, and only the virtual beats issued before it pace an output
       virtual_beats = (rows_real > 0) ? f.rows[rows_real - 1].beats : 0;
+      if (!short_frame && f.cut_cycle > 0 && rows_real > 0) begin
+        longint virtual_start = f.rows[rows_real - 1].cycle[0] + lmeas;
+        if (f.cut_cycle < virtual_start + virtual_beats) begin
+          cut = 1;
+          virtual_beats = (f.cut_cycle > virtual_start) ? int'(f.cut_cycle - virtual_start) : 0;
+          res.counts[SHORT_FRAMES] = 1;
+        end
+      end
+      res.short_frame = short_frame || cut;
 
       // merge flags
       flag = new[rows_real];
@@ -520,7 +532,7 @@ package dpc_model_pkg;
             end
           end
         end
-        if (short_frame) begin
+        if (short_frame || cut) begin
           res.old_list = old_list;
         end else begin
           res.counts[DROPS] += old_list.size() - head;

@@ -199,6 +199,7 @@ module cuckoo_dpc_tb;
       if (apb_pready === 1'b1) begin
         rdata = apb_prdata;
         slverr = apb_pslverr;
+        if (write && rdata !== '0) error($sformatf("PRDATA %h during a write to 0x%03h", rdata, address));
         @(posedge apb_clk);
         if (apb_reset_events != reset_mark || !apb_rst_n) aborted = 1;
         else if (write && !slverr) apply_write(address, wdata);
@@ -322,7 +323,17 @@ module cuckoo_dpc_tb;
   dpc_beat observed[$];
 
   // OUTPUT MONITOR
+  // between beats TUSER and TLAST are low and TDATA holds the last beat, or 0 after the pclk reset
+  logic [47:0] held_tdata = '0;
+
+  always @(negedge prst_n) held_tdata = '0;
+
   always @(negedge pclk) begin
+    if (m_axis_tvalid === 1'b0 && prst_n === 1'b1 && cycle > 20) begin
+      if (m_axis_tuser !== 1'b0 || m_axis_tlast !== 1'b0) error($sformatf("TUSER %b TLAST %b while TVALID is low", m_axis_tuser, m_axis_tlast));
+      if (m_axis_tdata !== held_tdata) error($sformatf("TDATA %h while TVALID is low, last beat %h", m_axis_tdata, held_tdata));
+    end
+    if (m_axis_tvalid === 1'b1) held_tdata = m_axis_tdata;
     if (m_axis_tvalid === 1'b1) begin
       dpc_beat ob;
       ob.cycle = cycle;
@@ -404,7 +415,27 @@ module cuckoo_dpc_tb;
     else done = last_start + driver_line_period + frame_record.frame.rows[rows - 1].beats + 24;
     // the frame-end step cannot start before the last row's output
     step_floor = ends_short ? last_tlast : last_start + driver_line_period + frame_record.frame.rows[rows - 1].beats + 8;
+    frame_after_reset = 0;
+    next_follows_short = ends_short;
+    if (frame_record.frame.cut_cycle > 0) begin
+      // the next start of frame comes before the last virtual beat: return in time to drive it, and
+      // collect this frame's last outputs, which leave up to 17 cycles after it, in the background
+      step_floor = frame_record.frame.cut_cycle;
+      next_follows_short = 1;
+      at_cycle(frame_record.frame.cut_cycle - 1);
+      fork
+        begin
+          at_cycle(frame_record.frame.cut_cycle + 20);
+          finish_frame(frame_record, prst_mark);
+        end
+      join_none
+      return;
+    end
     at_cycle(done);
+    finish_frame(frame_record, prst_mark);
+  endtask
+
+  task automatic finish_frame(tb_frame frame_record, int prst_mark);
     frame_record.done_cycle = cycle;
     frame_record.observed = observed;
     observed.delete();
@@ -413,8 +444,6 @@ module cuckoo_dpc_tb;
       frame_record.reset_cycle = prst_cycles[prst_cycles.size() - 1];
     end
     pending.push_back(frame_record);
-    frame_after_reset = 0;
-    next_follows_short = ends_short;
   endtask
 
   // Next start of frame after the last one: two line periods and 512 cycles after its TLAST at least
@@ -825,7 +854,7 @@ module cuckoo_dpc_tb;
 
   // WATCHDOG
   initial begin
-    #(2_500_000);
+    #(5_000_000);
     $display("ERROR watchdog: the run did not finish");
     $display("BENCH FAIL %s", test_name);
     $finish;
@@ -844,6 +873,7 @@ module cuckoo_dpc_tb;
       "reset_sweep": test_reset_sweep();
       "frame_end": test_frame_end();
       "gap": test_gap();
+      "insert": test_insert();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     wait_checker();

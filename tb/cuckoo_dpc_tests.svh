@@ -10,6 +10,73 @@ task automatic write_at(longint at_cycle_number, logic [11:0] address, logic [31
   join_none
 endtask
 
+// Unmapped offsets, read-only registers, MAP_DATA reads and unused bits, before the first frame
+task automatic check_register_map();
+  logic [11:0] unmapped[6] = '{12'h030, 12'h03C, 12'h070, 12'h100, 12'h800, 12'hFFC};
+  logic [11:0] read_only[16] = '{REG_STATUS, REG_FRAME_COUNT, REG_LINE_PERIOD, REG_CANDIDATES, REG_ID,
+                                 12'h040, 12'h044, 12'h048, 12'h04C, 12'h050, 12'h054, 12'h058, 12'h05C,
+                                 12'h060, 12'h064, 12'h068};
+  logic [11:0] read_write[6] = '{REG_CTRL, REG_THRESH, REG_CONFIRM_N, REG_FRAME_HEIGHT, REG_MAP_COUNT, REG_MAP_ADDR};
+  logic [31:0] fields[6] = '{32'h0000_000F, 32'h0FFF_0FFF, 32'h0000_0007, 32'h0000_0FFF, 32'h0000_03FF, 32'h0000_01FF};
+  logic [31:0] data;
+  bit slverr;
+  bit aborted;
+  foreach (unmapped[i]) begin
+    read_reg(unmapped[i], data, slverr, aborted);
+    if (!slverr || data !== '0) error($sformatf("read of unmapped 0x%03h: slverr %0d data %h", unmapped[i], slverr, data));
+    reg_write(unmapped[i], 32'hFFFF_FFFF, slverr, aborted);
+    if (!slverr) error($sformatf("write to unmapped 0x%03h completed OKAY", unmapped[i]));
+  end
+  foreach (read_only[i]) begin
+    logic [31:0] old_value;
+    read_reg(read_only[i], old_value, slverr, aborted);
+    reg_write(read_only[i], 32'hFFFF_FFFF, slverr, aborted);
+    if (!slverr) error($sformatf("write to read-only 0x%03h completed OKAY", read_only[i]));
+    read_expect(read_only[i], old_value, "read-only register after a write");
+  end
+  read_expect(REG_LINE_PERIOD, 0, "LINE_PERIOD before the first frame");
+  read_expect(12'h06C, 0, "EXTRA_ROWS before the first frame");
+  read_expect(REG_MAP_DATA, 0, "MAP_DATA read");
+  foreach (read_write[i]) begin
+    write_ok(read_write[i], 32'hFFFF_FFFF);
+    read_expect(read_write[i], fields[i], "register written with ones");
+  end
+  write_ok(REG_CTRL, 0);
+  write_ok(REG_MAP_ADDR, 0);
+  wait_map_in_use(0);
+endtask
+
+// MAP_DATA writes with no idle cycle between them, so each waits for the previous acknowledge to fall
+task automatic load_map_back_to_back(int first, int words[$]);
+  write_ok(REG_MAP_ADDR, first);
+  while (apb_lock) @(negedge apb_clk);
+  apb_lock = 1;
+  @(negedge apb_clk);
+  foreach (words[i]) begin
+    int waits = 0;
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = 1;
+    apb_paddr = REG_MAP_DATA;
+    apb_pwdata = words[i];
+    @(negedge apb_clk);
+    apb_penable = 1;
+    #1;
+    while (apb_pready !== 1'b1 && waits < 3000) begin
+      @(negedge apb_clk);
+      #1;
+      waits++;
+    end
+    if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0) error($sformatf("back-to-back MAP_DATA write %0d: pready %b pslverr %b", i, apb_pready, apb_pslverr));
+    @(posedge apb_clk);
+    if (apb_pslverr === 1'b0) apply_write(REG_MAP_DATA, words[i]);
+    @(negedge apb_clk);
+  end
+  apb_psel = 0;
+  apb_penable = 0;
+  apb_lock = 0;
+endtask
+
 function automatic void words_of(defect_set list, ref int words[$]);
   words.delete();
   foreach (list.items[i]) words.push_back(map_entry(list.items[i].row, list.items[i].column));
@@ -37,7 +104,14 @@ task automatic test_workload();
   int words[$];
   longint start;
 
-  // static map: isolated entries, a 2x2 block and a vertical pair
+  // static map: isolated entries, a 2x2 block and a vertical pair, and blocks across beat boundaries:
+  // a 2x2 block over lanes 3 and 0, 3x3 blocks centred on lane 0 and on lane 3
+  for (int r = 4; r < 6; r++)
+    for (int x = 1503; x < 1505; x++) add_fixed(statics, r, x, (r + x) % 2);
+  for (int r = 1; r < 4; r++)
+    for (int x = 2503; x < 2506; x++) add_fixed(statics, r, x, 1);
+  for (int r = 2; r < 5; r++)
+    for (int x = 2602; x < 2605; x++) add_fixed(statics, r, x, 0);
   random_positions(44, 0, height - 1, 4 * beats, statics);
   add_fixed(statics, 2, 1000, 1);
   add_fixed(statics, 2, 1001, 1);
@@ -116,7 +190,9 @@ task automatic test_limits_map();
   for (int x = 2401; x < 2408; x++) add_fixed(statics, 6, x, 1);
   for (int b = 602; b < 618; b++) add_fixed(statics, 6, 4 * b + 1, 1);
   for (int x = 2472; x < 2478; x++) add_fixed(statics, 6, x, 1);
-  // row 7: four entries in each of 8 beats, more than a 12-entry FIFO can serve
+  // rows 6 and 7: four entries in each of 8 beats, more than a 12-entry FIFO can serve, at the end of row 6
+  // so that the next row's first beat retires several at once, and in row 7
+  for (int x = 4064; x < 4096; x++) add_fixed(statics, 6, x, 1);
   for (int x = 2400; x < 2432; x++) add_fixed(statics, 7, x, 1);
   // unlisted 3x3 hot block: never detected
   for (int r = 1; r < 4; r++)
@@ -131,6 +207,7 @@ task automatic test_limits_map();
   for (int x = 1000; x < 1300; x++) take(5, x);
   for (int x = 1000; x < 1300; x++) take(6, x);
   for (int x = 2200; x < 2600; x++) take(6, x);
+  for (int x = 3900; x < 4096; x++) take(6, x);
   for (int x = 2200; x < 2452; x++) take(7, x);
   random_positions(512 - statics.items.size(), 0, height - 1, 4 * beats, fill);
   foreach (fill.items[i]) statics.items.push_back(fill.items[i]);
@@ -138,8 +215,11 @@ task automatic test_limits_map();
   foreach (words[i]) if ((words[i] >> 12) < 5) count_a++;
   foreach (words[i]) if ((words[i] >> 12) < 6) count_b++;
 
+  // the count alone changes at an idle transfer, which must refill the static FIFO
   load_map(0, words);
-  configure(CTRL_MAP | CTRL_DETECT | CTRL_CORRECT, 128, 128, 2, height, count_a);
+  configure(CTRL_MAP | CTRL_DETECT | CTRL_CORRECT, 128, 128, 2, height, 0);
+  settle(700);
+  write_ok(REG_MAP_COUNT, count_a);
   settle();
   start = cycle + 10;
   for (int f = 0; f < 3; f++) begin
@@ -169,6 +249,7 @@ task automatic test_limits_table();
   defect_set dense = new();
   defect_set room = new();
   defect_set burst = new();
+  defect_set tail = new();
   int words[$];
   longint start;
 
@@ -176,16 +257,19 @@ task automatic test_limits_table();
   alternating_group(group_a, 3, 803, 10);
   // row 0: eleven in beats 50 to 53 (2, 4, 4, 1): one beyond the limit
   alternating_group(group_b, 0, 202, 11);
-  random_positions(10, 5, 5, 4 * beats, singles);
   add_fixed(statics, 4, 2500, 1);
   // row 1: two detections in each of 120 beats fill the insert buffer
   for (int b = 400; b < 520; b++) begin
     add_fixed(dense, 1, 4 * b, 1);
     add_fixed(dense, 1, 4 * b + 2, 1);
   end
-  // row 0: 32 alternating pixels in beats 100 to 107, more than a 12-entry FIFO can serve
+  // row 0: 32 alternating pixels in beats 100 to 107 and in its last 8 beats, more than a 12-entry FIFO
+  // can serve; the late entries of the second burst are retired together at the first beat of row 1
   alternating_group(burst, 0, 400, 32);
-  random_positions(300, 0, 2, 4 * beats, room);
+  alternating_group(tail, 0, 4064, 32);
+  random_positions(10, 5, 5, 4 * beats, singles);
+  // rows 1 and 2 only, so that the bursts of row 0 enter the new list before it is full
+  random_positions(300, 1, 2, 4 * beats, room);
   words_of(statics, words);
 
   load_map(0, words);
@@ -214,6 +298,7 @@ task automatic test_limits_table();
         plant(tf, room);
         plant(tf, group_b);
         plant(tf, burst);
+        plant(tf, tail);
         write_at(start + 1000, REG_CTRL, CTRL_MAP | CTRL_LIST | CTRL_CORRECT);
         write_at(start + 1100, REG_CONFIRM_N, 1);
         label = "group at the limit flagged, table full";
@@ -222,9 +307,83 @@ task automatic test_limits_table();
         plant(tf, room);
         plant(tf, group_b);
         plant(tf, burst);
+        plant(tf, tail);
         label = "confirmed list beyond the limit";
       end
       default: ;
+    endcase
+    run_frame(tf, start, line_period, label);
+    start = next_start(line_period);
+  end
+endtask
+
+// INSERT BUFFER
+task automatic test_insert();
+  int height = 4;
+  int beats = 1024;
+  int line_period = 1080;
+  defect_set refill = new();
+  defect_set phases = new();
+  int words[$];
+  int beat = 20;
+  longint start;
+
+  // row 1: four detections a beat fill the buffer, then for every free count from 0 to 4 every number
+  // of offered entries from 0 to 4, each followed by two beats of four that fill it again
+  for (int b = 0; b < 14; b++) for (int k = 0; k < 4; k++) add_fixed(refill, 1, 4 * (beat + b) + k, (k % 2) == 0);
+  beat += 14;
+  for (int idle = 0; idle < 5; idle++)
+    for (int offered = 0; offered < 5; offered++) begin
+      beat += idle;
+      for (int k = 0; k < offered; k++) add_fixed(refill, 1, 4 * beat + k, (k % 2) == 0);
+      beat++;
+      for (int b = 0; b < 2; b++) begin
+        for (int k = 0; k < 4; k++) add_fixed(refill, 1, 4 * beat + k, (k % 2) == 0);
+        beat++;
+      end
+    end
+  // row 2: four entries in one beat and one more three beats later, eight times, then a single entry,
+  // five times over: the four-entry beats meet the buffer's write place at every position
+  beat = 20;
+  for (int phase = 0; phase < 5; phase++) begin
+    for (int g = 0; g < 8; g++) begin
+      for (int k = 0; k < 4; k++) add_fixed(phases, 2, 4 * beat + k, (k % 2) == 0);
+      add_fixed(phases, 2, 4 * (beat + 3), 1);
+      beat += 12;
+    end
+    add_fixed(phases, 2, 4 * beat + 2, 1);
+    beat += 6;
+  end
+
+  load_map(0, words);
+  configure(CTRL_ALL, 128, 128, 2, height, 0);
+  settle();
+  start = cycle + 10;
+  for (int f = 0; f < 5; f++) begin
+    tb_frame tf = new_frame(height, beats);
+    string label;
+    case (f)
+      0: begin
+        plant(tf, refill);
+        write_at(start + 1000, REG_CTRL, CTRL_MAP | CTRL_LIST | CTRL_CORRECT);
+        label = "insert buffer refilled at every free count";
+      end
+      1: begin
+        write_at(start + 1000, REG_CTRL, CTRL_ALL);
+        label = "detection off, list dropped";
+      end
+      2: begin
+        plant(tf, phases);
+        label = "four entries at every buffer position";
+      end
+      3: begin
+        plant(tf, phases);
+        label = "those entries carried and promoted";
+      end
+      default: begin
+        plant(tf, phases);
+        label = "those entries flagged";
+      end
     endcase
     run_frame(tf, start, line_period, label);
     start = next_start(line_period);
@@ -270,6 +429,13 @@ task automatic test_borders();
     set_pixel(tf, 0, 4095, 400);
     set_pixel(tf, 1, 4094, 400);
     run_frame(tf, start, 1080, "corner pairs, 2 rows");
+    start = next_start(1080);
+  end
+  // rows 66,000 cycles apart: the measured line period saturates at 65,535 and times the virtual row
+  begin
+    tb_frame tf = new_frame(2, 1);
+    set_pixel(tf, 1, 2, 2900);
+    run_frame(tf, start, 66000, "line period saturated, 2 rows of 1 beat");
   end
 endtask
 
@@ -296,14 +462,19 @@ task automatic test_config();
   add_fixed(persistent, height - 1, 2 * beats + 1, 1);
   random_positions(6, 1, 3, 4 * beats, persistent);
 
-  // configuration written after reset, used by frame 0
+  check_register_map();
+
+  // configuration written after reset, used by frame 0; the map enable comes alone, at a later idle
+  // transfer, which must refill the static FIFO
   words_of(first_map, words);
   load_map(0, words);
-  configure(CTRL_ALL, 200, 150, 2, height, 20);
+  configure(CTRL_LIST | CTRL_DETECT | CTRL_CORRECT, 200, 150, 2, height, 20);
+  settle(700);
+  write_ok(REG_CTRL, CTRL_ALL);
   settle();
   start = cycle + 10;
 
-  for (int f = 0; f < 12; f++) begin
+  for (int f = 0; f < 14; f++) begin
     tb_frame tf;
     int rows = height;
     bit ends_short = 0;
@@ -321,9 +492,15 @@ task automatic test_config();
       rows = height + 2;
       label = "further rows in the wait and during the virtual row";
     end
+    if (f == 12) label = "start of frame during the virtual row";
+    if (f == 13) label = "after a start of frame during the virtual row";
     tf = new_frame(rows, beats);
+    // rows beyond the height are neither stored nor checked, whatever their length and gaps
+    if (f == 8) tf.frame.rows[height] = new_frame(1, 40).frame.rows[0];
     if (f == 10) begin
-      // row H right after the blanking of row H-1, row H+1 twenty cycles into the virtual row
+      // row H right after the blanking of row H-1, with a gap, row H+1 twenty cycles into the virtual row
+      tf.frame.rows[height] = new_frame(1, 30).frame.rows[0];
+      tf.frame.rows[height + 1] = new_frame(1, 100).frame.rows[0];
       tf.row_shift[height] = beats + 56 - line_period;
       tf.row_shift[height + 1] = 20 - line_period;
     end
@@ -353,7 +530,7 @@ task automatic test_config();
             while (cycle < start + 50) @(negedge pclk);
             wait_map_in_use(0);
             words_of(second_map, words);
-            load_map(0, words);
+            load_map_back_to_back(0, words);
             write_ok(REG_MAP_COUNT, 8);
             write_ok(REG_CTRL, CTRL_ALL);
           end
@@ -371,7 +548,10 @@ task automatic test_config();
       end
       default: ;
     endcase
-    run_frame(tf, start, line_period, label, -1, 0, 0, ends_short);
+    // the next start of frame 20 cycles into the virtual row: 20 beats of row H-1 are output
+    if (f == 12) tf.frame.cut_cycle = start + height * line_period + 20;
+    if (f == 10) run_frame(tf, start, line_period, label, height, 10, 4);
+    else run_frame(tf, start, line_period, label, -1, 0, 0, ends_short);
     if (f == 4) begin
       // load at the frame boundary: the writes straddle the frame-end step
       words_of(third_map, words);
@@ -380,6 +560,7 @@ task automatic test_config();
       write_ok(REG_CTRL, CTRL_ALL);
     end
     if (f == 7) start = last_tlast + 3 * line_period;
+    else if (f == 12) start = tf.frame.cut_cycle;
     else start = next_start(line_period);
   end
 endtask
@@ -458,6 +639,24 @@ task automatic test_resets();
         end
       end
     join_none
+    if (f == 12) begin
+      // a long pclk reset before this frame: STATUS shows it, and a map write is refused at once
+      fork
+        pclk_reset_pulse(3000.0);
+        begin
+          logic [31:0] data;
+          bit slverr;
+          bit aborted;
+          repeat (10) @(negedge apb_clk);
+          read_expect(REG_STATUS, 2, "STATUS while the pclk domain is in reset");
+          write_ok(REG_MAP_ADDR, 3);
+          reg_write(REG_MAP_DATA, map_entry(1, 1), slverr, aborted);
+          if (!slverr) error("MAP_DATA write while the pclk domain is in reset completed OKAY");
+          read_expect(REG_MAP_ADDR, 3, "MAP_ADDR after a write refused in the pclk reset");
+        end
+      join
+      start = cycle + 1300;
+    end
     run_frame(tf, start, line_period, $sformatf("reset frame %0d kind %0d", f, kind));
     if (kind == 1 || kind == 3 || kind >= 4) begin
       // the next frame starts 1,300 cycles after this frame's pclk reset has ended
@@ -563,6 +762,7 @@ task automatic test_frame_end();
   longint start;
   int sweep_write = 36;
   int sweep_reset = 30;
+  int sweep_long = 80;
 
   // map entries in rows 1 and 2; the detection threshold pixels sit in row 1
   words.push_back(map_entry(1, 4));
@@ -574,7 +774,7 @@ task automatic test_frame_end();
   settle();
   count_read_delay = 360;
   start = cycle + 10;
-  for (int f = 0; f < sweep_write + sweep_reset + 4; f++) begin
+  for (int f = 0; f < sweep_write + sweep_reset + 4 + sweep_long; f++) begin
     tb_frame tf = new_frame(height, beats);
     longint tlast = start + (height - 1) * line_period + beats - 1;
     set_pixel(tf, 1, 4, 2800);
@@ -609,6 +809,23 @@ task automatic test_frame_end();
           write_frame_end_config(which, height);
         end
       join_none
+    end else if (f >= sweep_write + sweep_reset + 4 && (f - sweep_write - sweep_reset) % 2 == 0) begin
+      // APB resets of 44 to 60 pclk cycles from 104 to 118 cycles after the last TLAST, so that some catch
+      // the configuration request before its acknowledge and the transfer times out, or is acknowledged
+      // just after the time-out. The frame after next has no reset near its step and must run on the
+      // configuration written after the reset.
+      int i = (f - sweep_write - sweep_reset - 4) / 2;
+      longint at = tlast + 104 + 2 * (i % 8);
+      int which = f % 2;
+      real length = (44 + 4 * (i / 8)) * 12.35;
+      fork
+        begin
+          while (cycle < at) @(negedge pclk);
+          #($urandom_range(12000, 0) / 1000.0);
+          apb_reset_pulse(length);
+          write_frame_end_config(which, height);
+        end
+      join_none
     end else if (f == sweep_write + sweep_reset + 1) begin
       // an APB reset from before the last row release_cycle after the next start of frame: the frame-end step
       // finds the APB side in reset, so the next frame keeps the configuration
@@ -627,6 +844,34 @@ task automatic test_frame_end();
     run_frame(tf, start, line_period, $sformatf("frame end %0d", f));
     start = next_start(line_period);
   end
+
+  // Old-list reads in flight when the frame-end step holds the FIFOs: a frame of four rows leaves
+  // candidates in the last two beats of row 2 and all over row 3. With the height then 3, row 2 retires
+  // its entries during the virtual row while the old-list FIFO refills from row 3, just before the hold.
+  // The next frame must start from the new list alone.
+  for (int f = 0; f < 4; f++) begin
+    tb_frame tf = new_frame((f == 1) ? 4 : 3, beats);
+    if (f == 0) begin
+      write_at(start + 10, REG_FRAME_HEIGHT, 4);
+      write_at(start + 20, REG_THRESH, (100 << 16) | 128);
+      write_at(start + 30, REG_CONFIRM_N, 2);
+      write_at(start + 40, REG_MAP_COUNT, 0);
+      write_at(start + 50, REG_CTRL, CTRL_LIST | CTRL_DETECT | CTRL_CORRECT);
+    end
+    if (f == 1) begin
+      for (int x = 24; x < 32; x++) set_pixel(tf, 2, x, (x % 2) ? 300 : 3000);
+      for (int x = 0; x < 32; x++) set_pixel(tf, 3, x, (x % 2) ? 300 : 3000);
+      write_at(start + 10, REG_FRAME_HEIGHT, 3);
+    end
+    if (f >= 2) begin
+      set_pixel(tf, 0, 5, 3000);
+      set_pixel(tf, 1, 17, 300);
+      set_pixel(tf, 1, 22, 3000);
+      set_pixel(tf, 0, 28, 300);
+    end
+    run_frame(tf, start, line_period, $sformatf("old-list hold %0d", f));
+    start = next_start(line_period);
+  end
 endtask
 
 // TVALID GAPS INSIDE A LINE
@@ -638,22 +883,26 @@ task automatic test_gap();
   defect_set persistent = new();
   int words[$];
   longint start;
-  int gap_row[4] = '{2, 1, 4, -1};
-  int gap_beat[4] = '{100, 0, 200, 0};
-  int gap_length[4] = '{5, 1, 3, 0};
+  int gap_row[6] = '{2, 1, 4, 3, 2, -1};
+  int gap_beat[6] = '{100, 0, 200, 51, 254, 0};
+  int gap_length[6] = '{5, 1, 3, 2, 1, 0};
 
-  random_positions(6, 0, height - 1, 4 * beats, statics);
+  // map entries on the beats around every gap, whose flags pass the write-back queue
+  for (int g = 0; g < 5; g++)
+    for (int b = gap_beat[g] - 3; b <= gap_beat[g] + 3; b++)
+      if (b >= 0 && b < beats) add_fixed(statics, gap_row[g], 4 * b + (b + 1) % 4, b % 2);
   add_fixed(persistent, 1, 401, 1);
   add_fixed(persistent, 1, 405, 0);
   add_fixed(persistent, 2, 399, 1);
   add_fixed(persistent, 3, 2, 1);
+  random_positions(6, 0, height - 1, 4 * beats, statics);
   random_positions(6, 0, height - 1, 4 * beats, persistent);
   words_of(statics, words);
   load_map(0, words);
   configure(CTRL_ALL, 128, 128, 2, height, words.size());
   settle();
   start = cycle + 10;
-  for (int f = 0; f < 4; f++) begin
+  for (int f = 0; f < 6; f++) begin
     tb_frame tf = new_frame(height, beats);
     plant(tf, statics);
     plant(tf, persistent);
