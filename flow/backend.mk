@@ -1,0 +1,95 @@
+BACKEND_DIR ?= build/backend
+BACKEND_PLACED ?= $(B)/3_3_detail_place.odb
+BACKEND_SYNTH ?= $(B)/1_synth.v
+BACKEND_THREADS ?= 8
+VIEWS_DIR ?= build/views
+SIGNOFF_OUT ?= build/signoff_full
+
+BE := $(BACKEND_DIR)
+BE_LOGS := $(BE)/logs
+BE_ENV := BUILD_DIR=$(BE) BACKEND_DIR=$(BE) NUM_CORES=$(BACKEND_THREADS)
+BE_COMMON := flow/load.tcl $(SETUP) $(FUNC_SDC)
+
+.PHONY: cts route final views signoff eco check-clock
+
+cts: $(BE)/4_cts.odb
+route: $(BE)/5_2_route.odb
+final: $(BE)/6_final.gds
+
+define backend_run
+	@mkdir -p $(BE_LOGS) $(BE)/reports
+	@echo "== $(1) (log $(BE_LOGS)/$(1).log)"
+	@start=$$(date +%s); \
+	$(2) > $(BE_LOGS)/$(1).log 2>&1; status=$$?; \
+	echo "== $(1): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(BE_LOGS)/times.txt; \
+	if [ $$status -ne 0 ]; then tail -20 $(BE_LOGS)/$(1).log; exit $$status; fi
+endef
+
+# INPUT
+# A copy of the placed database and its netlist, so a new placement reaches the
+# back end only when this stage runs.
+$(BE)/input.stamp: $(BACKEND_PLACED) $(BACKEND_SYNTH) FORCE
+	@mkdir -p $(BE)
+	$(call stamp,$(BACKEND_PLACED) $(BACKEND_SYNTH),)
+
+$(BE)/3_3_detail_place.odb: $(BE)/input.stamp
+	cp $(BACKEND_SYNTH) $(BE)/1_synth.v
+	cp $(BACKEND_PLACED) $@
+
+# CLOCK TREE
+
+$(BE)/cts.stamp: $(BE)/3_3_detail_place.odb FORCE
+	$(call stamp,$< flow/cts.tcl $(BE_COMMON),$(shell openroad -version))
+
+$(BE)/4_1_cts.odb: $(BE)/cts.stamp
+	$(call backend_run,4_1_cts,$(BE_ENV) $(OPENROAD) flow/cts.tcl)
+
+$(BE)/post_cts.stamp: $(BE)/4_1_cts.odb FORCE
+	$(call stamp,$< flow/post_cts.tcl $(BE_COMMON),)
+
+$(BE)/4_cts.odb: $(BE)/post_cts.stamp
+	$(call backend_run,4_2_post_cts,$(BE_ENV) $(OPENROAD) flow/post_cts.tcl)
+
+# ROUTING
+$(BE)/grt.stamp: $(BE)/4_cts.odb FORCE
+	$(call stamp,$< flow/route.tcl $(BE_COMMON),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+
+$(BE)/5_1_grt.odb: $(BE)/grt.stamp
+	$(call backend_run,5_1_grt,$(BE_ENV) ROUTE_STEP=global $(OPENROAD) flow/route.tcl)
+
+$(BE)/route.stamp: $(BE)/5_1_grt.odb FORCE
+	$(call stamp,$< flow/route.tcl $(BE_COMMON),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+
+$(BE)/5_2_route.odb: $(BE)/route.stamp
+	$(call backend_run,5_2_route,$(BE_ENV) ROUTE_STEP=detail $(OPENROAD) flow/route.tcl)
+
+# FILL, DATABASE, NETLIST AND GDS
+$(BE)/final.stamp: $(BE)/5_2_route.odb FORCE
+	$(call stamp,$< flow/finish.tcl $(BE_COMMON),)
+
+$(BE)/6_final.gds: $(BE)/final.stamp
+	$(call backend_run,6_final,$(BE_ENV) $(OPENROAD) flow/finish.tcl)
+
+# HAND-OFF VIEWS
+# Each corner's Liberty comes from a session with that corner alone.
+views: $(BE)/6_final.gds
+	@mkdir -p $(VIEWS_DIR)
+	$(call backend_run,views_common,$(BE_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=none $(OPENROAD) flow/views.tcl)
+	$(call backend_run,views_slow,$(BE_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
+	$(call backend_run,views_fast,$(BE_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
+	cp $(BE)/6_final.gds $(VIEWS_DIR)/$(TOP).gds
+
+# CHECKS OF OUR OWN
+check-clock: $(BE)/6_final.gds
+	BUILD_DIR=$(BE) CHECK_DB=$(BE)/6_final.odb $(OPENROAD) tests/clock/check_clock_tree.tcl
+
+# SIGN-OFF
+# The whole run reads the final files named in the configuration.
+signoff: $(BE)/6_final.gds
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT); status=$$?; \
+	BUILD_DIR=$(BE) CHECK_DB=$(BE)/6_final.odb $(OPENROAD) tests/clock/check_clock_tree.tcl || status=1; \
+	exit $$status
+
+# ECO
+eco: $(BE)/6_final.gds
+	$(call backend_run,eco,$(BE_ENV) $(OPENROAD) flow/eco.tcl)

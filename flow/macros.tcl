@@ -1,0 +1,139 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# OUTLINE
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+set margin $::env(CORE_MARGIN)
+initialize_floorplan -site unithd \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform_dir/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# MACROS
+# Rows from the top: line-store bank 0 (R0), band 1, bank 1 (MX) facing it, the
+# port 1 channel, then static map, candidate table and flag store (R0) on band 2.
+set west_channel 60.0
+set north_strip 14.0
+set east_strip_min 14.0
+set macro_gap 60.0
+set port1_channel 60.0
+set halo 4.0
+set band1_share $::env(BAND1_SHARE)
+
+proc find_macro {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one macro matching $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+foreach key {bank0_m0 bank0_m1 bank0_m2 bank1_m0 bank1_m1 bank1_m2} {
+  set sram($key) [find_macro "*u_linestore*u_${key}*"]
+}
+set sram(map) [find_macro "*u_merge*u_map*"]
+set sram(table) [find_macro "*u_confirm*u_table*"]
+set sram(flags) [find_macro "*u_linestore*u_flags*"]
+
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] && $master ni $allowed_macros} {
+    error "macro [$inst getName] is a $master, which the installed SRAM release does not hold"
+  }
+  if {[[$inst getMaster] isBlock] && [$inst getName] ni [lmap {key inst} [array get sram] {$inst getName}]} {
+    error "macro [$inst getName] has no place in the floorplan"
+  }
+}
+
+proc macro_width {inst} {
+  return [expr {[[$inst getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+proc macro_height {inst} {
+  return [expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# SRAM top edges sit 0.8 um above a multiple of 6.9 um, where their pins route.
+proc top_edge_below {limit} {
+  return [expr {floor(($limit - 0.8) / 6.9) * 6.9 + 0.8}]
+}
+proc snap_site_up {x} {
+  return [expr {ceil($x / 0.46 - 1e-6) * 0.46}]
+}
+
+set line_width [macro_width $sram(bank0_m0)]
+set line_height [macro_height $sram(bank0_m0)]
+set flags_height [macro_height $sram(flags)]
+set row3_height [expr {max([macro_height $sram(map)], [macro_height $sram(table)], $flags_height)}]
+
+set column_x [list [snap_site_up [expr {$core_left + $west_channel}]]]
+for {set column 1} {$column < 3} {incr column} {
+  lappend column_x [snap_site_up [expr {[lindex $column_x end] + $line_width + $macro_gap}]]
+}
+set macros_right [expr {[lindex $column_x 2] + $line_width}]
+if {$core_right - $macros_right < $east_strip_min} {
+  error "core too narrow: east strip [expr {$core_right - $macros_right}] um"
+}
+
+set spare [expr {$core_top - $core_bottom - $north_strip - 2 * $line_height - $port1_channel - $row3_height - 4 * 6.9}]
+if {$spare < 100.0} {
+  error "core too low for the two bands: $spare um left"
+}
+set band1 [expr {$band1_share * $spare}]
+
+set bank0_top [top_edge_below [expr {$core_top - $north_strip}]]
+set bank0_y [expr {$bank0_top - $line_height}]
+set bank1_top [top_edge_below [expr {$bank0_y - $band1}]]
+set bank1_y [expr {$bank1_top - $line_height}]
+set flags_top [top_edge_below [expr {$bank1_y - $port1_channel}]]
+set flags_y [expr {$flags_top - $flags_height}]
+set row3_top [top_edge_below [expr {$flags_y + [macro_height $sram(map)]}]]
+set row3_y [expr {$row3_top - [macro_height $sram(map)]}]
+
+proc place {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+foreach column {0 1 2} {
+  place $sram(bank0_m$column) [lindex $column_x $column] $bank0_y R0
+  place $sram(bank1_m$column) [lindex $column_x $column] $bank1_y MX
+}
+place $sram(map) [lindex $column_x 0] $row3_y R0
+place $sram(table) [lindex $column_x 1] $row3_y R0
+place $sram(flags) [lindex $column_x 2] $flags_y R0
+set band2_top [expr {min($row3_y, $flags_y)}]
+
+puts "FLOORPLAN core [format %.2f [expr {$core_right - $core_left}]] x [format %.2f [expr {$core_top - $core_bottom}]] um"
+puts "FLOORPLAN band 2 [format %.2f [expr {$band2_top - $core_bottom}]] um, band 1 [format %.2f [expr {$bank0_y - $bank1_top}]] um, port 1 channel [format %.2f [expr {$bank1_y - $flags_top}]] um"
+puts "FLOORPLAN east strip [format %.2f [expr {$core_right - $macros_right}]] um, north strip [format %.2f [expr {$core_top - $bank0_top}]] um"
+
+# ROUTING CHANNELS
+# Soft blockages keep logic out of the channels beside the macros, which carry
+# the clock trunk, the nets between the bands and the west-face pins.
+proc channel {x1 y1 x2 y2} {
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [um $x1] [um $y1] [um $x2] [um $y2]]
+  $blockage setSoft
+}
+channel $core_left $band2_top [lindex $column_x 0] $bank0_top
+foreach column {0 1} {
+  set x1 [expr {[lindex $column_x $column] + $line_width}]
+  set x2 [lindex $column_x [expr {$column + 1}]]
+  channel $x1 $bank0_y $x2 $bank0_top
+  channel $x1 $bank1_y $x2 $bank1_top
+  channel $x1 $band2_top $x2 [expr {max($row3_top, $flags_top)}]
+}
+channel [lindex $column_x 0] [expr {min($row3_top, $flags_top)}] $macros_right $bank1_y

@@ -1,0 +1,87 @@
+set step $::env(ROUTE_STEP)
+set reports $::env(BACKEND_DIR)/reports
+if {$step eq "global"} {
+  set input_db $::env(BACKEND_DIR)/4_cts.odb
+} else {
+  set input_db $::env(BACKEND_DIR)/5_1_grt.odb
+}
+source flow/load.tcl
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+# Both modes' paths are repaired together, as after the tree.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+proc record {file stage} {
+  set handle [open $file a]
+  puts $handle [format "%-22s WNS %8.3f ns  TNS %10.3f ns  hold WNS %7.3f ns" $stage \
+    [expr {1e9 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::total_negative_slack_cmd max]}] \
+    [expr {1e9 * [sta::worst_slack_cmd min]}]]
+  close $handle
+}
+
+# LAYERS
+# Signals and clocks on met1 to met4; met5 carries power only.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+if {$step eq "global"} {
+  set summary $reports/route_summary.rpt
+  file delete $summary
+
+  # GLOBAL ROUTE
+  # Less capacity on the lower layers, where pin access and the rails crowd the
+  # tracks, keeps detailed routing short; the upper layers carry the long nets.
+  # The bands carry more demand than these layers hold, so the route is allowed to
+  # end with overflow, which detailed routing then shows as violations.
+  set_global_routing_layer_adjustment met1 0.20
+  set_global_routing_layer_adjustment met2 0.20
+  set_global_routing_layer_adjustment met3 0.10
+  set_global_routing_layer_adjustment met4 0.10
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
+  estimate_parasitics -global_routing
+  record $summary "global route"
+
+  # ANTENNAS
+  # The SRAM inputs carry an antenna gate area in the run-time LEF copies, so their
+  # nets are protected too. The margin leaves room for the detailed routes.
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+  global_connect
+  estimate_parasitics -global_routing
+  record $summary "antenna repair"
+
+  # TIMING REPAIR ON GLOBAL ROUTES
+  # After the diodes, since their rerouting changes loads: repaired ahead of them, a
+  # nand2_1 was left driving 0.26 pF and the slow corner lost 5.6 ns.
+  repair_design
+  repair_timing -setup -repair_tns 100 -setup_margin 0.05
+  repair_timing -hold -hold_margin 0.05
+  detailed_placement
+  check_placement -verbose
+  global_route -start_incremental
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt
+  global_connect
+  estimate_parasitics -global_routing
+  record $summary "global route repair"
+  check_antennas -report_file $reports/antenna_grt.rpt
+
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 3 > $reports/grt_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/grt_hold.rpt
+  write_db $::env(BACKEND_DIR)/5_1_grt.odb.tmp
+  file rename -force $::env(BACKEND_DIR)/5_1_grt.odb.tmp $::env(BACKEND_DIR)/5_1_grt.odb
+} else {
+  # DETAILED ROUTE
+  set route_options {}
+  if {[info exists ::env(DROUTE_END_ITER)]} {
+    lappend route_options -droute_end_iter $::env(DROUTE_END_ITER)
+  }
+  detailed_route {*}$route_options -output_drc $reports/route_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -verbose 1
+  check_antennas -report_file $reports/antenna_route.rpt
+  write_db $::env(BACKEND_DIR)/5_2_route.odb.tmp
+  file rename -force $::env(BACKEND_DIR)/5_2_route.odb.tmp $::env(BACKEND_DIR)/5_2_route.odb
+}

@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Runs the landing checks, the function group beside the flow, and prints a count line.
+set -u
+cd "$(dirname "$0")/.."
+out=build/ci
+mkdir -p "$out"
+function_cores=${CI_FUNCTION_CORES:-4}
+flow_cores=${CI_FLOW_CORES:-8}
+
+# FUNCTION
+# The bench, mutants and coverage run beside the flow, on their own cores.
+signoff run signoff/cuckoo_dpc.toml --only lock,design,bench,mutants,coverage -j "$function_cores" \
+  --out build/signoff_ci > "$out/function.log" 2>&1 &
+function_pid=$!
+
+passed=0
+failed=0
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "== $name: pass"
+    passed=$((passed + 1))
+  else
+    tail -30 "$out/$name.log"
+    echo "== $name: FAIL (log $out/$name.log)"
+    failed=$((failed + 1))
+  fi
+}
+
+# FLOW
+step fourstate bash tests/fourstate/run.sh
+step place make ci-place NUM_CORES="$flow_cores"
+step early make early
+
+wait "$function_pid"
+function_status=$?
+echo "== function (lock, design, bench, mutants, coverage)"
+tail -25 "$out/function.log"
+if [ "$function_status" -eq 0 ] && tail -1 "$out/function.log" | grep -q "SIGNOFF PARTIAL"; then
+  echo "== function: pass"
+  passed=$((passed + 1))
+else
+  echo "== function: FAIL (log $out/function.log)"
+  failed=$((failed + 1))
+fi
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
