@@ -360,7 +360,8 @@ entry when N is 1. NEW_CANDIDATES counts the accepted new entries.
 
 The insert buffer holds ``INSERT_DEPTH`` entries, a parameter of ``dpc_confirm`` and of the top,
 planned at 40 and set between 32 and 48 after the first synthesis to come nearest 35,000 placed
-cells. In each cycle it first writes its oldest entry accepted in an earlier cycle into the new
+cells. The first synthesis gave about 50,000 cells at 40 entries, so the depth is 32, the
+smallest accepted value. In each cycle it first writes its oldest entry accepted in an earlier cycle into the new
 half, through port 0 of ``u_table``, which nothing else uses. It then accepts the beat's entries in
 lane order while it holds fewer than ``INSERT_DEPTH``. An entry that finds it full is lost and
 counted in INSERT_OVERFLOWS, and a later entry of the row is accepted if there is room by then. A
@@ -461,11 +462,11 @@ Insert buffer and horizontal blanking
 A 4,096-pixel row is 1,024 beats, so a 1,080-cycle line leaves 56 cycles of horizontal blanking.
 A full buffer empties in ``INSERT_DEPTH`` cycles plus its write latency, so the buffer is empty at
 the start of every row while that sum is at most 56. At 48 entries this leaves 8 cycles less the
-write latency, and at the planned 40 it leaves 16.
+write latency, at the planned 40 it leaves 16, and at the chosen 32 it leaves 24.
 
 Starting each row empty, the buffer loses no entry as long as every run of k consecutive beats of
-the row raises at most ``INSERT_DEPTH`` + k - 1 entries. At 40 entries a row can thus raise four
-entries a beat for 13 beats in a row.
+the row raises at most ``INSERT_DEPTH`` + k - 1 entries. At 32 entries a row can thus raise four
+entries a beat for 10 beats in a row (13 beats at 40).
 
 Vertical blanking
 ~~~~~~~~~~~~~~~~~

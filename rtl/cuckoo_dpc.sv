@@ -1,6 +1,6 @@
 // Defect-pixel and cluster correction engine.
 module cuckoo_dpc #(
-  parameter int INSERT_DEPTH = 40
+  parameter int INSERT_DEPTH = 32
 ) (
   input  logic        pclk,
   input  logic        prst_n,

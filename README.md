@@ -1,0 +1,73 @@
+# Cuckoo-DPC
+
+Cuckoo-DPC is the defect-pixel and cluster correction engine of an industrial sensor companion
+chip. It takes four 12-bit monochrome pixels per clock on an AXI4-Stream video port at 81 MHz,
+flags pixels listed in a factory map or confirmed over several frames, detects new outliers in a
+3x3 window, and replaces every flagged pixel with the median of its unflagged neighbours. The line
+store uses six 512x32 SRAM macros of the installed sky130 release, banked by beat address, beside
+a 1024x8 flag store, a 512x32 static map and a 512x32 candidate table. The block is hardened flat
+as `cuckoo_dpc` on sky130_fd_sc_hd cells.
+
+![Placed cuckoo_dpc: nine SRAM macros, band 1 with the four lanes (orange) and the window, band 2 with the input, merge and confirmation](doc/layout.png)
+
+The picture is the detailed placement of run `trial-place-1` (flow/layout_picture.py): macros
+dark, lanes orange, window yellow, line-store control red, merge blue, confirmation green, frame
+sequencer purple, APB registers pink, input cyan.
+
+## Targets and results
+
+Figures come from the runs named in the last column; runs/index.rst lists every run with its
+commit. Nothing is signed off yet: the block has not been through a whole `signoff run` at
+routed level, and the open items are listed below.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| pclk period, ss_100C_1v60, 5% OCV | 12.35 ns | WNS -0.055 ns after placement, ideal clock | trial-place-1 |
+| Pixels per clock, sustained | at least 4 | 4.0000 | bench `workload` |
+| Latency beyond one line period | exactly 16 clocks | 16 | bench `workload` |
+| Starting utilization | 45% | 45.1% | trial-place-1 |
+| Planned cells | about 35,000 | 50,263 synthesized (see below) | trial-place-1 |
+| Macros | nine, release shapes only | 8 x 32x512, 1 x 8x1024 | synthesis |
+| Die | 1.4:1, long side east-west | 2,371.6 x 1,694.0 um | trial-place-1 |
+| pclk insertion delay and skew | at most 3.5 ns and 0.6 ns | not yet measured | |
+| Hold at ff_n40C_1v95 | no violation | not yet measured on a routed layout | |
+| Static IR drop per rail | at most 3% | not yet measured | |
+| Mutants, all and control | 85% and 70% | 26 of 30, 17 of 20 | signoff mutants |
+| Coverage, lines and branches | 90% each | 98.9%, 98.1% | signoff coverage |
+
+The first synthesis gave 50,263 cells with nine macros: confirmation 17,331 (of which the
+insert buffer is most), merge 7,235, each lane about 3,720, frame sequencer 3,711, APB registers
+2,164, window 1,770, line store 1,671, input 1,046, output 431. The insert buffer has been set to
+its smallest accepted depth of 32 entries, which is the nearest the design comes to the planned
+35,000 cells without cutting function.
+
+## Using it
+
+The tools come with the machine: Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog,
+KLayout, Magic and Netgen, the sky130A kit in `$PDK_ROOT`, and the `signoff` command, which is
+the project's sign-off and is required.
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It runs the bench, mutants and coverage through `signoff run --only lock,design,bench,mutants,coverage`,
+the four-state reset simulation in Icarus, the flow through global placement with its floorplan
+and scan check, and `signoff run --early` on the placed database, and ends with a count line.
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
+`make final`, `make views` and `make signoff`. Every stage saves a database under
+`build/flow/` or `build/backend/` and reruns only when the content of its inputs changes.
+
+## Documents
+
+- doc/specification.rst: the specification, with the floorplan, clocking, sizes and margins.
+- doc/interface.rst: ports, registers and what is seen at them, with integration notes.
+- doc/design_review.rst: the plan review table and the runs that cover each finding.
+- runs/: the table of runs and a record of each run that decided something.
+
+## Status
+
+The RTL is complete and passes its bench. It is not frozen yet. Open: clock tree, routing, GDS
+and a whole sign-off run; the flat-timing script does not apply, since the block is hardened
+flat as one level.
