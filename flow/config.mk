@@ -9,8 +9,8 @@ SYNTH_PERIOD_NS = 12.35
 
 # FLOORPLAN
 # 1.4:1, sized by make outline for 45% starting utilization over the placeable area
-DIE_WIDTH ?= 2371.6
-DIE_HEIGHT ?= 1694.0
+DIE_WIDTH ?= 2360.4
+DIE_HEIGHT ?= 1686.0
 CORE_MARGIN = 10.88
 BAND1_SHARE ?= 0.55
 APB_PIN_START ?= 0.82

@@ -114,52 +114,53 @@ reason = "registers are word-addressed, so address bits 1 and 0 are ignored, and
 
 # POWER
 # The chip grid feeds the block at both ends of every met5 strap, on the west and east edges.
+# The source lists are printed by flow/power_sources.tcl from the floorplan database.
 [power]
 sources.VDD = [
-  ["met5", 1.0, 41.18], ["met5", 2370.6, 41.18], ["met5", 1.0, 81.98], ["met5", 2370.6, 81.98],
-  ["met5", 1.0, 122.78], ["met5", 2370.6, 122.78], ["met5", 1.0, 163.58], ["met5", 2370.6, 163.58],
-  ["met5", 1.0, 204.38], ["met5", 2370.6, 204.38], ["met5", 1.0, 245.18], ["met5", 2370.6, 245.18],
-  ["met5", 1.0, 285.98], ["met5", 2370.6, 285.98], ["met5", 1.0, 326.78], ["met5", 2370.6, 326.78],
-  ["met5", 1.0, 367.58], ["met5", 2370.6, 367.58], ["met5", 1.0, 408.38], ["met5", 2370.6, 408.38],
-  ["met5", 1.0, 449.18], ["met5", 2370.6, 449.18], ["met5", 1.0, 489.98], ["met5", 2370.6, 489.98],
-  ["met5", 1.0, 530.78], ["met5", 2370.6, 530.78], ["met5", 1.0, 571.58], ["met5", 2370.6, 571.58],
-  ["met5", 1.0, 612.38], ["met5", 2370.6, 612.38], ["met5", 1.0, 653.18], ["met5", 2370.6, 653.18],
-  ["met5", 1.0, 693.98], ["met5", 2370.6, 693.98], ["met5", 1.0, 734.78], ["met5", 2370.6, 734.78],
-  ["met5", 1.0, 775.58], ["met5", 2370.6, 775.58], ["met5", 1.0, 816.38], ["met5", 2370.6, 816.38],
-  ["met5", 1.0, 857.18], ["met5", 2370.6, 857.18], ["met5", 1.0, 897.98], ["met5", 2370.6, 897.98],
-  ["met5", 1.0, 938.78], ["met5", 2370.6, 938.78], ["met5", 1.0, 979.58], ["met5", 2370.6, 979.58],
-  ["met5", 1.0, 1020.38], ["met5", 2370.6, 1020.38], ["met5", 1.0, 1061.18], ["met5", 2370.6, 1061.18],
-  ["met5", 1.0, 1101.98], ["met5", 2370.6, 1101.98], ["met5", 1.0, 1142.78], ["met5", 2370.6, 1142.78],
-  ["met5", 1.0, 1183.58], ["met5", 2370.6, 1183.58], ["met5", 1.0, 1224.38], ["met5", 2370.6, 1224.38],
-  ["met5", 1.0, 1265.18], ["met5", 2370.6, 1265.18], ["met5", 1.0, 1305.98], ["met5", 2370.6, 1305.98],
-  ["met5", 1.0, 1346.78], ["met5", 2370.6, 1346.78], ["met5", 1.0, 1387.58], ["met5", 2370.6, 1387.58],
-  ["met5", 1.0, 1428.38], ["met5", 2370.6, 1428.38], ["met5", 1.0, 1469.18], ["met5", 2370.6, 1469.18],
-  ["met5", 1.0, 1509.98], ["met5", 2370.6, 1509.98], ["met5", 1.0, 1550.78], ["met5", 2370.6, 1550.78],
-  ["met5", 1.0, 1591.58], ["met5", 2370.6, 1591.58], ["met5", 1.0, 1632.38], ["met5", 2370.6, 1632.38],
-  ["met5", 1.0, 1673.18], ["met5", 2370.6, 1673.18],
+  ["met5", 1.0, 33.65], ["met5", 2359.4, 33.65], ["met5", 1.0, 74.45], ["met5", 2359.4, 74.45],
+  ["met5", 1.0, 115.25], ["met5", 2359.4, 115.25], ["met5", 1.0, 156.05], ["met5", 2359.4, 156.05],
+  ["met5", 1.0, 196.85], ["met5", 2359.4, 196.85], ["met5", 1.0, 237.65], ["met5", 2359.4, 237.65],
+  ["met5", 1.0, 278.45], ["met5", 2359.4, 278.45], ["met5", 1.0, 319.25], ["met5", 2359.4, 319.25],
+  ["met5", 1.0, 360.05], ["met5", 2359.4, 360.05], ["met5", 1.0, 400.85], ["met5", 2359.4, 400.85],
+  ["met5", 1.0, 441.65], ["met5", 2359.4, 441.65], ["met5", 1.0, 482.45], ["met5", 2359.4, 482.45],
+  ["met5", 1.0, 523.25], ["met5", 2359.4, 523.25], ["met5", 1.0, 564.05], ["met5", 2359.4, 564.05],
+  ["met5", 1.0, 604.85], ["met5", 2359.4, 604.85], ["met5", 1.0, 645.65], ["met5", 2359.4, 645.65],
+  ["met5", 1.0, 686.45], ["met5", 2359.4, 686.45], ["met5", 1.0, 727.25], ["met5", 2359.4, 727.25],
+  ["met5", 1.0, 768.05], ["met5", 2359.4, 768.05], ["met5", 1.0, 808.85], ["met5", 2359.4, 808.85],
+  ["met5", 1.0, 849.65], ["met5", 2359.4, 849.65], ["met5", 1.0, 890.45], ["met5", 2359.4, 890.45],
+  ["met5", 1.0, 931.25], ["met5", 2359.4, 931.25], ["met5", 1.0, 972.05], ["met5", 2359.4, 972.05],
+  ["met5", 1.0, 1012.85], ["met5", 2359.4, 1012.85], ["met5", 1.0, 1053.65], ["met5", 2359.4, 1053.65],
+  ["met5", 1.0, 1094.45], ["met5", 2359.4, 1094.45], ["met5", 1.0, 1135.25], ["met5", 2359.4, 1135.25],
+  ["met5", 1.0, 1176.05], ["met5", 2359.4, 1176.05], ["met5", 1.0, 1216.85], ["met5", 2359.4, 1216.85],
+  ["met5", 1.0, 1257.65], ["met5", 2359.4, 1257.65], ["met5", 1.0, 1298.45], ["met5", 2359.4, 1298.45],
+  ["met5", 1.0, 1339.25], ["met5", 2359.4, 1339.25], ["met5", 1.0, 1380.05], ["met5", 2359.4, 1380.05],
+  ["met5", 1.0, 1420.85], ["met5", 2359.4, 1420.85], ["met5", 1.0, 1461.65], ["met5", 2359.4, 1461.65],
+  ["met5", 1.0, 1502.45], ["met5", 2359.4, 1502.45], ["met5", 1.0, 1543.25], ["met5", 2359.4, 1543.25],
+  ["met5", 1.0, 1584.05], ["met5", 2359.4, 1584.05], ["met5", 1.0, 1624.85], ["met5", 2359.4, 1624.85],
+  ["met5", 1.0, 1665.65], ["met5", 2359.4, 1665.65],
 ]
 sources.VSS = [
-  ["met5", 1.0, 36.28], ["met5", 2370.6, 36.28], ["met5", 1.0, 77.08], ["met5", 2370.6, 77.08],
-  ["met5", 1.0, 117.88], ["met5", 2370.6, 117.88], ["met5", 1.0, 158.68], ["met5", 2370.6, 158.68],
-  ["met5", 1.0, 199.48], ["met5", 2370.6, 199.48], ["met5", 1.0, 240.28], ["met5", 2370.6, 240.28],
-  ["met5", 1.0, 281.08], ["met5", 2370.6, 281.08], ["met5", 1.0, 321.88], ["met5", 2370.6, 321.88],
-  ["met5", 1.0, 362.68], ["met5", 2370.6, 362.68], ["met5", 1.0, 403.48], ["met5", 2370.6, 403.48],
-  ["met5", 1.0, 444.28], ["met5", 2370.6, 444.28], ["met5", 1.0, 485.08], ["met5", 2370.6, 485.08],
-  ["met5", 1.0, 525.88], ["met5", 2370.6, 525.88], ["met5", 1.0, 566.68], ["met5", 2370.6, 566.68],
-  ["met5", 1.0, 607.48], ["met5", 2370.6, 607.48], ["met5", 1.0, 648.28], ["met5", 2370.6, 648.28],
-  ["met5", 1.0, 689.08], ["met5", 2370.6, 689.08], ["met5", 1.0, 729.88], ["met5", 2370.6, 729.88],
-  ["met5", 1.0, 770.68], ["met5", 2370.6, 770.68], ["met5", 1.0, 811.48], ["met5", 2370.6, 811.48],
-  ["met5", 1.0, 852.28], ["met5", 2370.6, 852.28], ["met5", 1.0, 893.08], ["met5", 2370.6, 893.08],
-  ["met5", 1.0, 933.88], ["met5", 2370.6, 933.88], ["met5", 1.0, 974.68], ["met5", 2370.6, 974.68],
-  ["met5", 1.0, 1015.48], ["met5", 2370.6, 1015.48], ["met5", 1.0, 1056.28], ["met5", 2370.6, 1056.28],
-  ["met5", 1.0, 1097.08], ["met5", 2370.6, 1097.08], ["met5", 1.0, 1137.88], ["met5", 2370.6, 1137.88],
-  ["met5", 1.0, 1178.68], ["met5", 2370.6, 1178.68], ["met5", 1.0, 1219.48], ["met5", 2370.6, 1219.48],
-  ["met5", 1.0, 1260.28], ["met5", 2370.6, 1260.28], ["met5", 1.0, 1301.08], ["met5", 2370.6, 1301.08],
-  ["met5", 1.0, 1341.88], ["met5", 2370.6, 1341.88], ["met5", 1.0, 1382.68], ["met5", 2370.6, 1382.68],
-  ["met5", 1.0, 1423.48], ["met5", 2370.6, 1423.48], ["met5", 1.0, 1464.28], ["met5", 2370.6, 1464.28],
-  ["met5", 1.0, 1505.08], ["met5", 2370.6, 1505.08], ["met5", 1.0, 1545.88], ["met5", 2370.6, 1545.88],
-  ["met5", 1.0, 1586.68], ["met5", 2370.6, 1586.68], ["met5", 1.0, 1627.48], ["met5", 2370.6, 1627.48],
-  ["met5", 1.0, 1668.28], ["met5", 2370.6, 1668.28],
+  ["met5", 1.0, 28.75], ["met5", 2359.4, 28.75], ["met5", 1.0, 69.55], ["met5", 2359.4, 69.55],
+  ["met5", 1.0, 110.35], ["met5", 2359.4, 110.35], ["met5", 1.0, 151.15], ["met5", 2359.4, 151.15],
+  ["met5", 1.0, 191.95], ["met5", 2359.4, 191.95], ["met5", 1.0, 232.75], ["met5", 2359.4, 232.75],
+  ["met5", 1.0, 273.55], ["met5", 2359.4, 273.55], ["met5", 1.0, 314.35], ["met5", 2359.4, 314.35],
+  ["met5", 1.0, 355.15], ["met5", 2359.4, 355.15], ["met5", 1.0, 395.95], ["met5", 2359.4, 395.95],
+  ["met5", 1.0, 436.75], ["met5", 2359.4, 436.75], ["met5", 1.0, 477.55], ["met5", 2359.4, 477.55],
+  ["met5", 1.0, 518.35], ["met5", 2359.4, 518.35], ["met5", 1.0, 559.15], ["met5", 2359.4, 559.15],
+  ["met5", 1.0, 599.95], ["met5", 2359.4, 599.95], ["met5", 1.0, 640.75], ["met5", 2359.4, 640.75],
+  ["met5", 1.0, 681.55], ["met5", 2359.4, 681.55], ["met5", 1.0, 722.35], ["met5", 2359.4, 722.35],
+  ["met5", 1.0, 763.15], ["met5", 2359.4, 763.15], ["met5", 1.0, 803.95], ["met5", 2359.4, 803.95],
+  ["met5", 1.0, 844.75], ["met5", 2359.4, 844.75], ["met5", 1.0, 885.55], ["met5", 2359.4, 885.55],
+  ["met5", 1.0, 926.35], ["met5", 2359.4, 926.35], ["met5", 1.0, 967.15], ["met5", 2359.4, 967.15],
+  ["met5", 1.0, 1007.95], ["met5", 2359.4, 1007.95], ["met5", 1.0, 1048.75], ["met5", 2359.4, 1048.75],
+  ["met5", 1.0, 1089.55], ["met5", 2359.4, 1089.55], ["met5", 1.0, 1130.35], ["met5", 2359.4, 1130.35],
+  ["met5", 1.0, 1171.15], ["met5", 2359.4, 1171.15], ["met5", 1.0, 1211.95], ["met5", 2359.4, 1211.95],
+  ["met5", 1.0, 1252.75], ["met5", 2359.4, 1252.75], ["met5", 1.0, 1293.55], ["met5", 2359.4, 1293.55],
+  ["met5", 1.0, 1334.35], ["met5", 2359.4, 1334.35], ["met5", 1.0, 1375.15], ["met5", 2359.4, 1375.15],
+  ["met5", 1.0, 1415.95], ["met5", 2359.4, 1415.95], ["met5", 1.0, 1456.75], ["met5", 2359.4, 1456.75],
+  ["met5", 1.0, 1497.55], ["met5", 2359.4, 1497.55], ["met5", 1.0, 1538.35], ["met5", 2359.4, 1538.35],
+  ["met5", 1.0, 1579.15], ["met5", 2359.4, 1579.15], ["met5", 1.0, 1619.95], ["met5", 2359.4, 1619.95],
+  ["met5", 1.0, 1660.75], ["met5", 2359.4, 1660.75],
 ]
 
 # SCAN
