@@ -39,8 +39,8 @@ to fail on a copy of the RTL with the reset of ``m_axis_tvalid`` removed.
 Figures
 -------
 
-These come from a run of .ci/run on a clean clone of commit fcf3bf7 (40 insert-buffer entries) (``signoff run --only
-lock,design,bench,mutants,coverage``).
+These come from a run of ``.ci/run`` on a clean clone of commit fcf3bf7, with 40
+insert-buffer entries.
 
 ================================  ==========  ===============
 Figure                            Bar         Measured

@@ -44,17 +44,7 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   record $summary "global route"
 
-  # ANTENNAS
-  # The SRAM inputs carry an antenna gate area in the run-time LEF copies, so their
-  # nets are protected too. The margin leaves room for the detailed routes.
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
-  global_connect
-  estimate_parasitics -global_routing
-  record $summary "antenna repair"
-
   # TIMING REPAIR ON GLOBAL ROUTES
-  # After the diodes, since their rerouting changes loads: repaired ahead of them, a
-  # nand2_1 was left driving 0.26 pF and the slow corner lost 5.6 ns.
   repair_design
   repair_timing -setup -repair_tns 100 -setup_margin 0.05
   repair_timing -hold -hold_margin 0.05
@@ -65,6 +55,17 @@ if {$step eq "global"} {
   global_connect
   estimate_parasitics -global_routing
   record $summary "global route repair"
+
+  # ANTENNAS
+  # The SRAM inputs carry an antenna gate area in the run-time LEF copies, so their
+  # nets are protected too. The margin leaves room for the detailed routes. The
+  # diodes' rerouting moves the slack again (on the first placement a nand2_1 was left
+  # driving 0.26 pF); a repair after it stopped with EST-0104, so what remains is left
+  # to the routed database's own repair round (flow/eco.tcl).
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+  global_connect
+  estimate_parasitics -global_routing
+  record $summary "antenna repair"
   check_antennas -report_file $reports/antenna_grt.rpt
 
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
