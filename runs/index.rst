@@ -18,3 +18,23 @@ fast corner. A dash means the stage did not produce the figure.
      - DRC
      - Cell area (um2)
      - Record
+   * - trial-place-1
+     - 4f9f374
+     - detailed placement
+     - -0.055
+     - -0.055
+     - 0.081 (slow corner)
+     - -
+     - -
+     - 424,500 after scan
+     - trial_place_1
+   * - trial-place-2
+     - 929a240
+     - detailed placement
+     - +0.074
+     - 0
+     - 0.088 (slow corner)
+     - -
+     - -
+     - 409,195 after scan
+     - trial_place_2
