@@ -19,7 +19,7 @@ fast corner. A dash means the stage did not produce the figure.
      - Cell area (um2)
      - Record
    * - trial-place-1
-     - 4f9f374
+     - fcf3bf7
      - detailed placement
      - -0.055
      - -0.055
