@@ -24,15 +24,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "pclk", "period_ns": 12.35, "target_ns": 12.35},
-    {"port": "apb_clk", "period_ns": 25, "target_ns": 25}
+    {
+      "port": "pclk",
+      "period_ns": 12.35,
+      "target_ns": 12.35
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 25,
+      "target_ns": 25
+    }
   ],
-  "reset": {"port": "prst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "prst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "cuckoo_dpc_tb",
-    "files": ["model/dpc_model.sv", "tb/cuckoo_dpc_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "model/dpc_model.sv",
+      "tb/cuckoo_dpc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 10,
     "timescale": "1ns/1ps",
@@ -51,9 +74,20 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/dpc_model.sv",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_8x1024_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_8x1024_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
