@@ -178,12 +178,16 @@ The new SRAM release has no 1024x32 macro, so the line store is built from six
 ==========  ==============================  ====================================================
 Store       Address                         Word
 ==========  ==============================  ====================================================
-Line store  bank beat[0], word beat[9:1]    {row y-1 lanes 3 to 0, row y-2 lanes 3 to 0}, 96 bits,
-                                            with [31:0] in m0, [63:32] in m1 and [95:64] in m2
+Line store  bank beat[0], word beat[9:1]    lane k in [24k+23:24k] as {row y-1, row y-2}, 96
+                                            bits, with [31:0] in m0, [63:32] in m1 and [95:64]
+                                            in m2
 Flag store  beat[9:0]                       {flags of row y-1 [3:0], flags of row y-2 [3:0]}
 ==========  ==============================  ====================================================
 
 The line-store macros use port 0 alone, and their port 1 is tied off in ``dpc_linestore``.
+Each lane's two rows lie side by side in the word, so lane 0 comes from column m0, lane 3 from
+m2, and lanes 1 and 2 from two neighbouring columns. A lane's registers can then be placed near
+its own macros in band 1, which keeps the lanes' gated clock nets short.
 Consecutive beats alternate banks. In a continuous row a beat is read at one edge and written back,
 as {row y, row y-1}, three edges later. The read of that edge is for beat b+3, in the other bank,
 so no bank sees a read and a write in the same cycle. A gap inside a row breaks the alternation,

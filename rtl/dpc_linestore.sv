@@ -74,8 +74,13 @@ module dpc_linestore (
   logic [95:0] push_data;
   logic [7:0]  push_flags;
 
+  // Each lane's two rows lie side by side in the word, so lane 0 reads from column 0 and
+  // lane 3 from column 2, and each lane's registers can stay near its own macros.
   assign push = s3_valid & ~s3_virtual;
-  assign push_data = {s3_pix0, s3_pix1};
+  for (genvar lane = 0; lane < 4; lane++) begin : g_push
+    assign push_data[24 * lane +: 12] = s3_pix1[12 * lane +: 12];
+    assign push_data[24 * lane + 12 +: 12] = s3_pix0[12 * lane +: 12];
+  end
   assign push_flags = {s3_flags, s3_flag1};
   assign issue = head_valid & ~(s1_valid & (s1_beat[0] == head_beat[0]));
 
@@ -249,6 +254,14 @@ module dpc_linestore (
 
   assign read_word = s2_beat[0] ? bank1_dout : bank0_dout;
 
+  logic [47:0] read_row1;
+  logic [47:0] read_row2;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_read
+    assign read_row1[12 * lane +: 12] = read_word[24 * lane + 12 +: 12];
+    assign read_row2[12 * lane +: 12] = read_word[24 * lane +: 12];
+  end
+
   always_ff @(posedge pclk) begin
     s3_row <= s2_row;
     s3_beat <= s2_beat;
@@ -256,8 +269,8 @@ module dpc_linestore (
     s3_last <= s2_last;
     s3_virtual <= s2_virtual;
     s3_pix0 <= s2_pix;
-    s3_pix1 <= read_word[95:48];
-    s3_pix2 <= read_word[47:0];
+    s3_pix1 <= read_row1;
+    s3_pix2 <= read_row2;
     s3_flag1 <= flags_dout[7:4];
     s3_flag2 <= flags_dout[3:0];
   end
