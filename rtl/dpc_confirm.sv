@@ -40,9 +40,11 @@ module dpc_confirm #(
   output logic [2:0]  table_full_count
 );
 
-  localparam int STORE_DEPTH = INSERT_DEPTH + 1;
-  localparam int POINTER_WIDTH = $clog2(STORE_DEPTH);
-  localparam int OCCUPANCY_WIDTH = $clog2(STORE_DEPTH + 1);
+  localparam int BANK_DEPTH = (INSERT_DEPTH + 4) / 4;
+  localparam int STORE_DEPTH = 4 * BANK_DEPTH;
+  localparam int WORD_WIDTH = $clog2(BANK_DEPTH);
+  localparam int POINTER_WIDTH = WORD_WIDTH + 2;
+  localparam int OCCUPANCY_WIDTH = $clog2(INSERT_DEPTH + 2);
 
   logic       hold;
   logic [2:0] threshold;
@@ -143,7 +145,7 @@ module dpc_confirm #(
   logic [3:0]       new_want;
   logic [3:0]       carry_promote;
   logic [3:0]       lane_drop;
-  logic [3:0][27:0] lane_word;
+  logic [3:0][3:0]  lane_tag;         // counter and polarity of each lane's entry
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_rule
     logic       detected;
@@ -158,7 +160,7 @@ module dpc_confirm #(
     assign carry_promote[lane] = counter < threshold && next_counter == threshold;
     assign lane_drop[lane] = c2_entry[lane] && !carry_want[lane];
     assign new_want[lane] = detected && !match && !c2_flag[lane];
-    assign lane_word[lane] = {match ? next_counter : 3'd1, c2_hot[lane], c2_row, c2_beat, 2'(lane)};
+    assign lane_tag[lane] = {match ? next_counter : 3'd1, c2_hot[lane]};
   end
 
   // Old entries retired up to and including each lane
@@ -175,7 +177,9 @@ module dpc_confirm #(
   logic [3:0]      c3_carry_promote;
   logic [3:0][3:0] c3_retired;       // old entries retired up to and including each lane
   logic [2:0]      c3_drops;
-  logic [3:0][27:0] c3_word;
+  logic [3:0][3:0] c3_tag;
+  logic [11:0]     c3_row;
+  logic [9:0]      c3_beat;
 
   always_ff @(posedge pclk or negedge prst_sync_n) begin
     if (!prst_sync_n) begin
@@ -192,7 +196,9 @@ module dpc_confirm #(
     c3_retired <= c2_valid ? retired : '0;
     c3_drops <= c2_valid ? 3'(c2_behind + 3'(lane_drop[0]) + 3'(lane_drop[1])
                               + 3'(lane_drop[2]) + 3'(lane_drop[3])) : 3'd0;
-    c3_word <= lane_word;
+    c3_tag <= lane_tag;
+    c3_row <= c2_row;
+    c3_beat <= c2_beat;
   end
 
   // ACCEPTANCE (C3)
@@ -325,19 +331,22 @@ module dpc_confirm #(
   end
 
   // INSERT BUFFER STORE (C4)
-  // The store holds one entry more than INSERT_DEPTH because it is written a cycle after
-  // acceptance, so its writes to the table may trail the accounting above by one entry.
-  logic [3:0]                     c4_accept;
-  logic [3:0][27:0]               c4_word;
-  logic [2:0]                     c4_total;
-  logic [3:0][27:0]               slot_word;
-  logic [POINTER_WIDTH-1:0]       store_write;
-  logic [POINTER_WIDTH-1:0]       store_read;
-  logic [OCCUPANCY_WIDTH-1:0]     store_count;
-  logic [27:0]                    store [STORE_DEPTH];
-  logic [STORE_DEPTH-1:0]         write_position;
-  logic                           store_drain;
-  logic                           store_clock;
+  // The store holds at least one entry more than INSERT_DEPTH because it is written a cycle
+  // after acceptance, so its writes to the table may trail the accounting above by one entry.
+  // Entry j sits in bank j mod 4 at word j / 4, so the entries of one cycle fall into
+  // different banks and every bank takes at most one word per cycle.
+  logic [3:0]               c4_accept;
+  logic [3:0][3:0]          c4_tag;
+  logic [11:0]              c4_row;
+  logic [9:0]               c4_beat;
+  logic [2:0]               c4_total;
+  logic [POINTER_WIDTH-1:0] store_write;
+  logic [POINTER_WIDTH-1:0] store_read;
+  logic [WORD_WIDTH-1:0]    write_word;
+  logic [WORD_WIDTH-1:0]    write_word_next;
+  logic [WORD_WIDTH-1:0]    read_word;
+  logic [3:0][27:0]         bank_read;
+  logic                     store_drain;
 
   always_ff @(posedge pclk or negedge prst_sync_n) begin
     if (!prst_sync_n) begin
@@ -353,56 +362,65 @@ module dpc_confirm #(
   end
 
   always_ff @(posedge pclk) begin
-    c4_word <= c3_word;
+    c4_tag <= c3_tag;
+    c4_row <= c3_row;
+    c4_beat <= c3_beat;
   end
 
-  // Pack accepted lanes into consecutive slots
+  // Bank of each accepted lane
   logic [3:0][1:0] lane_slot;
+  logic [3:0][1:0] lane_bank;
 
   assign lane_slot[0] = 2'd0;
   assign lane_slot[1] = 2'(c4_accept[0]);
   assign lane_slot[2] = 2'(c4_accept[0]) + 2'(c4_accept[1]);
   assign lane_slot[3] = 2'(c4_accept[0]) + 2'(c4_accept[1]) + 2'(c4_accept[2]);
 
-  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
-    logic [3:0] source;
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_bank
+    assign lane_bank[lane] = store_write[1:0] + lane_slot[lane];
+  end
+
+  assign write_word = store_write[POINTER_WIDTH-1:2];
+  assign write_word_next = (write_word == WORD_WIDTH'(BANK_DEPTH - 1)) ? '0 : write_word + 1'b1;
+  assign read_word = store_read[POINTER_WIDTH-1:2];
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    logic [3:0]                  source;          // lane written here, one-hot
+    logic                        write_enable;
+    logic [WORD_WIDTH-1:0]       write_index;
+    logic [3:0]                  write_tag;
+    logic [27:0]                 write_data;
+    logic [BANK_DEPTH-1:0][27:0] store;
+    logic                        store_clock;
+
     for (genvar lane = 0; lane < 4; lane++) begin : g_source
-      assign source[lane] = c4_accept[lane] && lane_slot[lane] == 2'(slot);
+      assign source[lane] = c4_accept[lane] && lane_bank[lane] == 2'(bank);
     end
-    assign slot_word[slot] = ({28{source[0]}} & c4_word[0]) | ({28{source[1]}} & c4_word[1])
-                             | ({28{source[2]}} & c4_word[2]) | ({28{source[3]}} & c4_word[3]);
-  end
 
-  always_comb begin
-    for (int i = 0; i < STORE_DEPTH; i++) begin
-      write_position[i] = store_write == POINTER_WIDTH'(i);
-    end
-  end
+    assign write_enable = |source;
+    assign write_tag = ({4{source[0]}} & c4_tag[0]) | ({4{source[1]}} & c4_tag[1])
+                       | ({4{source[2]}} & c4_tag[2]) | ({4{source[3]}} & c4_tag[3]);
+    assign write_data = {write_tag, c4_row, c4_beat, source[2] || source[3], source[1] || source[3]};
 
-  dpc_clock_gate u_store_gate (
-    .clk        (pclk),
-    .enable     (c4_total != 3'd0),
-    .test_enable(test_enable),
-    .gated_clk  (store_clock)
-  );
+    // Banks below the pointer's bank take the next word
+    assign write_index = (store_write[1:0] > 2'(bank)) ? write_word_next : write_word;
 
-  // Entry i takes slot s when the write pointer stands s places before it
-  for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_store
-    logic [3:0] take;
-    for (genvar slot = 0; slot < 4; slot++) begin : g_take
-      assign take[slot] = write_position[(i - slot + STORE_DEPTH) % STORE_DEPTH] && 3'(slot) < c4_total;
-    end
+    dpc_clock_gate u_store_gate (
+      .clk        (pclk),
+      .enable     (write_enable),
+      .test_enable(test_enable),
+      .gated_clk  (store_clock)
+    );
+
     always_ff @(posedge store_clock) begin
-      if (take[0]) begin
-        store[i] <= slot_word[0];
-      end else if (take[1]) begin
-        store[i] <= slot_word[1];
-      end else if (take[2]) begin
-        store[i] <= slot_word[2];
-      end else if (take[3]) begin
-        store[i] <= slot_word[3];
+      for (int index = 0; index < BANK_DEPTH; index++) begin
+        if (write_enable && write_index == WORD_WIDTH'(index)) begin
+          store[index] <= write_data;
+        end
       end
     end
+
+    assign bank_read[bank] = store[read_word];
   end
 
   function automatic logic [POINTER_WIDTH-1:0] advance(
@@ -417,21 +435,19 @@ module dpc_confirm #(
     advance = sum[POINTER_WIDTH-1:0];
   endfunction
 
-  assign store_drain = store_count != '0;
+  // The store never holds more than INSERT_DEPTH entries between edges, so equal pointers mean empty
+  assign store_drain = store_write != store_read;
 
   always_ff @(posedge pclk or negedge prst_sync_n) begin
     if (!prst_sync_n) begin
       store_write <= '0;
       store_read <= '0;
-      store_count <= '0;
     end else if (table_discard) begin
       store_write <= '0;
       store_read <= '0;
-      store_count <= '0;
     end else begin
       store_write <= advance(store_write, c4_total);
       store_read <= advance(store_read, 3'(store_drain));
-      store_count <= store_count - OCCUPANCY_WIDTH'(store_drain) + OCCUPANCY_WIDTH'(c4_total);
     end
   end
 
@@ -470,12 +486,12 @@ module dpc_confirm #(
 
   always_ff @(posedge pclk) begin
     if (store_drain) begin
-      table_din0 <= {4'h0, store[store_read]};
+      table_din0 <= {4'h0, bank_read[store_read[1:0]]};
     end
   end
 
   assign insert_idle = !c2_valid && !c3_valid && c4_total == 3'd0 && !drain
-                       && store_count == '0 && table_csb0;
+                       && !store_drain && table_csb0;
 
   // PORT 1 READS, round robin between the old list and the confirmed list
   logic [8:0]  old_pointer;
