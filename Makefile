@@ -1,7 +1,7 @@
 include flow/config.mk
 
 export TOP BUILD_DIR NUM_CORES RTL_FILES FUNC_SDC SYNTH_PERIOD_NS
-export DIE_WIDTH DIE_HEIGHT CORE_MARGIN BAND1_SHARE APB_PIN_START INPUT_REGION_WIDTH PLACE_DENSITY
+export DIE_WIDTH DIE_HEIGHT CORE_MARGIN BAND1_SHARE APB_PIN_START INPUT_REGION_WIDTH PLACE_DENSITY PAD_UNITS PAD_SITES
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER GPL_TIMING_DRIVEN
 
 B := $(BUILD_DIR)
@@ -49,7 +49,7 @@ $(B)/2_floorplan.odb: $(B)/floorplan.stamp
 	$(call run,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
 
 $(B)/global_place.stamp: $(B)/2_floorplan.odb FORCE
-	$(call stamp,$< flow/load.tcl flow/global_place.tcl flow/scan.tcl $(FUNC_SDC) $(SETUP),$(PLACE_DENSITY) $(GPL_TIMING_DRIVEN))
+	$(call stamp,$< flow/load.tcl flow/global_place.tcl flow/scan.tcl $(FUNC_SDC) $(SETUP),$(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(PAD_UNITS) $(PAD_SITES))
 
 $(B)/3_1_global_place.odb: $(B)/global_place.stamp
 	$(call run,3_1_global_place,$(OPENROAD) flow/global_place.tcl)

@@ -372,6 +372,12 @@ counted in INSERT_OVERFLOWS, and a later entry of the row is accepted if there i
 new entry is checked against the committed count first, so one that meets both limits counts only
 in TABLE_FULL_DROPS. Detection beats of a continuous row reach the buffer one a cycle.
 
+The buffer's store is four interleaved banks of ceil((``INSERT_DEPTH`` + 1)/4) words, 36 entries at
+a depth of 32. Entry j lies in bank j mod 4, so the entries accepted in one cycle go to different
+banks and each bank takes at most one word a cycle, through a single select of the four lanes. The
+drain reads one bank. The accounting above stays on ``INSERT_DEPTH``, and the extra words only
+cover the cycle between acceptance and the store write.
+
 The two read streams of the old half, the old-list FIFO of the confirmation and the
 confirmed-list FIFO of the merge, share port 1 of ``u_table`` in round robin.
 

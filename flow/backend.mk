@@ -86,7 +86,7 @@ check-clock: $(BE)/6_final.gds
 # SIGN-OFF
 # The whole run reads the final files named in the configuration.
 signoff: $(BE)/6_final.gds
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT); status=$$?; \
+	signoff run signoff/$(TOP).toml -j $(BACKEND_THREADS) --out $(SIGNOFF_OUT); status=$$?; \
 	BUILD_DIR=$(BE) CHECK_DB=$(BE)/6_final.odb $(OPENROAD) tests/clock/check_clock_tree.tcl || status=1; \
 	exit $$status
 

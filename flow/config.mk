@@ -9,15 +9,17 @@ SYNTH_PERIOD_NS = 12.35
 
 # FLOORPLAN
 # 1.4:1, sized by make outline for 45% starting utilization over the placeable area
-DIE_WIDTH ?= 2360.4
-DIE_HEIGHT ?= 1686.0
+DIE_WIDTH ?= 2349.2
+DIE_HEIGHT ?= 1678.0
 CORE_MARGIN = 10.88
-BAND1_SHARE ?= 0.55
+BAND1_SHARE ?= 0.45
 APB_PIN_START ?= 0.82
 INPUT_REGION_WIDTH ?= 240
 
 # PLACEMENT
 PLACE_DENSITY ?= 0.55
+PAD_UNITS ?= u_input u_confirm
+PAD_SITES ?= 2
 GPL_TIMING_DRIVEN ?= 0
 
 # ROUTING

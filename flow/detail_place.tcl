@@ -39,6 +39,9 @@ write_db $::env(BUILD_DIR)/3_2_resized.odb
 # Legalization moves cells up to 200 um, so slew is repaired again after it, with
 # a margin for the small moves of the last legalization.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+foreach unit $::env(PAD_UNITS) {
+  set_placement_padding -instances [get_cells $unit/*] -left $::env(PAD_SITES) -right $::env(PAD_SITES)
+}
 detailed_placement
 estimate_parasitics -placement
 repair_electrical

@@ -3,6 +3,13 @@ source flow/load.tcl
 source flow/scan.tcl
 read_constraints $::env(FUNC_SDC)
 
+# UNIT PADDING
+# Units whose wiring is denser than their area get free sites beside each cell, so
+# the placer spreads them over more tracks.
+foreach unit $::env(PAD_UNITS) {
+  set_placement_padding -instances [get_cells $unit/*] -left $::env(PAD_SITES) -right $::env(PAD_SITES)
+}
+
 # GLOBAL PLACEMENT
 # The scan enable is constant in functional mode and gets its own tree below.
 set_dont_touch [get_nets scan_en]

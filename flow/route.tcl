@@ -79,9 +79,7 @@ if {$step eq "global"} {
   if {[info exists ::env(DROUTE_END_ITER)]} {
     lappend route_options -droute_end_iter $::env(DROUTE_END_ITER)
   }
-  detailed_route {*}$route_options -output_drc $reports/route_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -verbose 1
+  detailed_route {*}$route_options -output_drc $reports/route_drc.rpt -verbose 1
   check_antennas -report_file $reports/antenna_route.rpt
   write_db $::env(BACKEND_DIR)/5_2_route.odb.tmp
   file rename -force $::env(BACKEND_DIR)/5_2_route.odb.tmp $::env(BACKEND_DIR)/5_2_route.odb

@@ -38,3 +38,33 @@ fast corner. A dash means the stage did not produce the figure.
      - -
      - 409,195 after scan
      - trial_place_2
+   * - backend-1 (placement of 06:51)
+     - f6a02cc
+     - global route, stopped
+     - +0.095 after the tree
+     - 0
+     - +0.049 (both corners)
+     - 292,710
+     - -
+     - -
+     - cts_stock_tree, global_route_overflow
+   * - backend-2 (placement of 07:32)
+     - f6a02cc
+     - global route and antenna repair
+     - -5.566
+     - -73.940
+     - -0.385 (both corners)
+     - 74,503
+     - -
+     - 514,100
+     - global_route_overflow
+   * - trial-place-3
+     - (this commit)
+     - detailed placement, global-route probe
+     - +0.002
+     - 0
+     - 0.079 (slow corner)
+     - 33,026
+     - -
+     - 390,512 after scan
+     - trial_place_3

@@ -1,5 +1,7 @@
 include = "signoff/cuckoo_dpc.limits.toml"
 design = "design.json"
+# 35,000 cells and nine SRAMs on 4 mm2: every tool gets four times its usual time.
+patience = 4
 
 [files]
 synth = "build/backend/1_synth.v"
@@ -117,50 +119,50 @@ reason = "registers are word-addressed, so address bits 1 and 0 are ignored, and
 # The source lists are printed by flow/power_sources.tcl from the floorplan database.
 [power]
 sources.VDD = [
-  ["met5", 1.0, 33.65], ["met5", 2359.4, 33.65], ["met5", 1.0, 74.45], ["met5", 2359.4, 74.45],
-  ["met5", 1.0, 115.25], ["met5", 2359.4, 115.25], ["met5", 1.0, 156.05], ["met5", 2359.4, 156.05],
-  ["met5", 1.0, 196.85], ["met5", 2359.4, 196.85], ["met5", 1.0, 237.65], ["met5", 2359.4, 237.65],
-  ["met5", 1.0, 278.45], ["met5", 2359.4, 278.45], ["met5", 1.0, 319.25], ["met5", 2359.4, 319.25],
-  ["met5", 1.0, 360.05], ["met5", 2359.4, 360.05], ["met5", 1.0, 400.85], ["met5", 2359.4, 400.85],
-  ["met5", 1.0, 441.65], ["met5", 2359.4, 441.65], ["met5", 1.0, 482.45], ["met5", 2359.4, 482.45],
-  ["met5", 1.0, 523.25], ["met5", 2359.4, 523.25], ["met5", 1.0, 564.05], ["met5", 2359.4, 564.05],
-  ["met5", 1.0, 604.85], ["met5", 2359.4, 604.85], ["met5", 1.0, 645.65], ["met5", 2359.4, 645.65],
-  ["met5", 1.0, 686.45], ["met5", 2359.4, 686.45], ["met5", 1.0, 727.25], ["met5", 2359.4, 727.25],
-  ["met5", 1.0, 768.05], ["met5", 2359.4, 768.05], ["met5", 1.0, 808.85], ["met5", 2359.4, 808.85],
-  ["met5", 1.0, 849.65], ["met5", 2359.4, 849.65], ["met5", 1.0, 890.45], ["met5", 2359.4, 890.45],
-  ["met5", 1.0, 931.25], ["met5", 2359.4, 931.25], ["met5", 1.0, 972.05], ["met5", 2359.4, 972.05],
-  ["met5", 1.0, 1012.85], ["met5", 2359.4, 1012.85], ["met5", 1.0, 1053.65], ["met5", 2359.4, 1053.65],
-  ["met5", 1.0, 1094.45], ["met5", 2359.4, 1094.45], ["met5", 1.0, 1135.25], ["met5", 2359.4, 1135.25],
-  ["met5", 1.0, 1176.05], ["met5", 2359.4, 1176.05], ["met5", 1.0, 1216.85], ["met5", 2359.4, 1216.85],
-  ["met5", 1.0, 1257.65], ["met5", 2359.4, 1257.65], ["met5", 1.0, 1298.45], ["met5", 2359.4, 1298.45],
-  ["met5", 1.0, 1339.25], ["met5", 2359.4, 1339.25], ["met5", 1.0, 1380.05], ["met5", 2359.4, 1380.05],
-  ["met5", 1.0, 1420.85], ["met5", 2359.4, 1420.85], ["met5", 1.0, 1461.65], ["met5", 2359.4, 1461.65],
-  ["met5", 1.0, 1502.45], ["met5", 2359.4, 1502.45], ["met5", 1.0, 1543.25], ["met5", 2359.4, 1543.25],
-  ["met5", 1.0, 1584.05], ["met5", 2359.4, 1584.05], ["met5", 1.0, 1624.85], ["met5", 2359.4, 1624.85],
-  ["met5", 1.0, 1665.65], ["met5", 2359.4, 1665.65],
+  ["met5", 1.0, 26.12], ["met5", 2348.2, 26.12], ["met5", 1.0, 66.92], ["met5", 2348.2, 66.92],
+  ["met5", 1.0, 107.72], ["met5", 2348.2, 107.72], ["met5", 1.0, 148.52], ["met5", 2348.2, 148.52],
+  ["met5", 1.0, 189.32], ["met5", 2348.2, 189.32], ["met5", 1.0, 230.12], ["met5", 2348.2, 230.12],
+  ["met5", 1.0, 270.92], ["met5", 2348.2, 270.92], ["met5", 1.0, 311.72], ["met5", 2348.2, 311.72],
+  ["met5", 1.0, 352.52], ["met5", 2348.2, 352.52], ["met5", 1.0, 393.32], ["met5", 2348.2, 393.32],
+  ["met5", 1.0, 434.12], ["met5", 2348.2, 434.12], ["met5", 1.0, 474.92], ["met5", 2348.2, 474.92],
+  ["met5", 1.0, 515.72], ["met5", 2348.2, 515.72], ["met5", 1.0, 556.52], ["met5", 2348.2, 556.52],
+  ["met5", 1.0, 597.32], ["met5", 2348.2, 597.32], ["met5", 1.0, 638.12], ["met5", 2348.2, 638.12],
+  ["met5", 1.0, 678.92], ["met5", 2348.2, 678.92], ["met5", 1.0, 719.72], ["met5", 2348.2, 719.72],
+  ["met5", 1.0, 760.52], ["met5", 2348.2, 760.52], ["met5", 1.0, 801.32], ["met5", 2348.2, 801.32],
+  ["met5", 1.0, 842.12], ["met5", 2348.2, 842.12], ["met5", 1.0, 882.92], ["met5", 2348.2, 882.92],
+  ["met5", 1.0, 923.72], ["met5", 2348.2, 923.72], ["met5", 1.0, 964.52], ["met5", 2348.2, 964.52],
+  ["met5", 1.0, 1005.32], ["met5", 2348.2, 1005.32], ["met5", 1.0, 1046.12], ["met5", 2348.2, 1046.12],
+  ["met5", 1.0, 1086.92], ["met5", 2348.2, 1086.92], ["met5", 1.0, 1127.72], ["met5", 2348.2, 1127.72],
+  ["met5", 1.0, 1168.52], ["met5", 2348.2, 1168.52], ["met5", 1.0, 1209.32], ["met5", 2348.2, 1209.32],
+  ["met5", 1.0, 1250.12], ["met5", 2348.2, 1250.12], ["met5", 1.0, 1290.92], ["met5", 2348.2, 1290.92],
+  ["met5", 1.0, 1331.72], ["met5", 2348.2, 1331.72], ["met5", 1.0, 1372.52], ["met5", 2348.2, 1372.52],
+  ["met5", 1.0, 1413.32], ["met5", 2348.2, 1413.32], ["met5", 1.0, 1454.12], ["met5", 2348.2, 1454.12],
+  ["met5", 1.0, 1494.92], ["met5", 2348.2, 1494.92], ["met5", 1.0, 1535.72], ["met5", 2348.2, 1535.72],
+  ["met5", 1.0, 1576.52], ["met5", 2348.2, 1576.52], ["met5", 1.0, 1617.32], ["met5", 2348.2, 1617.32],
+  ["met5", 1.0, 1658.12], ["met5", 2348.2, 1658.12],
 ]
 sources.VSS = [
-  ["met5", 1.0, 28.75], ["met5", 2359.4, 28.75], ["met5", 1.0, 69.55], ["met5", 2359.4, 69.55],
-  ["met5", 1.0, 110.35], ["met5", 2359.4, 110.35], ["met5", 1.0, 151.15], ["met5", 2359.4, 151.15],
-  ["met5", 1.0, 191.95], ["met5", 2359.4, 191.95], ["met5", 1.0, 232.75], ["met5", 2359.4, 232.75],
-  ["met5", 1.0, 273.55], ["met5", 2359.4, 273.55], ["met5", 1.0, 314.35], ["met5", 2359.4, 314.35],
-  ["met5", 1.0, 355.15], ["met5", 2359.4, 355.15], ["met5", 1.0, 395.95], ["met5", 2359.4, 395.95],
-  ["met5", 1.0, 436.75], ["met5", 2359.4, 436.75], ["met5", 1.0, 477.55], ["met5", 2359.4, 477.55],
-  ["met5", 1.0, 518.35], ["met5", 2359.4, 518.35], ["met5", 1.0, 559.15], ["met5", 2359.4, 559.15],
-  ["met5", 1.0, 599.95], ["met5", 2359.4, 599.95], ["met5", 1.0, 640.75], ["met5", 2359.4, 640.75],
-  ["met5", 1.0, 681.55], ["met5", 2359.4, 681.55], ["met5", 1.0, 722.35], ["met5", 2359.4, 722.35],
-  ["met5", 1.0, 763.15], ["met5", 2359.4, 763.15], ["met5", 1.0, 803.95], ["met5", 2359.4, 803.95],
-  ["met5", 1.0, 844.75], ["met5", 2359.4, 844.75], ["met5", 1.0, 885.55], ["met5", 2359.4, 885.55],
-  ["met5", 1.0, 926.35], ["met5", 2359.4, 926.35], ["met5", 1.0, 967.15], ["met5", 2359.4, 967.15],
-  ["met5", 1.0, 1007.95], ["met5", 2359.4, 1007.95], ["met5", 1.0, 1048.75], ["met5", 2359.4, 1048.75],
-  ["met5", 1.0, 1089.55], ["met5", 2359.4, 1089.55], ["met5", 1.0, 1130.35], ["met5", 2359.4, 1130.35],
-  ["met5", 1.0, 1171.15], ["met5", 2359.4, 1171.15], ["met5", 1.0, 1211.95], ["met5", 2359.4, 1211.95],
-  ["met5", 1.0, 1252.75], ["met5", 2359.4, 1252.75], ["met5", 1.0, 1293.55], ["met5", 2359.4, 1293.55],
-  ["met5", 1.0, 1334.35], ["met5", 2359.4, 1334.35], ["met5", 1.0, 1375.15], ["met5", 2359.4, 1375.15],
-  ["met5", 1.0, 1415.95], ["met5", 2359.4, 1415.95], ["met5", 1.0, 1456.75], ["met5", 2359.4, 1456.75],
-  ["met5", 1.0, 1497.55], ["met5", 2359.4, 1497.55], ["met5", 1.0, 1538.35], ["met5", 2359.4, 1538.35],
-  ["met5", 1.0, 1579.15], ["met5", 2359.4, 1579.15], ["met5", 1.0, 1619.95], ["met5", 2359.4, 1619.95],
-  ["met5", 1.0, 1660.75], ["met5", 2359.4, 1660.75],
+  ["met5", 1.0, 21.22], ["met5", 2348.2, 21.22], ["met5", 1.0, 62.02], ["met5", 2348.2, 62.02],
+  ["met5", 1.0, 102.82], ["met5", 2348.2, 102.82], ["met5", 1.0, 143.62], ["met5", 2348.2, 143.62],
+  ["met5", 1.0, 184.42], ["met5", 2348.2, 184.42], ["met5", 1.0, 225.22], ["met5", 2348.2, 225.22],
+  ["met5", 1.0, 266.02], ["met5", 2348.2, 266.02], ["met5", 1.0, 306.82], ["met5", 2348.2, 306.82],
+  ["met5", 1.0, 347.62], ["met5", 2348.2, 347.62], ["met5", 1.0, 388.42], ["met5", 2348.2, 388.42],
+  ["met5", 1.0, 429.22], ["met5", 2348.2, 429.22], ["met5", 1.0, 470.02], ["met5", 2348.2, 470.02],
+  ["met5", 1.0, 510.82], ["met5", 2348.2, 510.82], ["met5", 1.0, 551.62], ["met5", 2348.2, 551.62],
+  ["met5", 1.0, 592.42], ["met5", 2348.2, 592.42], ["met5", 1.0, 633.22], ["met5", 2348.2, 633.22],
+  ["met5", 1.0, 674.02], ["met5", 2348.2, 674.02], ["met5", 1.0, 714.82], ["met5", 2348.2, 714.82],
+  ["met5", 1.0, 755.62], ["met5", 2348.2, 755.62], ["met5", 1.0, 796.42], ["met5", 2348.2, 796.42],
+  ["met5", 1.0, 837.22], ["met5", 2348.2, 837.22], ["met5", 1.0, 878.02], ["met5", 2348.2, 878.02],
+  ["met5", 1.0, 918.82], ["met5", 2348.2, 918.82], ["met5", 1.0, 959.62], ["met5", 2348.2, 959.62],
+  ["met5", 1.0, 1000.42], ["met5", 2348.2, 1000.42], ["met5", 1.0, 1041.22], ["met5", 2348.2, 1041.22],
+  ["met5", 1.0, 1082.02], ["met5", 2348.2, 1082.02], ["met5", 1.0, 1122.82], ["met5", 2348.2, 1122.82],
+  ["met5", 1.0, 1163.62], ["met5", 2348.2, 1163.62], ["met5", 1.0, 1204.42], ["met5", 2348.2, 1204.42],
+  ["met5", 1.0, 1245.22], ["met5", 2348.2, 1245.22], ["met5", 1.0, 1286.02], ["met5", 2348.2, 1286.02],
+  ["met5", 1.0, 1326.82], ["met5", 2348.2, 1326.82], ["met5", 1.0, 1367.62], ["met5", 2348.2, 1367.62],
+  ["met5", 1.0, 1408.42], ["met5", 2348.2, 1408.42], ["met5", 1.0, 1449.22], ["met5", 2348.2, 1449.22],
+  ["met5", 1.0, 1490.02], ["met5", 2348.2, 1490.02], ["met5", 1.0, 1530.82], ["met5", 2348.2, 1530.82],
+  ["met5", 1.0, 1571.62], ["met5", 2348.2, 1571.62], ["met5", 1.0, 1612.42], ["met5", 2348.2, 1612.42],
+  ["met5", 1.0, 1653.22], ["met5", 2348.2, 1653.22],
 ]
 
 # SCAN

@@ -10,7 +10,7 @@ as `cuckoo_dpc` on sky130_fd_sc_hd cells.
 
 ![Placed cuckoo_dpc: nine SRAM macros, band 1 with the four lanes (orange) and the window, band 2 with the input, merge and confirmation](doc/layout.png)
 
-The picture is the detailed placement of run `trial-place-2` (flow/layout_picture.py): macros
+The picture is the detailed placement of run `trial-place-3` (flow/layout_picture.py): macros
 dark, lanes orange, window yellow, line-store control red, merge blue, confirmation green, frame
 sequencer purple, APB registers pink, input cyan.
 
@@ -22,13 +22,13 @@ routed level, and the open items are listed below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| pclk period, ss_100C_1v60, 5% OCV | 12.35 ns | WNS +0.074 ns after placement, ideal clock | trial-place-2 |
+| pclk period, ss_100C_1v60, 5% OCV | 12.35 ns | WNS +0.002 ns after placement, ideal clock | trial-place-3 |
 | Pixels per clock, sustained | at least 4 | 4.0000 | bench `workload` |
 | Latency beyond one line period | exactly 16 clocks | 16 | bench `workload` |
-| Starting utilization | 45% | 45.3% | trial-place-2 |
-| Planned cells | about 35,000 | 48,286 synthesized (see below) | trial-place-2 |
+| Starting utilization | 45% | 45.1% | trial-place-3 |
+| Planned cells | about 35,000 | 44,888 synthesized (see below) | trial-place-3 |
 | Macros | nine, release shapes only | 8 x 32x512, 1 x 8x1024 | synthesis |
-| Die | 1.4:1, long side east-west | 2,360.4 x 1,686.0 um | trial-place-2 |
+| Die | 1.4:1, long side east-west | 2,349.2 x 1,678.0 um | trial-place-3 |
 | pclk insertion delay and skew | at most 3.5 ns and 0.6 ns | not yet measured | |
 | Hold at ff_n40C_1v95 | no violation | not yet measured on a routed layout | |
 | Static IR drop per rail | at most 3% | not yet measured | |
@@ -40,7 +40,9 @@ macros: confirmation 17,331 (most of it the insert buffer), merge 7,235, each la
 frame sequencer 3,711, APB registers 2,164, window 1,770, line store 1,671, input 1,046, output
 431. We set the insert buffer to 32 entries, its smallest accepted depth and the nearest the
 design comes to the planned 35,000 cells without cutting function. That gave 48,286 cells
-(confirmation 15,415), and the outline was sized again for 45%.
+(confirmation 15,415). Global routing then showed the insert-buffer store as the main source of
+overflow, so its store was split into four interleaved banks, which gave 44,888 cells
+(confirmation 11,580); the outline was sized again for 45%.
 
 ## Using it
 
