@@ -75,7 +75,8 @@ to S5 from a second review of the revised plan.
      - serious
      - A west channel of at least 60 um and north and east strips of at least 14 um, giving a
        first outline of about 2,270 x 1,620 um.
-     - placement run, runs/ record
+     - floorplan check in CI (west channel, strips, pin sides); placement runs trial-place-1 to
+       trial-place-3 and the global-route overflow record (west channel overflow still open)
    * - R9
      - One idle cycle inside every line delayed every later pixel to line period + 17, and g gap
        cycles left 56 - g cycles of blanking, too few to drain 48 entries for g of 9 or more.
@@ -89,14 +90,16 @@ to S5 from a second review of the revised plan.
      - minor
      - Utilization is measured over the bands and pockets only, and the outline grows to about
        2,270 x 1,620 um.
-     - placement run, runs/ record
+     - floorplan check in CI, which measures utilization by this definition (45.1% in
+       trial-place-3)
    * - R11
      - The flag-store read pins are over 600 um from band 1, with 27.6 fF of output load, so
        the half-cycle read could not be captured there with nothing but the bank select in the
        path.
      - minor
      - Repeaters are allowed on the path. The estimate closes at about 2.3 of 6.2 ns.
-     - placement run, runs/ record
+     - placement run trial-place-1: flag-store read through ten repeaters with 3.806 ns of slack
+       at the slow corner
    * - R12
      - The throughput figure reached 4 pixels per clock only when counted over whole frames.
      - minor
