@@ -152,4 +152,8 @@ to S5 from a second review of the revised plan.
      - serious
      - The whole merge, which holds the static-map access registers, resets synchronously on a
        copy of ``prst_n`` taken through two pclk flops with no asynchronous clear.
-     - bench run resets
+     - bench run resets (the map is used intact after each pclk reset; the SRAM model latches
+       a clean address, so it cannot show the hazard itself), and the structural check
+       ``tests/reset/check_map_reset.tcl`` in CI, which finds no register with an
+       asynchronous clear or set behind any input of the static map (it fails on the line
+       store, whose access registers have one)
