@@ -691,4 +691,7 @@ Figure                    Definition                                            
 Status
 ------
 
-The RTL is not yet frozen.
+The RTL is frozen at commit cf34491. The changes that led there came from reports of the
+first placements and global routes: the insert buffer at its smallest accepted depth of 32, each
+lane's rows side by side in the line-store word, and the insert-buffer store split into four
+banks. From here on an RTL change needs a reason from a report, a review or a failing test.

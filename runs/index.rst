@@ -68,3 +68,13 @@ fast corner. A dash means the stage did not produce the figure.
      - -
      - 390,512 after scan
      - trial_place_3
+   * - bk-3
+     - f875b1e
+     - clock tree, global route and repair
+     - +0.043
+     - 0
+     - -0.226 (both corners)
+     - 38,255
+     - -
+     - -
+     - bk_3

@@ -29,8 +29,8 @@ routed level, and the open items are listed below.
 | Planned cells | about 35,000 | 44,888 synthesized (see below) | trial-place-3 |
 | Macros | nine, release shapes only | 8 x 32x512, 1 x 8x1024 | synthesis |
 | Die | 1.4:1, long side east-west | 2,349.2 x 1,678.0 um | trial-place-3 |
-| pclk insertion delay and skew | at most 3.5 ns and 0.6 ns | not yet measured | |
-| Hold at ff_n40C_1v95 | no violation | not yet measured on a routed layout | |
+| pclk insertion delay and skew | at most 3.5 ns and 0.6 ns | 1.36 to 4.99 ns, skew 3.62 ns (missed) | bk-3 |
+| Hold, both corners | no violation | -0.226 ns after global-route repair, not yet routed | bk-3 |
 | Static IR drop per rail | at most 3% | not yet measured | |
 | Mutants, all and control | 85% and 70% | 26 of 30, 17 of 20 | CI run of fcf3bf7 |
 | Coverage, lines and branches | 90% each | 98.9%, 98.1% | CI run of fcf3bf7 |
@@ -71,6 +71,16 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make r
 
 ## Status
 
-The RTL is complete and passes its bench. It is not frozen yet. Open: clock tree, routing, GDS
-and a whole sign-off run; the flat-timing script does not apply, since the block is hardened
-flat as one level.
+The RTL is frozen at commit cf34491 (see the specification's Status section). Closed: the trial
+netlist, with the full RTL and bench, the figures above, mutants and coverage in CI, and placement
+at 12.35 ns within the period at the slow corner. Open, with their figures in runs/:
+
+- Clock tree. The trees built so far reach pclk insertion delays of 1.4 to 5.0 ns, a skew of
+  3.6 ns, against 3.5 ns and 0.6 ns (run bk-3, record cts_stock_tree). The gated branches of
+  each lane, the window and the insert buffer spread over the die.
+- Routing. Global route of the tree-built trial-place-3 ends with 38,255 overflowed tracks,
+  most of them on met1 and met2 at the lower-left corner and in band 2 (run bk-3). Detailed
+  routing, GDS and a whole `signoff run` have not been completed, so nothing is signed off.
+- Hold after global-route repair is -0.226 ns; setup is +0.043 ns (run bk-3).
+
+Flat timing across a hierarchy does not apply: the block is hardened flat as one level.
