@@ -19,7 +19,17 @@ The tree step's latency report at the slow corner, with placement parasitics::
       0.876   2.635 latency
               1.759 skew
 
-Both the insertion delay (at most 3.5 ns) and the skew (at most 0.6 ns) are missed. The
+The project's own check, ``tests/clock/check_clock_tree.tcl`` on 4_cts.odb, over the 7,514
+pclk registers and the macro clock pins::
+
+    pclk sinks 7514: insertion 3.662 to 4.986 ns, skew 1.324 ns
+    FAIL insertion delay 4.986 ns over 3.5 ns
+    FAIL skew 1.324 ns over 0.6 ns
+
+The six line-store macros are clocked within 0.129 ns of their capture registers, inside the
+0.2 ns the half-cycle read needs. Both the insertion delay (at most 3.5 ns) and the skew (at
+most 0.6 ns) are missed; the tree report's wider spread above includes the clock gates' own
+pins. The
 latest sink, ``u_merge/static_read_data``, sits in band 2 beside the pclk pin, so the
 latency comes from the depth of the tree and not from distance. The cause recorded for the
 earlier trees (cts_stock_tree) still holds: the registers behind each clock gate are spread
@@ -67,7 +77,9 @@ between the bands are not the limit.
 What is open
 ------------
 
-Detailed routing was not started from this database in this run. The clock tree needs a
+On the global-routed database the sign-off checks size, structure, placement, grid, macros
+and crossings pass (``signoff run --only`` on a scratch configuration that names it). A
+detailed route of this database, capped at two iterations, was started after this record. The clock tree needs a
 structure of its own (the plan's trunk up the west channel and along band 1, with each
 gate placed at the centre of its registers and its registers kept together), and the
 routing needs the lower-left corner and band 2 relieved before detailed routing can be

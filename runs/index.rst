@@ -39,7 +39,7 @@ fast corner. A dash means the stage did not produce the figure.
      - 409,195 after scan
      - trial_place_2
    * - backend-1 (placement of 06:51)
-     - f6a02cc
+     - 4f9f374 (RTL; flow scripts not yet committed)
      - global route, stopped
      - +0.095 after the tree
      - 0
@@ -49,7 +49,7 @@ fast corner. A dash means the stage did not produce the figure.
      - -
      - cts_stock_tree, global_route_overflow
    * - backend-2 (placement of 07:32)
-     - f6a02cc
+     - 4f9f374 (RTL; flow scripts not yet committed)
      - global route and antenna repair
      - -5.566
      - -73.940
@@ -78,3 +78,13 @@ fast corner. A dash means the stage did not produce the figure.
      - -
      - -
      - bk_3
+   * - backend-3 (placement of 07:32)
+     - 4f9f374 (RTL; flow scripts not yet committed)
+     - detailed route, iteration 0, stopped
+     - -
+     - -
+     - -
+     - 74,503
+     - 581,008
+     - 514,100
+     - detailed_route_first_pass

@@ -29,7 +29,7 @@ routed level, and the open items are listed below.
 | Planned cells | about 35,000 | 44,888 synthesized (see below) | trial-place-3 |
 | Macros | nine, release shapes only | 8 x 32x512, 1 x 8x1024 | synthesis |
 | Die | 1.4:1, long side east-west | 2,349.2 x 1,678.0 um | trial-place-3 |
-| pclk insertion delay and skew | at most 3.5 ns and 0.6 ns | 1.36 to 4.99 ns, skew 3.62 ns (missed) | bk-3 |
+| pclk insertion delay and skew | at most 3.5 ns and 0.6 ns | 3.66 to 4.99 ns, skew 1.32 ns (missed; own script, placement parasitics) | bk-3 |
 | Hold, both corners | no violation | -0.226 ns after global-route repair, not yet routed | bk-3 |
 | Static IR drop per rail | at most 3% | not yet measured | |
 | Mutants, all and control | 85% and 70% | 26 of 30, 17 of 20 | CI run of fcf3bf7 |
@@ -75,12 +75,16 @@ The RTL is frozen at commit cf34491 (see the specification's Status section). Cl
 netlist, with the full RTL and bench, the figures above, mutants and coverage in CI, and placement
 at 12.35 ns within the period at the slow corner. Open, with their figures in runs/:
 
-- Clock tree. The trees built so far reach pclk insertion delays of 1.4 to 5.0 ns, a skew of
-  3.6 ns, against 3.5 ns and 0.6 ns (run bk-3, record cts_stock_tree). The gated branches of
-  each lane, the window and the insert buffer spread over the die.
+- Clock tree. The tree of run bk-3 gives pclk insertion delays of 3.66 to 4.99 ns and a skew
+  of 1.32 ns over all registers, against 3.5 ns and 0.6 ns (tests/clock/check_clock_tree.tcl,
+  placement parasitics); the line-store macros are within 0.13 ns of their capture registers.
+  The gated branches of each lane, the window and the insert buffer spread over a band, so each
+  needs die-wide levels of its own (records cts_stock_tree and bk_3).
 - Routing. Global route of the tree-built trial-place-3 ends with 38,255 overflowed tracks,
   most of them on met1 and met2 at the lower-left corner and in band 2 (run bk-3). Detailed
   routing, GDS and a whole `signoff run` have not been completed, so nothing is signed off.
+  signoff/pending lists the open items with their figures. On the global-routed database of
+  bk-3 the sign-off checks size, structure, placement, grid, macros and crossings pass.
 - Hold after global-route repair is -0.226 ns; setup is +0.043 ns (run bk-3).
 
 Flat timing across a hierarchy does not apply: the block is hardened flat as one level.
