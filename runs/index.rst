@@ -88,3 +88,13 @@ fast corner. A dash means the stage did not produce the figure.
      - 581,008
      - 514,100
      - detailed_route_first_pass
+   * - clone-400, clone-250
+     - ebecc2f
+     - clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - cts_gate_tiles
