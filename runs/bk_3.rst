@@ -77,8 +77,11 @@ between the bands are not the limit.
 What is open
 ------------
 
-On the global-routed database the sign-off checks size, structure, placement, grid, macros
-and crossings pass (``signoff run --only`` on a scratch configuration that names it). A
+On the global-routed database the sign-off checks size, structure, placement, grid, macros,
+crossings, equiv, rtl and gatesim pass (``signoff run --only`` on a scratch configuration that
+names it; gatesim ran all twenty runs on the synthesized and the placed netlist in 214 s, equiv
+and rtl compared in functional mode). The timing checks, antenna and extraction need routed
+wires and stopped with "extraction found no routed net". A
 detailed route of this database, capped at two iterations, was started after this record. The clock tree needs a
 structure of its own (the plan's trunk up the west channel and along band 1, with each
 gate placed at the centre of its registers and its registers kept together), and the

@@ -84,7 +84,8 @@ at 12.35 ns within the period at the slow corner. Open, with their figures in ru
   most of them on met1 and met2 at the lower-left corner and in band 2 (run bk-3). Detailed
   routing, GDS and a whole `signoff run` have not been completed, so nothing is signed off.
   signoff/pending lists the open items with their figures. On the global-routed database of
-  bk-3 the sign-off checks size, structure, placement, grid, macros and crossings pass.
+  bk-3 the sign-off checks size, structure, placement, grid, macros, crossings, equiv,
+  rtl and gatesim pass.
 - Hold after global-route repair is -0.226 ns; setup is +0.043 ns (run bk-3).
 
 Flat timing across a hierarchy does not apply: the block is hardened flat as one level.
