@@ -56,9 +56,9 @@ foreach macro [dict keys [dict get $macro_libs slow]] {
   lappend gds_files $sram_dir/gds/$macro.gds
 }
 exec klayout -zz -rd design_name=$::env(TOP) -rd in_def=$out/6_final.def -rd in_files=[join $gds_files " "] \
-  -rd seal_file= -rd layer_map= -rd out_file=$out/6_final.gds.tmp -rd tech_file=$out/klayout.lyt \
+  -rd seal_file= -rd layer_map= -rd out_file=$out/6_final.part.gds -rd tech_file=$out/klayout.lyt \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
-file rename -force $out/6_final.gds.tmp $out/6_final.gds
+file rename -force $out/6_final.part.gds $out/6_final.gds
 
 # REPORTS
 estimate_parasitics -placement
