@@ -87,3 +87,18 @@ structure of its own (the plan's trunk up the west channel and along band 1, wit
 gate placed at the centre of its registers and its registers kept together), and the
 routing needs the lower-left corner and band 2 relieved before detailed routing can be
 expected to finish clean.
+
+Detailed route
+--------------
+
+The detailed route of this database (``DROUTE_END_ITER=2``, 12 threads) did not converge::
+
+    iteration 0   Number of violations = 270340   (shorts: met1 117,698, met2 59,182, met3 34,924)
+    iteration 1   Number of violations = 291189   (shorts: met1 147,143, met2 64,249, met3 25,502)
+
+Iteration 0 took 25 minutes and iteration 1 about as long. Against the first detailed route
+(581,008 after iteration 0) the count halved, in line with the global-route overflow
+(74,503 to 38,255), and the shorts sit on met1 and met2 where the overflow was. The layout
+is far from routable at this density on met1 to met4: the overflow must come down to a few
+hundred tracks at global route before detailed routing is worth running, as the flow's own
+rule says.
