@@ -98,3 +98,13 @@ fast corner. A dash means the stage did not produce the figure.
      - -
      - -
      - cts_gate_tiles
+   * - bk-3 routed
+     - f875b1e
+     - detailed route (3 iterations), GDS, sign-off in parts
+     - -5.155
+     - -329.9
+     - -0.360 (ss)
+     - 38,255
+     - 287,659 (router), 32,828 (sign-off)
+     - 468,521
+     - signoff_bk3

@@ -30,8 +30,8 @@ routed level, and the open items are listed below.
 | Macros | nine, release shapes only | 8 x 32x512, 1 x 8x1024 | synthesis |
 | Die | 1.4:1, long side east-west | 2,349.2 x 1,678.0 um | trial-place-3 |
 | pclk insertion delay and skew | at most 3.5 ns and 0.6 ns | 3.66 to 4.99 ns, skew 1.32 ns (missed; own script, placement parasitics) | bk-3 |
-| Hold, both corners | no violation | -0.226 ns after global-route repair, not yet routed | bk-3 |
-| Static IR drop per rail | at most 3% | not yet measured | |
+| Setup and hold on the routed layout | no violation | setup -5.155 ns, hold -0.360 ns at ss (unfinished route) | bk-3 routed |
+| Static IR drop per rail | at most 3% | 0.34% (on an unfinished route) | bk-3 routed |
 | Mutants, all and control | 85% and 70% | 26 of 30, 17 of 20 | CI run of fcf3bf7 |
 | Coverage, lines and branches | 90% each | 98.9%, 98.1% | CI run of fcf3bf7 |
 
@@ -82,10 +82,12 @@ at 12.35 ns within the period at the slow corner. Open, with their figures in ru
   needs die-wide levels of its own (records cts_stock_tree and bk_3).
 - Routing. Global route of the tree-built trial-place-3 ends with 38,255 overflowed tracks,
   most of them on met1 and met2 at the lower-left corner and in band 2 (run bk-3). Detailed
-  routing, GDS and a whole `signoff run` have not been completed, so nothing is signed off.
+  routing of that placement ended at 287,659 router violations after three iterations; its
+  GDS was judged by `signoff run` in parts (record signoff_bk3): constraints, exceptions,
+  power (150.5 mW) and IR drop (0.34%) pass, while routing, antenna, slack, clocks and
+  electrical fail on the unfinished route. Nothing is signed off.
   signoff/pending lists the open items with their figures. On the global-routed database of
   bk-3 the sign-off checks size, structure, placement, grid, macros, crossings, equiv,
   rtl and gatesim pass.
-- Hold after global-route repair is -0.226 ns; setup is +0.043 ns (run bk-3).
 
 Flat timing across a hierarchy does not apply: the block is hardened flat as one level.
