@@ -42,12 +42,28 @@ Verdicts
    * - antenna
      - fail
      - 209 nets
+   * - lvs
+     - fail
+     - 1,026 shorts; 83,161 and 1,105 faults where metal touches met1 inside the SRAM outlines
    * - power
      - pass
      - 150.5 mW on the workload, of which 97.8 mW in the macros
    * - ir
      - pass
      - 0.34% (6.1 mV) static drop, with the chip grid at both ends of every met5 strap
+
+The LVS part of the decks run (1,096 s) failed on three items::
+
+    fail macro/sky130_sram_2kbyte_1rw1r_32x512_8: 83161 faults at the macro's edge:
+         a wire touches its inner met1 at (1156.45, 304.13) ...
+    fail macro/sky130_sram_1kbyte_1rw1r_8x1024_8: 1105 faults at the macro's edge
+    fail shorts: 1026 shorts: VDD [_03_/VPB (1710.51, 110.16)] with VSS ...
+
+The shorts follow the unfinished route. The macro-edge faults are a separate class: metal
+of the layout touches met1 inside the SRAM outlines, at places such as (1156.45, 304.13)
+inside the candidate table. Their source (the router, the met1 rails of the grid, or fill)
+has not been traced yet; it is the first item to read on the next routed database. The DRC
+part had not finished when this record was written.
 
 The worst setup path, ``u_input/period_count[0]`` to ``u_input/s1_beat[7]``, lies at the
 lower-left corner, where the route detoured around the shorts, and the slew misses cluster
