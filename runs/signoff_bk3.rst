@@ -42,6 +42,9 @@ Verdicts
    * - antenna
      - fail
      - 209 nets
+   * - drc
+     - fail
+     - 17 of 20 rules, all metal and via spacing or width of the route (m1.2 24,318)
    * - lvs
      - fail
      - 1,026 shorts; 83,161 and 1,105 faults where metal touches met1 inside the SRAM outlines
@@ -63,7 +66,9 @@ The shorts follow the unfinished route. The macro-edge faults are a separate cla
 of the layout touches met1 inside the SRAM outlines, at places such as (1156.45, 304.13)
 inside the candidate table. Their source (the router, the met1 rails of the grid, or fill)
 has not been traced yet; it is the first item to read on the next routed database. The DRC
-part had not finished when this record was written.
+part (1,306 s) failed 17 of 20 rules, all of them the unfinished route's metal spacing and
+width (m1.2 24,318, m2.2 13,661, m3.2 5,484, m1.7 3,863, m2.7 1,887, m4.2 824, ct.2 176 and
+smaller counts); the front-end layers raised nothing.
 
 The worst setup path, ``u_input/period_count[0]`` to ``u_input/s1_beat[7]``, lies at the
 lower-left corner, where the route detoured around the shorts, and the slew misses cluster

@@ -84,8 +84,8 @@ at 12.35 ns within the period at the slow corner. Open, with their figures in ru
   most of them on met1 and met2 at the lower-left corner and in band 2 (run bk-3). Detailed
   routing of that placement ended at 287,659 router violations after three iterations; its
   GDS was judged by `signoff run` in parts (record signoff_bk3): constraints, exceptions,
-  power (150.5 mW) and IR drop (0.34%) pass, while routing, antenna, slack, clocks and
-  electrical fail on the unfinished route. Nothing is signed off.
+  power (150.5 mW) and IR drop (0.34%) pass, while routing, antenna, slack, clocks,
+  electrical, DRC and LVS fail on the unfinished route. Nothing is signed off.
   signoff/pending lists the open items with their figures. On the global-routed database of
   bk-3 the sign-off checks size, structure, placement, grid, macros, crossings, equiv,
   rtl and gatesim pass.
