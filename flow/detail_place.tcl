@@ -2,6 +2,7 @@ set input_db $::env(BUILD_DIR)/3_1_global_place.odb
 source flow/load.tcl
 read_constraints $::env(FUNC_SDC)
 set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
 set summary [open $reports/place_summary.rpt w]
 
 proc record {stage} {

@@ -11,14 +11,17 @@ scan_replace
 # INPUT REGION
 # The input register and counters stay at the lower-left corner beside the pixel
 # pins, which the placer would otherwise pull towards the frame-end logic in the east.
-set input_region [odb::dbRegion_create $block input]
-$input_region setRegionType INCLUSIVE
-odb::dbBox_create $input_region [um $core_left] [um $core_bottom] \
-  [um [expr {$core_left + $::env(INPUT_REGION_WIDTH)}]] [um $band2_top]
-set input_group [odb::dbGroup_create $input_region input]
-foreach inst [$block getInsts] {
-  if {[string match u_input/* [$inst getName]]} {
-    $input_group addInst $inst
+# A width of 0 leaves the input unit to the placer.
+if {$::env(INPUT_REGION_WIDTH) > 0} {
+  set input_region [odb::dbRegion_create $block input]
+  $input_region setRegionType INCLUSIVE
+  odb::dbBox_create $input_region [um $core_left] [um $core_bottom] \
+    [um [expr {$core_left + $::env(INPUT_REGION_WIDTH)}]] [um $band2_top]
+  set input_group [odb::dbGroup_create $input_region input]
+  foreach inst [$block getInsts] {
+    if {[string match u_input/* [$inst getName]]} {
+      $input_group addInst $inst
+    }
   }
 }
 

@@ -18,6 +18,11 @@ set placement_options [list -density $::env(PLACE_DENSITY) -max_phi_coef 1.0]
 if {$::env(GPL_TIMING_DRIVEN)} {
   lappend placement_options -timing_driven
 }
+# Routability mode inflates the cells of the insert-buffer store, whose read
+# multiplexers need more tracks than their area gives.
+if {$::env(GPL_ROUTABILITY_DRIVEN)} {
+  lappend placement_options -routability_driven
+}
 global_placement {*}$placement_options
 
 # The input region has done its work once the cells are placed. The legalizer

@@ -22,10 +22,10 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 # MACROS
 # Rows from the top: line-store bank 0 (R0), band 1, bank 1 (MX) facing it, the
 # port 1 channel, then static map, candidate table and flag store (R0) on band 2.
-set west_channel 60.0
+set west_channel $::env(WEST_CHANNEL)
 set north_strip 14.0
 set east_strip_min 14.0
-set macro_gap 60.0
+set macro_gap $::env(MACRO_GAP)
 set port1_channel 60.0
 set halo 4.0
 set band1_share $::env(BAND1_SHARE)
@@ -137,3 +137,17 @@ foreach column {0 1} {
   channel $x1 $band2_top $x2 [expr {max($row3_top, $flags_top)}]
 }
 channel [lindex $column_x 0] [expr {min($row3_top, $flags_top)}] $macros_right $bank1_y
+# The north strip holds only the tie cells of bank 0's port 1; logic there could
+# reach band 1 only round the macros.
+channel $core_left $bank0_top $macros_right $core_top
+
+# PIN STRIPS
+# The SRAMs block met1 to met4, so every net along a band runs inside it. A strip
+# without rows along each macro face of a band gives those nets and the macro pins
+# free met1 and met3 tracks.
+set pin_strip $::env(PIN_STRIP)
+if {$pin_strip > 0} {
+  channel [lindex $column_x 0] $bank1_top $macros_right [expr {$bank1_top + $pin_strip}]
+  channel [lindex $column_x 0] [expr {$bank0_y - $pin_strip}] $macros_right $bank0_y
+  channel [lindex $column_x 0] [expr {$band2_top - $pin_strip}] [expr {[lindex $column_x 2] + [macro_width $sram(flags)]}] $band2_top
+}

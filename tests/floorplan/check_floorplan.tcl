@@ -130,8 +130,8 @@ foreach blockage [$block getBlockages] {
     lappend channels [$blockage getBBox]
   }
 }
-if {[llength $channels] < 8} {
-  fail "[llength $channels] routing channels blocked, the plan has 8"
+if {[llength $channels] < 9} {
+  fail "[llength $channels] routing channels blocked, the floorplan has 9"
 }
 set logic_area [lrepeat [llength $channels] 0.0]
 foreach inst [$block getInsts] {
