@@ -590,7 +590,13 @@ three rows, and two bands of standard cells run east-west between them.
 - The two line-store banks face each other across band 1. Bank 1 is mirrored, so the port 0 pins
   of both banks face band 1, and the bank select sits between their read pins.
 - The bottom row faces band 2 with its port 0 pins. The merge sits at the west end of band 2,
-  beside the static map and the candidate table, and the input register at the corner.
+  beside the static map and the candidate table. The input unit is left to the placer, which
+  puts it beside the frame sequencer that it exchanges most of its signals with. Held at the
+  corner, it packed into a cluster that the corner's tracks could not serve.
+- The SRAMs block met1 to met4 over their whole outline, so a net runs east-west only inside a
+  band, and crosses between the bands only in the west channel, the channels between columns
+  and the east strip. A strip of 20 um along each macro face of a band is kept free of logic,
+  which gives the nets along the band and the macro pins free met1 and met3 tracks.
 - Every macro's port 1 pins lie on its north and east faces. The line-store and static-map
   instances tie them off, which needs strips for tie cells and taps. The flag store and the
   candidate table use them, through the channel above the bottom row.
@@ -631,6 +637,13 @@ We choose b so that 0.34 mm2 of cells fill 45% of the placeable area with the wi
 height. That gives b of about 266 um and the first estimate of 2,270 x 1,620 um (3.68 mm2), with
 b = 266.46 um. The width is 26.7 um above the least, and that goes to the east strip, which is then
 40.7 um wide. The macros take 2.48 mm2 of the die.
+
+The first synthesis gave 44,888 cells and 0.39 mm2 after scan, and the first global routes
+overflowed in both bands. The outline as built is therefore 2,422 x 1,730 um, with an 80 um west
+channel, 90 um channels between columns, a 20 um pin strip along each macro row that faces a
+band (two in band 1, one in band 2), band 1 170.0 um and band 2 166.8 um high including their
+strips, and an east strip of 90.2 um. The strips and channels are not placeable, so the starting
+utilization stays at 44.9% (run trial-place-4).
 
 Placeable area and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

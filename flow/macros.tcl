@@ -143,7 +143,7 @@ channel $core_left $bank0_top $macros_right $core_top
 
 # PIN STRIPS
 # The SRAMs block met1 to met4, so every net along a band runs inside it. A strip
-# without rows along each macro face of a band gives those nets and the macro pins
+# kept free of logic along each macro face of a band gives those nets and the macro pins
 # free met1 and met3 tracks.
 set pin_strip $::env(PIN_STRIP)
 if {$pin_strip > 0} {
