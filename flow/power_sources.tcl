@@ -1,6 +1,6 @@
 # Prints the [power] sources of signoff/cuckoo_dpc.toml: both ends of every met5 strap, where the chip grid joins the block.
 # openroad -no_init -exit flow/power_sources.tcl, after make floorplan.
-read_db build/flow/2_floorplan.odb
+read_db [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "build/flow/2_floorplan.odb"}]
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set west [expr {[$die xMin] / 1000.0 + 1.0}]

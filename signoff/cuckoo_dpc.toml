@@ -119,50 +119,50 @@ reason = "registers are word-addressed, so address bits 1 and 0 are ignored, and
 # The source lists are printed by flow/power_sources.tcl from the floorplan database.
 [power]
 sources.VDD = [
-  ["met5", 1.0, 26.12], ["met5", 2348.2, 26.12], ["met5", 1.0, 66.92], ["met5", 2348.2, 66.92],
-  ["met5", 1.0, 107.72], ["met5", 2348.2, 107.72], ["met5", 1.0, 148.52], ["met5", 2348.2, 148.52],
-  ["met5", 1.0, 189.32], ["met5", 2348.2, 189.32], ["met5", 1.0, 230.12], ["met5", 2348.2, 230.12],
-  ["met5", 1.0, 270.92], ["met5", 2348.2, 270.92], ["met5", 1.0, 311.72], ["met5", 2348.2, 311.72],
-  ["met5", 1.0, 352.52], ["met5", 2348.2, 352.52], ["met5", 1.0, 393.32], ["met5", 2348.2, 393.32],
-  ["met5", 1.0, 434.12], ["met5", 2348.2, 434.12], ["met5", 1.0, 474.92], ["met5", 2348.2, 474.92],
-  ["met5", 1.0, 515.72], ["met5", 2348.2, 515.72], ["met5", 1.0, 556.52], ["met5", 2348.2, 556.52],
-  ["met5", 1.0, 597.32], ["met5", 2348.2, 597.32], ["met5", 1.0, 638.12], ["met5", 2348.2, 638.12],
-  ["met5", 1.0, 678.92], ["met5", 2348.2, 678.92], ["met5", 1.0, 719.72], ["met5", 2348.2, 719.72],
-  ["met5", 1.0, 760.52], ["met5", 2348.2, 760.52], ["met5", 1.0, 801.32], ["met5", 2348.2, 801.32],
-  ["met5", 1.0, 842.12], ["met5", 2348.2, 842.12], ["met5", 1.0, 882.92], ["met5", 2348.2, 882.92],
-  ["met5", 1.0, 923.72], ["met5", 2348.2, 923.72], ["met5", 1.0, 964.52], ["met5", 2348.2, 964.52],
-  ["met5", 1.0, 1005.32], ["met5", 2348.2, 1005.32], ["met5", 1.0, 1046.12], ["met5", 2348.2, 1046.12],
-  ["met5", 1.0, 1086.92], ["met5", 2348.2, 1086.92], ["met5", 1.0, 1127.72], ["met5", 2348.2, 1127.72],
-  ["met5", 1.0, 1168.52], ["met5", 2348.2, 1168.52], ["met5", 1.0, 1209.32], ["met5", 2348.2, 1209.32],
-  ["met5", 1.0, 1250.12], ["met5", 2348.2, 1250.12], ["met5", 1.0, 1290.92], ["met5", 2348.2, 1290.92],
-  ["met5", 1.0, 1331.72], ["met5", 2348.2, 1331.72], ["met5", 1.0, 1372.52], ["met5", 2348.2, 1372.52],
-  ["met5", 1.0, 1413.32], ["met5", 2348.2, 1413.32], ["met5", 1.0, 1454.12], ["met5", 2348.2, 1454.12],
-  ["met5", 1.0, 1494.92], ["met5", 2348.2, 1494.92], ["met5", 1.0, 1535.72], ["met5", 2348.2, 1535.72],
-  ["met5", 1.0, 1576.52], ["met5", 2348.2, 1576.52], ["met5", 1.0, 1617.32], ["met5", 2348.2, 1617.32],
-  ["met5", 1.0, 1658.12], ["met5", 2348.2, 1658.12],
+  ["met5", 1.0, 36.67], ["met5", 2421.0, 36.67], ["met5", 1.0, 77.47], ["met5", 2421.0, 77.47],
+  ["met5", 1.0, 118.27], ["met5", 2421.0, 118.27], ["met5", 1.0, 159.07], ["met5", 2421.0, 159.07],
+  ["met5", 1.0, 199.87], ["met5", 2421.0, 199.87], ["met5", 1.0, 240.67], ["met5", 2421.0, 240.67],
+  ["met5", 1.0, 281.47], ["met5", 2421.0, 281.47], ["met5", 1.0, 322.27], ["met5", 2421.0, 322.27],
+  ["met5", 1.0, 363.07], ["met5", 2421.0, 363.07], ["met5", 1.0, 403.87], ["met5", 2421.0, 403.87],
+  ["met5", 1.0, 444.67], ["met5", 2421.0, 444.67], ["met5", 1.0, 485.47], ["met5", 2421.0, 485.47],
+  ["met5", 1.0, 526.27], ["met5", 2421.0, 526.27], ["met5", 1.0, 567.07], ["met5", 2421.0, 567.07],
+  ["met5", 1.0, 607.87], ["met5", 2421.0, 607.87], ["met5", 1.0, 648.67], ["met5", 2421.0, 648.67],
+  ["met5", 1.0, 689.47], ["met5", 2421.0, 689.47], ["met5", 1.0, 730.27], ["met5", 2421.0, 730.27],
+  ["met5", 1.0, 771.07], ["met5", 2421.0, 771.07], ["met5", 1.0, 811.87], ["met5", 2421.0, 811.87],
+  ["met5", 1.0, 852.67], ["met5", 2421.0, 852.67], ["met5", 1.0, 893.47], ["met5", 2421.0, 893.47],
+  ["met5", 1.0, 934.27], ["met5", 2421.0, 934.27], ["met5", 1.0, 975.07], ["met5", 2421.0, 975.07],
+  ["met5", 1.0, 1015.87], ["met5", 2421.0, 1015.87], ["met5", 1.0, 1056.67], ["met5", 2421.0, 1056.67],
+  ["met5", 1.0, 1097.47], ["met5", 2421.0, 1097.47], ["met5", 1.0, 1138.27], ["met5", 2421.0, 1138.27],
+  ["met5", 1.0, 1179.07], ["met5", 2421.0, 1179.07], ["met5", 1.0, 1219.87], ["met5", 2421.0, 1219.87],
+  ["met5", 1.0, 1260.67], ["met5", 2421.0, 1260.67], ["met5", 1.0, 1301.47], ["met5", 2421.0, 1301.47],
+  ["met5", 1.0, 1342.27], ["met5", 2421.0, 1342.27], ["met5", 1.0, 1383.07], ["met5", 2421.0, 1383.07],
+  ["met5", 1.0, 1423.87], ["met5", 2421.0, 1423.87], ["met5", 1.0, 1464.67], ["met5", 2421.0, 1464.67],
+  ["met5", 1.0, 1505.47], ["met5", 2421.0, 1505.47], ["met5", 1.0, 1546.27], ["met5", 2421.0, 1546.27],
+  ["met5", 1.0, 1587.07], ["met5", 2421.0, 1587.07], ["met5", 1.0, 1627.87], ["met5", 2421.0, 1627.87],
+  ["met5", 1.0, 1668.67], ["met5", 2421.0, 1668.67], ["met5", 1.0, 1709.47], ["met5", 2421.0, 1709.47],
 ]
 sources.VSS = [
-  ["met5", 1.0, 21.22], ["met5", 2348.2, 21.22], ["met5", 1.0, 62.02], ["met5", 2348.2, 62.02],
-  ["met5", 1.0, 102.82], ["met5", 2348.2, 102.82], ["met5", 1.0, 143.62], ["met5", 2348.2, 143.62],
-  ["met5", 1.0, 184.42], ["met5", 2348.2, 184.42], ["met5", 1.0, 225.22], ["met5", 2348.2, 225.22],
-  ["met5", 1.0, 266.02], ["met5", 2348.2, 266.02], ["met5", 1.0, 306.82], ["met5", 2348.2, 306.82],
-  ["met5", 1.0, 347.62], ["met5", 2348.2, 347.62], ["met5", 1.0, 388.42], ["met5", 2348.2, 388.42],
-  ["met5", 1.0, 429.22], ["met5", 2348.2, 429.22], ["met5", 1.0, 470.02], ["met5", 2348.2, 470.02],
-  ["met5", 1.0, 510.82], ["met5", 2348.2, 510.82], ["met5", 1.0, 551.62], ["met5", 2348.2, 551.62],
-  ["met5", 1.0, 592.42], ["met5", 2348.2, 592.42], ["met5", 1.0, 633.22], ["met5", 2348.2, 633.22],
-  ["met5", 1.0, 674.02], ["met5", 2348.2, 674.02], ["met5", 1.0, 714.82], ["met5", 2348.2, 714.82],
-  ["met5", 1.0, 755.62], ["met5", 2348.2, 755.62], ["met5", 1.0, 796.42], ["met5", 2348.2, 796.42],
-  ["met5", 1.0, 837.22], ["met5", 2348.2, 837.22], ["met5", 1.0, 878.02], ["met5", 2348.2, 878.02],
-  ["met5", 1.0, 918.82], ["met5", 2348.2, 918.82], ["met5", 1.0, 959.62], ["met5", 2348.2, 959.62],
-  ["met5", 1.0, 1000.42], ["met5", 2348.2, 1000.42], ["met5", 1.0, 1041.22], ["met5", 2348.2, 1041.22],
-  ["met5", 1.0, 1082.02], ["met5", 2348.2, 1082.02], ["met5", 1.0, 1122.82], ["met5", 2348.2, 1122.82],
-  ["met5", 1.0, 1163.62], ["met5", 2348.2, 1163.62], ["met5", 1.0, 1204.42], ["met5", 2348.2, 1204.42],
-  ["met5", 1.0, 1245.22], ["met5", 2348.2, 1245.22], ["met5", 1.0, 1286.02], ["met5", 2348.2, 1286.02],
-  ["met5", 1.0, 1326.82], ["met5", 2348.2, 1326.82], ["met5", 1.0, 1367.62], ["met5", 2348.2, 1367.62],
-  ["met5", 1.0, 1408.42], ["met5", 2348.2, 1408.42], ["met5", 1.0, 1449.22], ["met5", 2348.2, 1449.22],
-  ["met5", 1.0, 1490.02], ["met5", 2348.2, 1490.02], ["met5", 1.0, 1530.82], ["met5", 2348.2, 1530.82],
-  ["met5", 1.0, 1571.62], ["met5", 2348.2, 1571.62], ["met5", 1.0, 1612.42], ["met5", 2348.2, 1612.42],
-  ["met5", 1.0, 1653.22], ["met5", 2348.2, 1653.22],
+  ["met5", 1.0, 31.77], ["met5", 2421.0, 31.77], ["met5", 1.0, 72.57], ["met5", 2421.0, 72.57],
+  ["met5", 1.0, 113.37], ["met5", 2421.0, 113.37], ["met5", 1.0, 154.17], ["met5", 2421.0, 154.17],
+  ["met5", 1.0, 194.97], ["met5", 2421.0, 194.97], ["met5", 1.0, 235.77], ["met5", 2421.0, 235.77],
+  ["met5", 1.0, 276.57], ["met5", 2421.0, 276.57], ["met5", 1.0, 317.37], ["met5", 2421.0, 317.37],
+  ["met5", 1.0, 358.17], ["met5", 2421.0, 358.17], ["met5", 1.0, 398.97], ["met5", 2421.0, 398.97],
+  ["met5", 1.0, 439.77], ["met5", 2421.0, 439.77], ["met5", 1.0, 480.57], ["met5", 2421.0, 480.57],
+  ["met5", 1.0, 521.37], ["met5", 2421.0, 521.37], ["met5", 1.0, 562.17], ["met5", 2421.0, 562.17],
+  ["met5", 1.0, 602.97], ["met5", 2421.0, 602.97], ["met5", 1.0, 643.77], ["met5", 2421.0, 643.77],
+  ["met5", 1.0, 684.57], ["met5", 2421.0, 684.57], ["met5", 1.0, 725.37], ["met5", 2421.0, 725.37],
+  ["met5", 1.0, 766.17], ["met5", 2421.0, 766.17], ["met5", 1.0, 806.97], ["met5", 2421.0, 806.97],
+  ["met5", 1.0, 847.77], ["met5", 2421.0, 847.77], ["met5", 1.0, 888.57], ["met5", 2421.0, 888.57],
+  ["met5", 1.0, 929.37], ["met5", 2421.0, 929.37], ["met5", 1.0, 970.17], ["met5", 2421.0, 970.17],
+  ["met5", 1.0, 1010.97], ["met5", 2421.0, 1010.97], ["met5", 1.0, 1051.77], ["met5", 2421.0, 1051.77],
+  ["met5", 1.0, 1092.57], ["met5", 2421.0, 1092.57], ["met5", 1.0, 1133.37], ["met5", 2421.0, 1133.37],
+  ["met5", 1.0, 1174.17], ["met5", 2421.0, 1174.17], ["met5", 1.0, 1214.97], ["met5", 2421.0, 1214.97],
+  ["met5", 1.0, 1255.77], ["met5", 2421.0, 1255.77], ["met5", 1.0, 1296.57], ["met5", 2421.0, 1296.57],
+  ["met5", 1.0, 1337.37], ["met5", 2421.0, 1337.37], ["met5", 1.0, 1378.17], ["met5", 2421.0, 1378.17],
+  ["met5", 1.0, 1418.97], ["met5", 2421.0, 1418.97], ["met5", 1.0, 1459.77], ["met5", 2421.0, 1459.77],
+  ["met5", 1.0, 1500.57], ["met5", 2421.0, 1500.57], ["met5", 1.0, 1541.37], ["met5", 2421.0, 1541.37],
+  ["met5", 1.0, 1582.17], ["met5", 2421.0, 1582.17], ["met5", 1.0, 1622.97], ["met5", 2421.0, 1622.97],
+  ["met5", 1.0, 1663.77], ["met5", 2421.0, 1663.77], ["met5", 1.0, 1704.57], ["met5", 2421.0, 1704.57],
 ]
 
 # SCAN
