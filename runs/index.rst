@@ -108,3 +108,13 @@ fast corner. A dash means the stage did not produce the figure.
      - 287,659 (router), 32,828 (sign-off)
      - 468,521
      - signoff_bk3
+   * - trial-place-4
+     - 9e68d9e
+     - detailed placement, global-route probe
+     - +0.022
+     - 0
+     - 0.052 (slow corner)
+     - 660
+     - -
+     - 390,512 after scan
+     - trial_place_4
