@@ -678,6 +678,18 @@ our own script over all registers and macro clock pins. The line-store macros ar
 0.2 ns of their capture registers, because the read path has half a cycle. apb_clk enters on the
 south edge and drives only the register bank in band 2.
 
+The trees are built by our own script rather than by the tree builder, whose levels below each
+gate cost 0.3 to 0.45 ns apiece at the slow corner and spanned the die.
+
+- The free core is cut at the macro edges into regions of at most 250 um.
+- The trunk is a chain of clkinv_16 stages, one every 1,000 um along band 2, the west channel,
+  band 1 and the east strip. Each region is fed from the nearest trunk stage through branch
+  inverters.
+- Ungated registers hang on a tap with clkbuf_16 leaves of at most 24 registers. Each clock gate
+  is copied by region, about one copy for 32 registers, on the same enable nets.
+- Taps, gate copies and macro clock feeds are balanced by delay-cell chains measured at the slow
+  corner.
+
 Power grid
 ~~~~~~~~~~
 
