@@ -10,10 +10,11 @@ BE_LOGS := $(BE)/logs
 BE_ENV := BUILD_DIR=$(BE) BACKEND_DIR=$(BE) NUM_CORES=$(BACKEND_THREADS)
 BE_COMMON := flow/load.tcl $(SETUP) $(FUNC_SDC)
 
-.PHONY: cts route final views signoff eco check-clock
+.PHONY: cts route eco final views signoff check-clock
 
 cts: $(BE)/4_cts.odb
 route: $(BE)/5_2_route.odb
+eco: $(BE)/5_3_eco.odb
 final: $(BE)/6_final.gds
 
 define backend_run
@@ -63,8 +64,16 @@ $(BE)/route.stamp: $(BE)/5_1_grt.odb FORCE
 $(BE)/5_2_route.odb: $(BE)/route.stamp
 	$(call backend_run,5_2_route,$(BE_ENV) ROUTE_STEP=detail $(OPENROAD) flow/route.tcl)
 
+# ECO
+# A repair round on the extracted routed database; it reroutes only what it changed.
+$(BE)/eco.stamp: $(BE)/5_2_route.odb FORCE
+	$(call stamp,$< flow/eco.tcl $(BE_COMMON),)
+
+$(BE)/5_3_eco.odb: $(BE)/eco.stamp
+	$(call backend_run,5_3_eco,$(BE_ENV) $(OPENROAD) flow/eco.tcl)
+
 # FILL, DATABASE, NETLIST AND GDS
-$(BE)/final.stamp: $(BE)/5_2_route.odb FORCE
+$(BE)/final.stamp: $(BE)/5_3_eco.odb FORCE
 	$(call stamp,$< flow/finish.tcl $(BE_COMMON),)
 
 $(BE)/6_final.gds: $(BE)/final.stamp
@@ -94,7 +103,3 @@ signoff: $(BE)/6_final.gds
 	CHECK_DB=$(BE)/3_3_detail_place.odb $(OPENROAD) tests/floorplan/check_floorplan.tcl || status=1; \
 	bash tests/scan/run.sh $(BE)/6_final.odb || status=1; \
 	exit $$status
-
-# ECO
-eco: $(BE)/6_final.gds
-	$(call backend_run,eco,$(BE_ENV) $(OPENROAD) flow/eco.tcl)

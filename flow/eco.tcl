@@ -1,24 +1,40 @@
-set input_db $::env(BACKEND_DIR)/6_final.odb
+set input_db $::env(BACKEND_DIR)/5_2_route.odb
 source flow/load.tcl
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
-set out $::env(BACKEND_DIR)/eco
-file mkdir $out
+# Both modes' paths are repaired together, as in the earlier stages.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 set block [ord::get_db_block]
+set reports $::env(BACKEND_DIR)/reports
+set summary [open $reports/eco_summary.rpt w]
+
+proc record {stage} {
+  global summary
+  puts $summary [format "%-22s WNS %8.3f ns  TNS %10.3f ns  hold WNS %7.3f ns" $stage \
+    [expr {1e9 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::total_negative_slack_cmd max]}] \
+    [expr {1e9 * [sta::worst_slack_cmd min]}]]
+  flush $summary
+}
 
 # PARASITICS
-# Sign-off's own extraction of the final layout, one file a corner, where a run left it.
-set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : "build/signoff_full/parasitics"}]
-if {[file exists $spef_dir/ss_100C_1v60.spef] && [file exists $spef_dir/ff_n40C_1v95.spef]} {
-  read_spef -corner slow $spef_dir/ss_100C_1v60.spef
-  read_spef -corner fast $spef_dir/ff_n40C_1v95.spef
-} else {
-  set rules_dir $pdk_root/sky130A/libs.tech/openlane
-  extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.max.calibre
+# Each corner gets the extraction of its own RC corner, as at sign-off.
+set rules_dir $pdk_root/sky130A/libs.tech/openlane
+set spef_dir $::env(BACKEND_DIR)/eco
+file mkdir $spef_dir
+proc extract_corners {} {
+  global rules_dir spef_dir
+  foreach {corner rules} {slow rules.openrcx.sky130A.max.calibre fast rules.openrcx.sky130A.min.calibre} {
+    extract_parasitics -ext_model_file $rules_dir/$rules
+    write_spef $spef_dir/$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef_dir/$corner.spef
+  }
 }
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+extract_corners
+record "routed"
 
 # REPAIR ROUND
 # New and resized cells move; every other cell stays where it is.
@@ -26,13 +42,16 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
-remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+set changed {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -43,13 +62,11 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+puts "ECO [llength $changed] new or resized cells"
 
 # REROUTE
-# Only nets on new or resized cells lose their wires and are routed again.
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [[$inst getMaster] getName]} {
-    continue
-  }
+# Only the nets on new or resized cells lose their wires and are routed again.
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -57,11 +74,24 @@ foreach inst [$block getInsts] {
     }
   }
 }
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
+global_connect
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-global_connect
-write_db $out/7_eco.odb
-write_def $out/7_eco.def
+if {[llength $changed]} {
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  # Rerouted long nets can break an antenna rule again.
+  check_antennas -report_file $reports/antenna_eco.rpt
+  if {[ant::antenna_violation_count] > 0} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10
+    global_connect
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+    check_antennas -report_file $reports/antenna_eco.rpt
+  }
+}
+extract_corners
+record "after the ECO"
+close $summary
+
+write_db $::env(BACKEND_DIR)/5_3_eco.odb.tmp
+file rename -force $::env(BACKEND_DIR)/5_3_eco.odb.tmp $::env(BACKEND_DIR)/5_3_eco.odb
