@@ -76,7 +76,8 @@ to S5 from a second review of the revised plan.
      - A west channel of at least 60 um and north and east strips of at least 14 um, giving a
        first outline of about 2,270 x 1,620 um.
      - floorplan check in CI (west channel, strips, pin sides); placement runs trial-place-1 to
-       trial-place-3 and the global-route overflow record (west channel overflow still open)
+       trial-place-4; the west channel is 80 um since trial-place-4, and its overflow is gone
+       from the global-route probe (trial_place_4)
    * - R9
      - One idle cycle inside every line delayed every later pixel to line period + 17, and g gap
        cycles left 56 - g cycles of blanking, too few to drain 48 entries for g of 9 or more.
@@ -90,8 +91,8 @@ to S5 from a second review of the revised plan.
      - minor
      - Utilization is measured over the bands and pockets only, and the outline grows to about
        2,270 x 1,620 um.
-     - floorplan check in CI, which measures utilization by this definition (45.1% in
-       trial-place-3)
+     - floorplan check in CI, which measures utilization by this definition (44.9% in
+       trial-place-4, with the pin strips and the north strip counted as channels)
    * - R11
      - The flag-store read pins are over 600 um from band 1, with 27.6 fF of output load, so
        the half-cycle read could not be captured there with nothing but the bank select in the
