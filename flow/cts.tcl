@@ -33,9 +33,11 @@ proc inside_core {x y} {
   set y [expr {min(max($y, [$core yMin] + 8 * $dbu), [$core yMax] - 8 * $dbu)}]
   return [list $x $y]
 }
+# A Verilog module holds nets and instances in one name space, so each new cell takes
+# the name of the net it drives with a suffix.
 proc add_cell {master name x y} {
   global block db
-  set inst [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__$master] $name]
+  set inst [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__$master] ${name}_driver]
   $inst setLocation {*}[inside_core $x $y]
   $inst setPlacementStatus PLACED
   return $inst
@@ -49,7 +51,7 @@ proc add_clock_net {name} {
 foreach clock_port {pclk apb_clk} {
   set port [$block findBTerm $clock_port]
   set net [$port getNet]
-  set root [add_cell clkbuf_16 ${clock_port}_root_buffer [[$port getBBox] xMin] [[$port getBBox] yMin]]
+  set root [add_cell clkbuf_16 ${clock_port}_root [[$port getBBox] xMin] [[$port getBBox] yMin]]
   set root_net [add_clock_net ${clock_port}_root]
   foreach iterm [$net getITerms] {
     $iterm disconnect
@@ -650,7 +652,7 @@ set pclk_spines [dict create \
 set pclk_taps [build_clock pclk [$block findNet pclk_root] $pclk_spines]
 
 # apb_clk has no trunk: its branches hang on one inverter beside the root buffer.
-lassign [centre [$block findInst apb_clk_root_buffer]] apb_x apb_y
+lassign [centre [$block findInst apb_clk_root_driver]] apb_x apb_y
 set apb_taps [build_clock apb [$block findNet apb_clk_root] [dict create root [list "" $apb_x $apb_y $apb_x $apb_y]]]
 global_connect
 detailed_placement
