@@ -118,3 +118,13 @@ fast corner. A dash means the stage did not produce the figure.
      - -
      - 390,512 after scan
      - trial_place_4
+   * - bk-4
+     - 9e68d9e
+     - detailed route, iteration 4, stopped
+     - +0.037 after global-route repair
+     - 0
+     - +0.005 (both corners)
+     - 865
+     - 15,352 (router)
+     - -
+     - bk_4
