@@ -97,8 +97,10 @@ check-clock: $(BE)/6_final.gds
 # Our own scripts follow: the clock tree, the floorplan and scan targets on the placed
 # database, and a shift through every chain of the final netlist. Each runs even when
 # an earlier one fails.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
+SIGNOFF_FLAGS ?=
 signoff: $(BE)/6_final.gds
-	signoff run signoff/$(TOP).toml -j $(BACKEND_THREADS) --out $(SIGNOFF_OUT); status=$$?; \
+	signoff run signoff/$(TOP).toml -j $(BACKEND_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
 	BUILD_DIR=$(BE) CHECK_DB=$(BE)/6_final.odb $(OPENROAD) tests/clock/check_clock_tree.tcl || status=1; \
 	CHECK_DB=$(BE)/3_3_detail_place.odb $(OPENROAD) tests/floorplan/check_floorplan.tcl || status=1; \
 	bash tests/scan/run.sh $(BE)/6_final.odb || status=1; \
