@@ -94,14 +94,14 @@ check-clock: $(BE)/6_final.gds
 
 # SIGN-OFF
 # The whole run reads the final files named in the configuration.
-# Our own scripts follow: the clock tree, the floorplan and scan targets on the placed
-# database, and a shift through every chain of the final netlist. Each runs even when
-# an earlier one fails.
+# Our own scripts follow: the clock tree, the floorplan and scan targets on the globally
+# placed database (as in CI), and a shift through every chain of the final netlist. Each
+# runs even when an earlier one fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
 SIGNOFF_FLAGS ?=
 signoff: $(BE)/6_final.gds
 	signoff run signoff/$(TOP).toml -j $(BACKEND_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
 	BUILD_DIR=$(BE) CHECK_DB=$(BE)/6_final.odb $(OPENROAD) tests/clock/check_clock_tree.tcl || status=1; \
-	CHECK_DB=$(BE)/3_3_detail_place.odb $(OPENROAD) tests/floorplan/check_floorplan.tcl || status=1; \
+	CHECK_DB=$(B)/3_1_global_place.odb $(OPENROAD) tests/floorplan/check_floorplan.tcl || status=1; \
 	bash tests/scan/run.sh $(BE)/6_final.odb || status=1; \
 	exit $$status
