@@ -37,15 +37,18 @@ extract_corners
 record "routed"
 
 # REPAIR ROUND
-# New and resized cells move; every other cell stays where it is.
+# New and resized cells move; every other cell stays where it is. ECO_REPAIR=0 leaves
+# the routed database as it is, for a route that has not converged.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.03
+if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
+  repair_design
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -hold -hold_margin 0.03
+}
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -78,14 +81,18 @@ global_route -end_incremental -allow_congestion
 global_connect
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set route_options {}
+if {[info exists ::env(DROUTE_END_ITER)]} {
+  lappend route_options -droute_end_iter $::env(DROUTE_END_ITER)
+}
 if {[llength $changed]} {
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  detailed_route {*}$route_options -output_drc $reports/eco_drc.rpt -verbose 1
   # Rerouted long nets can break an antenna rule again.
   check_antennas -report_file $reports/antenna_eco.rpt
   if {[ant::antenna_violation_count] > 0} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10
     global_connect
-    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+    detailed_route {*}$route_options -output_drc $reports/eco_drc.rpt -verbose 1
     check_antennas -report_file $reports/antenna_eco.rpt
   }
 }
