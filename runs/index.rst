@@ -128,3 +128,13 @@ fast corner. A dash means the stage did not produce the figure.
      - 15,352 (router)
      - -
      - bk_4
+   * - rel-1
+     - e63ce60
+     - GDS (route capped at iteration 3), whole sign-off
+     - -0.830
+     - -94.66
+     - +0.051 (ff)
+     - 974
+     - 16,949 (router), 6,435 (DRC deck)
+     - 477,820 final
+     - rel_1

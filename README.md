@@ -8,41 +8,46 @@ store uses six 512x32 SRAM macros of the installed sky130 release, banked by bea
 a 1024x8 flag store, a 512x32 static map and a 512x32 candidate table. The block is hardened flat
 as `cuckoo_dpc` on sky130_fd_sc_hd cells.
 
-![Placed cuckoo_dpc: nine SRAM macros, band 1 with the four lanes (orange) and the window, band 2 with the input, merge and confirmation](doc/layout.png)
+![Routed cuckoo_dpc: nine SRAM macros, band 1 with the four lanes and the window, band 2 with the merge, confirmation, input, frame sequencer and registers](doc/layout.png)
 
-The picture is the detailed placement of run `trial-place-3` (flow/layout_picture.py): macros
-dark, lanes orange, window yellow, line-store control red, merge blue, confirmation green, frame
-sequencer purple, APB registers pink, input cyan.
+The picture is the final layout of run `rel-1` (flow/layout_picture.py): macros dark, lanes
+orange, window yellow, line-store control red, merge blue, confirmation green, frame sequencer
+purple, APB registers pink, input cyan, clock tree and repair cells grey.
 
 ## Targets and results
 
 Figures come from the runs named in the last column; runs/index.rst lists every run with its
-commit. Nothing is signed off yet: the block has not been through a whole `signoff run` at
-routed level, and the open items are listed below.
+commit. Run `rel-1` is `make signoff` of commit e63ce60 from a clean build folder, with the
+detailed router capped at iteration 3 and the ECO repair left out (runs/rel_1.rst). Nothing is
+signed off: sign-off ended with SIGNOFF FAIL, with routing, antenna, DRC, LVS, slack and
+electrical open on the unfinished route, and every open item is in signoff/pending with its
+figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| pclk period, ss_100C_1v60, 5% OCV | 12.35 ns | WNS +0.002 ns after placement, ideal clock | trial-place-3 |
-| Pixels per clock, sustained | at least 4 | 4.0000 | bench `workload` |
-| Latency beyond one line period | exactly 16 clocks | 16 | bench `workload` |
-| Starting utilization | 45% | 45.1% | trial-place-3 |
-| Planned cells | about 35,000 | 44,888 synthesized (see below) | trial-place-3 |
-| Macros | nine, release shapes only | 8 x 32x512, 1 x 8x1024 | synthesis |
-| Die | 1.4:1, long side east-west | 2,349.2 x 1,678.0 um | trial-place-3 |
-| pclk insertion delay and skew | at most 3.5 ns and 0.6 ns | 3.66 to 4.99 ns, skew 1.32 ns (missed; own script, placement parasitics) | bk-3 |
-| Setup and hold on the routed layout | no violation | setup -5.155 ns, hold -0.360 ns at ss (unfinished route) | bk-3 routed |
-| Static IR drop per rail | at most 3% | 0.34% (on an unfinished route) | bk-3 routed |
-| Mutants, all and control | 85% and 70% | 26 of 30, 17 of 20 | CI run of fcf3bf7 |
-| Coverage, lines and branches | 90% each | 98.9%, 98.1% | CI run of fcf3bf7 |
+| pclk period, ss_100C_1v60, 5% OCV | 12.35 ns | setup -0.830 ns on the unfinished route (287 endpoints); met at tt and ff; shift mode met | rel-1 |
+| Hold, every corner and mode | no violation | +0.051 ns worst (ff) | rel-1 |
+| Pixels per clock, sustained | at least 4 | 4.0000 | bench `workload`, rel-1 |
+| Latency beyond one line period | exactly 16 clocks | 16 | bench `workload`, rel-1 |
+| Starting utilization | 45% | 44.9% | trial-place-4, rel-1 |
+| Planned cells | about 35,000 | 44,879 synthesized, 53,384 placed at the end | rel-1 |
+| Macros | nine, release shapes only | 8 x 32x512, 1 x 8x1024 | rel-1 |
+| Die | 1.4:1, long side east-west | 2,422 x 1,730 um, core 2,399.82 x 1,708.16 um | rel-1 |
+| pclk insertion delay | at most 3.5 ns | mean 3.253 ns (sign-off); 3.031 to 3.404 ns on placement estimates (own script) | rel-1 |
+| pclk skew | at most 0.6 ns | missed: 0.682 ns (sign-off); own script disagrees, see Status | rel-1 |
+| Clock-pin slew, port-register spread | sign-off's bars | 126.7 ps at tt, all port registers within their band | rel-1 |
+| Static IR drop per rail | at most 3% | 0.312% (5.6 mV), 149.6 mW | rel-1 |
+| Routing, DRC, LVS, antenna | clean | open: 16,949 router violations, 6,435 DRC markers, 775 shorts, 183 antenna nets | rel-1 |
+| Mutants, all and control | 85% and 70% | 26 of 30, 17 of 20 | rel-1 |
+| Coverage, lines and branches | 90% each | 98.9%, 98.2% | rel-1 |
 
 The first synthesis, at the planned 40 insert-buffer entries, gave 50,263 cells with nine
-macros: confirmation 17,331 (most of it the insert buffer), merge 7,235, each lane about 3,720,
-frame sequencer 3,711, APB registers 2,164, window 1,770, line store 1,671, input 1,046, output
-431. We set the insert buffer to 32 entries, its smallest accepted depth and the nearest the
-design comes to the planned 35,000 cells without cutting function. That gave 48,286 cells
-(confirmation 15,415). Global routing then showed the insert-buffer store as the main source of
-overflow, so its store was split into four interleaved banks, which gave 44,888 cells
-(confirmation 11,580); the outline was sized again for 45%.
+macros. At 32 entries, the smallest accepted depth, and with the insert-buffer store split into
+four interleaved banks, it gives 44,879 cells: confirmation 11,580, merge 7,461, each lane about
+3,712, frame sequencer 3,711, APB registers 2,355, window 1,764, line store 1,671, input 1,045,
+output 431. Placement repair, the clock tree and timing repair add about 8,500 cells. The outline
+was sized for 45% at that count, and widened for routing with strips and channels that are not
+placeable (specification, Floorplan).
 
 ## Using it
 
@@ -58,36 +63,55 @@ It runs the bench, mutants and coverage through `signoff run --only lock,design,
 the four-state reset simulation in Icarus, the flow through global placement with its floorplan
 and scan check, and `signoff run --early` on the placed database, and ends with a count line.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
-`make final`, `make views` and `make signoff`. Every stage saves a database under
-`build/flow/` or `build/backend/` and reruns only when the content of its inputs changes.
+`make signoff` builds the block from synthesis to GDS and runs `signoff run signoff/cuckoo_dpc.toml`
+and our own checks: the clock tree (tests/clock), the floorplan and scan targets
+(tests/floorplan) and a shift through every scan chain of the final netlist (tests/scan). Other
+targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`,
+`make final` and `make views` (GDS, LEF, Liberty for each corner, netlist, SPEF and SDC). Every
+stage saves a database under `build/flow/` or `build/backend/` and reruns only when the content
+of its inputs changes. Detailed routing of the present placement does not converge in a session (runs/rel_1.rst);
+`DROUTE_END_ITER` caps it, and `ECO_REPAIR=0` leaves an unconverged route out of the ECO repair.
+`make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 
 ## Documents
 
 - doc/specification.rst: the specification, with the floorplan, clocking, sizes and margins.
 - doc/interface.rst: ports, registers and what is seen at them, with integration notes.
 - doc/design_review.rst: the plan review table and the runs that cover each finding.
+- doc/verification.rst: the testbench, its runs, mutants and coverage.
 - runs/: the table of runs and a record of each run that decided something.
 
 ## Status
 
-The RTL is frozen at commit cf34491 (see the specification's Status section). Closed: the trial
-netlist, with the full RTL and bench, the figures above, mutants and coverage in CI, and placement
-at 12.35 ns within the period at the slow corner. Open, with their figures in runs/:
+The RTL is frozen at commit cf34491 (see the specification's Status section).
 
-- Clock tree. The tree of run bk-3 gives pclk insertion delays of 3.66 to 4.99 ns and a skew
-  of 1.32 ns over all registers, against 3.5 ns and 0.6 ns (tests/clock/check_clock_tree.tcl,
-  placement parasitics); the line-store macros are within 0.13 ns of their capture registers.
-  The gated branches of each lane, the window and the insert buffer spread over a band, so each
-  needs die-wide levels of its own (records cts_stock_tree and bk_3).
-- Routing. Global route of the tree-built trial-place-3 ends with 38,255 overflowed tracks,
-  most of them on met1 and met2 at the lower-left corner and in band 2 (run bk-3). Detailed
-  routing of that placement ended at 287,659 router violations after three iterations; its
-  GDS was judged by `signoff run` in parts (record signoff_bk3): constraints, exceptions,
-  power (150.5 mW) and IR drop (0.34%) pass, while routing, antenna, slack, clocks,
-  electrical, DRC and LVS fail on the unfinished route. Nothing is signed off.
-  signoff/pending lists the open items with their figures. On the global-routed database of
-  bk-3 the sign-off checks size, structure, placement, grid, macros, crossings, equiv,
-  rtl and gatesim pass.
+Closed, with their runs:
+
+- The trial netlist: full RTL and bench, the bench figures above, mutants and coverage in CI.
+- Floorplan and placement for routability (trial-place-4): global-route overflow from 38,255
+  tracks on bk-3 to 974, at a starting utilization of 44.9%.
+- The scripted clock tree: sign-off's clock checks pass (slew and port-register spread in both
+  modes at every corner), and the line-store macros are placed on the taps of their capture
+  registers.
+- A first full pass to GDS and a whole `signoff run` in both modes at ss, tt and ff from
+  `make signoff` (rel-1). Passing: lock, design, bench, coverage, mutants, goals, size,
+  structure, equiv, rtl, crossings, gatesim, placement, macros, grid, power, IR drop, corners,
+  parasitics, sdc, constrained, exceptions and clocks. Our own floorplan, scan and scan-shift
+  checks pass on it.
+- Hand-off views: `make views` writes the LEF, a Liberty for each corner from its own session,
+  the netlist, SPEF and SDC.
+
+Open, each in signoff/pending with its figure:
+
+- Routing. Detailed routing of the present placement converges too slowly: 70,886 violations
+  after iteration 0, 25,013 after 3, 9,768 after 8, at 8 to 17 minutes an iteration. 43% of what
+  is left sits below the flag store at the east end of band 2 (u_confirm's insert-buffer store)
+  and most of the rest in band 1 above the candidate table. The DRC, LVS, antenna, electrical
+  and setup misses follow from that unfinished route. The next step is to spread those two
+  places, then route without a cap and run the ECO repair.
+- Clock skew: 0.682 ns by sign-off against 0.6 ns. tests/clock/check_clock_tree.tcl reads
+  1.258 to 2.459 ns (1.202 ns skew) from its own extraction of the routed database, but 3.031
+  to 3.404 ns (0.373 ns) on placement estimates of the same database, where sign-off's mean is
+  3.253 ns; the disagreement is not yet traced.
 
 Flat timing across a hierarchy does not apply: the block is hardened flat as one level.
