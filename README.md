@@ -98,8 +98,8 @@ Closed, with their runs:
   structure, equiv, rtl, crossings, gatesim, placement, macros, grid, power, IR drop, corners,
   parasitics, sdc, constrained, exceptions and clocks. Our own floorplan, scan and scan-shift
   checks pass on it.
-- Hand-off views: `make views` writes the LEF, a Liberty for each corner from its own session,
-  the netlist, SPEF and SDC.
+- Hand-off views: `make views` wrote the LEF, a Liberty for each corner from its own session,
+  the netlist, the SPEF of both RC corners, the SDC and the GDS of rel-1 in 92 s.
 
 Open, each in signoff/pending with its figure:
 
