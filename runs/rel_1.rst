@@ -142,8 +142,11 @@ clock-tree check failed::
 
 Its routed arrivals disagree with sign-off's (mean 3.253 ns at ss) by more than a nanosecond.
 Run on the same final database with placement estimates instead of the extraction, the script
-gives 3.031 to 3.404 ns and a skew of 0.373 ns, in line with sign-off's mean, so the fault is
-likely in the script's extraction step; it is not yet traced. Sign-off's own skew figure, 0.682
+gives 3.031 to 3.404 ns and a skew of 0.373 ns, in line with sign-off's mean, so the fault is in
+the script's extraction step. In a session like the script's, ``report_net`` gives the trunk net
+pclk_trunk_band2_0 no wire capacitance (pin capacitance 0.07 pF alone), where sign-off loads it
+with 313 fF, although the net is routed in the final database. Why the extraction leaves the
+clock trunk without wire capacitance is not yet traced. Sign-off's own skew figure, 0.682
 ns, is also above the 0.6 ns target, so the target is missed either way. The tree was balanced
 on placement estimates with met3 RC for every clock wire.
 

@@ -112,6 +112,7 @@ Open, each in signoff/pending with its figure:
 - Clock skew: 0.682 ns by sign-off against 0.6 ns. tests/clock/check_clock_tree.tcl reads
   1.258 to 2.459 ns (1.202 ns skew) from its own extraction of the routed database, but 3.031
   to 3.404 ns (0.373 ns) on placement estimates of the same database, where sign-off's mean is
-  3.253 ns; the disagreement is not yet traced.
+  3.253 ns. Its extraction gives the routed clock trunk no wire capacitance (0 fF on
+  pclk_trunk_band2_0, which sign-off loads with 313 fF); why is not yet traced.
 
 Flat timing across a hierarchy does not apply: the block is hardened flat as one level.
