@@ -64,8 +64,10 @@ clock cells: 614 leaves, about 360 delay cells and 211 gate copies.
 What is open
 ------------
 
-- All figures above rest on placement estimates (met3 RC for clock wires). Routed parasitics
-  will move skew and slew, and the typical-corner slew has 23 ps of margin.
+- All figures above rest on placement estimates (met3 RC for clock wires). On the routed
+  layout of rel-1 the tree came out at 3.088 to 3.804 ns with a skew of 0.716 ns, so the
+  balance has to be made on extracted wires. Sign-off's clock checks passed there, with the
+  highest clock-pin slew at tt 126.7 ps.
 - The balance stops at about 0.15 to 0.2 ns per tap, the smallest step of a delay chain.
 - The gate copies leave one enable net driving up to 16 gates, which setup repair buffers
   after the tree (WNS -6.67 ns before repair, +0.091 ns after on trial-place-3).

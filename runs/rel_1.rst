@@ -134,21 +134,26 @@ The figures are in runs/signoff.csv, which this run wrote (``make signoff SIGNOF
 Our own checks, run by ``make signoff`` after sign-off: the floorplan and scan check passed
 (starting utilization 44.9%, eight chains holding all 8,031 scan flops) and the scan shift
 simulation passed on the final netlist (8,031 flops in 8 chains, no error, no unknown). The
-clock-tree check failed::
+clock-tree check failed, with routed arrivals a nanosecond earlier than sign-off's::
 
     pclk sinks 7514: insertion 1.258 to 2.459 ns, skew 1.202 ns
-    FAIL skew 1.202 ns over 0.6 ns
-    FAIL u_linestore/u_bank0_m1.u_macro/clk0 at 1.770 ns, 32 capture registers, worst offset -0.525 ns
 
-Its routed arrivals disagree with sign-off's (mean 3.253 ns at ss) by more than a nanosecond.
-Run on the same final database with placement estimates instead of the extraction, the script
-gives 3.031 to 3.404 ns and a skew of 0.373 ns, in line with sign-off's mean, so the fault is in
-the script's extraction step. In a session like the script's, ``report_net`` gives the trunk net
-pclk_trunk_band2_0 no wire capacitance (pin capacitance 0.07 pF alone), where sign-off loads it
-with 313 fF, although the net is routed in the final database. Why the extraction leaves the
-clock trunk without wire capacitance is not yet traced. Sign-off's own skew figure, 0.682
-ns, is also above the 0.6 ns target, so the target is missed either way. The tree was balanced
-on placement estimates with met3 RC for every clock wire.
+In its session, with one corner loaded, the extraction had annotated no net at all
+(``report_parasitic_annotation``: 49,822 unannotated drivers), so the clock wires counted as
+nothing. The script now writes the extraction to a SPEF file and reads it back, and fails when a
+clock net is left without parasitics; with the read-back step taken out it fails so. Run again
+on the rel-1 database::
+
+    parasitics: extracted from the routed wires (max RC), 1305 clock nets annotated
+    pclk sinks 7514: insertion 3.088 to 3.804 ns, skew 0.716 ns
+    FAIL insertion delay 3.804 ns over 3.5 ns
+    FAIL skew 0.716 ns over 0.6 ns
+    FAIL u_linestore/u_bank0_m1.u_macro/clk0 at 3.266 ns, 32 capture registers, worst offset -0.358 ns
+
+This agrees with sign-off's mean arrival (3.253 ns) and skew (0.682 ns). Routed, the tree is
+0.3 to 0.4 ns later than on the placement estimates it was balanced on (3.018 to 3.377 ns), and
+its spread grew from 0.359 to 0.716 ns: the line-store macros of column 1 now lead their capture
+registers by 0.36 ns. The balance has to be done, or checked and corrected, on extracted wires.
 
 What follows
 ------------

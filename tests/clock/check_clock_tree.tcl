@@ -25,8 +25,38 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  # In a session with one corner the extraction annotates no net, so it goes through a
+  # SPEF file, and a clock net left without parasitics fails the check.
   extract_parasitics -ext_model_file $pdk_root/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-  puts "parasitics: extracted from the routed wires (max RC)"
+  set spef [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] check_clock_tree_[pid].spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+  set clock_drivers [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set clock_drivers "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]" [$net getName]
+      }
+    }
+  }
+  utl::teeStringBegin
+  report_parasitic_annotation -report_unannotated
+  set annotation [utl::teeStringEnd]
+  set bare 0
+  foreach line [split $annotation "\n"] {
+    if {[dict exists $clock_drivers [string trim $line]]} {
+      puts "FAIL clock net [dict get $clock_drivers [string trim $line]] has no parasitics"
+      incr bare
+    }
+  }
+  if {$bare} {
+    exit 1
+  }
+  puts "parasitics: extracted from the routed wires (max RC), [dict size $clock_drivers] clock nets annotated"
 } else {
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement

@@ -33,8 +33,8 @@ figure.
 | Planned cells | about 35,000 | 44,879 synthesized, 53,384 placed at the end | rel-1 |
 | Macros | nine, release shapes only | 8 x 32x512, 1 x 8x1024 | rel-1 |
 | Die | 1.4:1, long side east-west | 2,422 x 1,730 um, core 2,399.82 x 1,708.16 um | rel-1 |
-| pclk insertion delay | at most 3.5 ns | mean 3.253 ns (sign-off); 3.031 to 3.404 ns on placement estimates (own script) | rel-1 |
-| pclk skew | at most 0.6 ns | missed: 0.682 ns (sign-off); own script disagrees, see Status | rel-1 |
+| pclk insertion delay | at most 3.5 ns | missed: 3.088 to 3.804 ns routed (own script); sign-off mean 3.253 ns | rel-1 |
+| pclk skew | at most 0.6 ns | missed: 0.716 ns (own script), 0.682 ns (sign-off) | rel-1 |
 | Clock-pin slew, port-register spread | sign-off's bars | 126.7 ps at tt, all port registers within their band | rel-1 |
 | Static IR drop per rail | at most 3% | 0.312% (5.6 mV), 149.6 mW | rel-1 |
 | Routing, DRC, LVS, antenna | clean | open: 16,949 router violations, 6,435 DRC markers, 775 shorts, 183 antenna nets | rel-1 |
@@ -109,10 +109,11 @@ Open, each in signoff/pending with its figure:
   and most of the rest in band 1 above the candidate table. The DRC, LVS, antenna, electrical
   and setup misses follow from that unfinished route. The next step is to spread those two
   places, then route without a cap and run the ECO repair.
-- Clock skew: 0.682 ns by sign-off against 0.6 ns. tests/clock/check_clock_tree.tcl reads
-  1.258 to 2.459 ns (1.202 ns skew) from its own extraction of the routed database, but 3.031
-  to 3.404 ns (0.373 ns) on placement estimates of the same database, where sign-off's mean is
-  3.253 ns. Its extraction gives the routed clock trunk no wire capacitance (0 fF on
-  pclk_trunk_band2_0, which sign-off loads with 313 fF); why is not yet traced.
+- Clock tree on the routed layout: insertion 3.088 to 3.804 ns and skew 0.716 ns by
+  tests/clock/check_clock_tree.tcl (sign-off: skew 0.682 ns), against 3.5 ns and 0.6 ns, and the
+  column-1 line-store macros 0.36 ns ahead of their capture registers. The tree was balanced on
+  placement estimates (3.018 to 3.377 ns, skew 0.359 ns); it has to be balanced on extracted
+  wires. The check itself had read the routed database without parasitics until rel-1, which
+  is now fixed (runs/rel_1.rst).
 
 Flat timing across a hierarchy does not apply: the block is hardened flat as one level.
