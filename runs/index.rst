@@ -138,3 +138,13 @@ fast corner. A dash means the stage did not produce the figure.
      - 16,949 (router), 6,435 (DRC deck)
      - 477,820 final
      - rel_1
+   * - routing-margin probes
+     - 6326d6a
+     - detailed placement, global-route probes at 0.45/0.35/0.1/0.1
+     - +0.022 to +0.118
+     - 0
+     - -
+     - 8,017 to 2,843
+     - -
+     - 390,512 after scan
+     - routing_margin
