@@ -108,7 +108,10 @@ Open, each in signoff/pending with its figure:
   is left sits below the flag store at the east end of band 2 (u_confirm's insert-buffer store)
   and most of the rest in band 1 above the candidate table. The DRC, LVS, antenna, electrical
   and setup misses follow from that unfinished route. The next step is to spread those two
-  places, then route without a cap and run the ECO repair.
+  places, then route without a cap and run the ECO repair. At 44.9% the placer cannot spread
+  the bands below a density of 0.51, and global-route probes fall from 8,017 overflowed tracks
+  to 2,843 at 38.8% starting utilization (runs/routing_margin.rst), so the 45% target and a
+  clean route on met1 to met4 may not both be reachable at this cell count.
 - Clock tree on the routed layout: insertion 3.088 to 3.804 ns and skew 0.716 ns by
   tests/clock/check_clock_tree.tcl (sign-off: skew 0.682 ns), against 3.5 ns and 0.6 ns, and the
   column-1 line-store macros 0.36 ns ahead of their capture registers. The tree was balanced on
