@@ -67,3 +67,8 @@ min = 4.0
 figure = "bench_latency_clocks"     # port-to-port latency beyond one line period, frozen at 16
 min = 16
 max = 16
+
+# Outline at RTL freeze: 45% starting utilization at the frozen cell count
+[[goal]]
+figure = "die_area_um2"             # 2,422 x 1,730 um, 1.4:1
+max = 4190100

@@ -198,7 +198,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $cell_area / $placeable}]
 set target 45.0
-set tolerance 3.0
+set tolerance 1.0
 puts [format "     %d cells, %.0f um2 over %.0f um2 placeable" $cells [expr {$cell_area / $dbu / $dbu}] [expr {$placeable / $dbu / $dbu}]]
 if {$unplaced} {
   fail "$unplaced cells not placed"
