@@ -10,7 +10,7 @@ BE_LOGS := $(BE)/logs
 BE_ENV := BUILD_DIR=$(BE) BACKEND_DIR=$(BE) NUM_CORES=$(BACKEND_THREADS)
 BE_COMMON := flow/load.tcl $(SETUP) $(FUNC_SDC)
 
-.PHONY: cts route eco final views signoff check-clock
+.PHONY: cts route eco final views pin-table signoff check-clock
 
 cts: $(BE)/4_cts.odb
 route: $(BE)/5_2_route.odb
@@ -80,13 +80,38 @@ $(BE)/6_final.gds: $(BE)/final.stamp
 	$(call backend_run,6_final,$(BE_ENV) $(OPENROAD) flow/finish.tcl)
 
 # HAND-OFF VIEWS
-# Each corner's Liberty comes from a session with that corner alone.
+# Each corner's Liberty and each mode's SDC come from a session of their own. The
+# old views go first, so that a step that writes nothing leaves its view missing.
+# The LEF must then hold every pin on the side, layer and offset of the final layout.
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _powered.v _max.spef _nom.spef _min.spef \
+  _func.sdc _shift.sdc _ss_100C_1v60.lib _tt_025C_1v80.lib _ff_n40C_1v95.lib)
+VIEW_ENV = $(BE_ENV) VIEWS_DIR=$(VIEWS_DIR)
+
 views: $(BE)/6_final.gds
-	@mkdir -p $(VIEWS_DIR)
-	$(call backend_run,views_common,$(BE_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=none $(OPENROAD) flow/views.tcl)
-	$(call backend_run,views_slow,$(BE_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
-	$(call backend_run,views_fast,$(BE_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
+	@mkdir -p $(VIEWS_DIR)/work
+	rm -f $(VIEW_FILES)
+	$(call backend_run,views_abstract,$(VIEW_ENV) VIEW_STEP=abstract $(OPENROAD) flow/views.tcl)
+	$(call backend_run,views_func_sdc,$(VIEW_ENV) VIEW_STEP=sdc VIEW_CORNER=slow VIEW_MODE=func VIEW_SDC=constraints/func.sdc $(OPENROAD) flow/views.tcl)
+	$(call backend_run,views_shift_sdc,$(VIEW_ENV) VIEW_STEP=sdc VIEW_CORNER=slow VIEW_MODE=shift VIEW_SDC=constraints/shift.sdc $(OPENROAD) flow/views.tcl)
+	$(call backend_run,views_slow,$(VIEW_ENV) VIEW_STEP=liberty VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
+	$(call backend_run,views_typical,$(VIEW_ENV) VIEW_STEP=liberty VIEW_CORNER=typical $(OPENROAD) flow/views.tcl)
+	$(call backend_run,views_fast,$(VIEW_ENV) VIEW_STEP=liberty VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
 	cp $(BE)/6_final.gds $(VIEWS_DIR)/$(TOP).gds
+	@for view in $(VIEW_FILES); do \
+	  if [ ! -s $$view ]; then echo "view missing or empty: $$view"; exit 1; fi; \
+	done
+	python3 flow/pin_table.py $(BE)/6_final.def > $(VIEWS_DIR)/work/pins_layout.txt
+	python3 flow/pin_table.py $(VIEWS_DIR)/$(TOP).lef > $(VIEWS_DIR)/work/pins_lef.txt
+	@if ! cmp -s $(VIEWS_DIR)/work/pins_layout.txt $(VIEWS_DIR)/work/pins_lef.txt; then \
+	  diff $(VIEWS_DIR)/work/pins_layout.txt $(VIEWS_DIR)/work/pins_lef.txt | head -20; \
+	  echo "the LEF's pins differ from the final layout's"; exit 1; \
+	fi
+	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS_DIR)"
+
+# PIN ORDER TABLES
+# Written into the interface document from the pin lists and the final layout.
+pin-table: $(BE)/6_final.gds
+	python3 flow/pin_table.py $(BE)/6_final.def --rst doc/interface.rst
 
 # CHECKS OF OUR OWN
 check-clock: $(BE)/6_final.gds

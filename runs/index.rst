@@ -148,3 +148,13 @@ fast corner. A dash means the stage did not produce the figure.
      - -
      - 390,512 after scan
      - routing_margin
+   * - macro-list
+     - 9b56f04 (working tree)
+     - floorplan, stopped at the link on a withdrawn 1024x32 shape, as intended
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - macro_list
