@@ -177,7 +177,8 @@ the pclk domain and waits for its reply.
   MAP_ADDR increments.
 - While the pclk copy of MAP_ENABLE is set, the word is not written, the access completes with
   PSLVERR and MAP_ADDR is unchanged.
-- If the pclk domain enters reset while the access waits, it completes with PSLVERR.
+- If the pclk domain enters reset while the access waits, it completes with PSLVERR and MAP_ADDR is
+  unchanged. This holds also when the write waits for the acknowledge of the previous one.
 
 The pclk side acknowledges an accepted word only after it has been written, so a map write that
 completes OKAY has been written. One that ends in PSLVERR may or may not have been written, and

@@ -77,7 +77,8 @@ asynchronous, and every signal between them passes one of the crossings describe
 The design has two modes. In functional mode both clocks run at their rates. In scan shift mode
 ``scan_en`` is high and both clock ports shift at 20 MHz. ``test_mode`` makes every reset
 synchronizer pass its port straight through and opens every clock gate. Every flip-flop is a
-mux-D scan flop. The eight chains are stitched by placement. Chains 0 to 6 are pclk and chain 7 is
+mux-D scan flop. With ``test_mode`` high and ``scan_en`` low the outputs are those of functional
+mode, because every gated register also has its own load enable. The eight chains are stitched by placement. Chains 0 to 6 are pclk and chain 7 is
 apb_clk, no chain mixes clocks, and none ends on the first stage of a synchronizer.
 
 Explicit clock gates (``dpc_clock_gate``, the kit's ``sky130_fd_sc_hd__sdlclkp`` with its test
@@ -399,9 +400,13 @@ waits at least 16 cycles, and until the insert buffer is empty, and then runs th
 A short step starts 24 cycles after the start of frame that made the frame short, once the old
 frame's last detections have passed. It captures the counts and holds the FIFOs, discards the new
 list and the insert buffer in place of the swap, and then transfers the configuration and refills
-as above. A start of frame that comes while a normal step is under way starts no second step.
+as above. A start of frame that comes while a normal step is under way starts no second step,
+even in the step's last busy cycle. It is counted in SHORT_FRAMES of the frame that ends with the
+step if it comes before the count capture, and of the next frame otherwise.
 
-A step is busy from its start to the end of the refill. A row that arrives during a refill can lose
+A step is busy from its start to the end of the refill. With the insert buffer empty, a step
+whose transfer times out ends its refill 124 cycles after the last virtual beat, so a start of
+frame 125 cycles or more after that beat is an ordinary start. A row that arrives during a refill can lose
 merge flags, and the entries that it passes are counted missed. Only an early start of frame with a
 line period below about 170 cycles lets row 1 arrive that soon.
 
@@ -417,7 +422,8 @@ Two rules keep an APB reset from changing the configuration in mid-frame.
   use is kept.
 - A transfer waits for the previous acknowledge to fall before it raises its request. If no
   acknowledge has arrived 64 pclk cycles after the transfer started, the request is withdrawn, the
-  configuration in use is kept, and a later acknowledge is ignored.
+  configuration in use is kept, and a later acknowledge is ignored. The next frame then runs on
+  exactly the previous frame's configuration.
 
 After ``prst_n`` the pclk domain is idle, as in vertical blanking. Until the first start of frame it
 transfers the configuration every 256 cycles, so configuration written after reset takes effect in

@@ -21,60 +21,150 @@ limits_map     512 map words, bursts at 8 + k including the 4, 4, 3 case, one be
                beyond, 3x3 and corner 2x2 static blocks, an unlisted hot 3x3 block
 limits_table   candidate table full with the room rule, the confirmed list at 8 + floor(k/2),
                one beyond and well beyond, a promoted candidate under its own flag
-insert         insert buffer full and its drain in horizontal blanking
+insert         insert buffer full and its drain in horizontal blanking, the buffer one place
+               short of a beat after a beat of three (four free counts), and the last three
+               frames with ``test_mode`` high and ``scan_en`` low
 borders        1-beat and 2-beat lines, a 1-row frame, corners, hot pairs at the top row
 config         configuration before frame 0, refused map load, stale words beyond MAP_COUNT,
                loads at and away from the frame boundary, short and long frames
 resets         each reset alone and both in mid-traffic, accesses in the first cycle after
                release, pclk resets during map reads, the last row and the refill
-reset_sweep    26 offsets of each reset and both across a map-load transfer
-frame_end      configuration writes and APB resets swept around frame ends
+reset_sweep    26 offsets of each reset and both across a map-load transfer, and a pclk reset
+               0 to 75 ns after the first of two back-to-back MAP_DATA writes
+frame_end      configuration writes and APB resets swept around frame ends, then starts of frame
+               inside the frame-end step (5 and 45 cycles after the last virtual beat, in the
+               last refill cycle of a timed-out step and in the first cycle after it), a lost
+               acknowledge, a skipped copy and a late acknowledge after the time-out
 gap            TVALID gaps of 5, 1 and 3 cycles
 =============  ===============================================================================
 
-The ten runs simulate in about 7 s together. The four-state reset check
+The ten runs simulate in 6.6 s together (run ``measure`` below). The four-state reset check
 (``tests/fourstate/run.sh``, Icarus) holds every control output known after reset; it was seen
 to fail on a copy of the RTL with the reset of ``m_axis_tvalid`` removed.
 
 Figures
 -------
 
-These come from a run of ``.ci/run`` on a clean clone of commit fcf3bf7, with 40
-insert-buffer entries.
+Run ``measure`` is ``signoff run signoff/cuckoo_dpc.toml --only lock,design,bench,mutants,coverage
+-j 4 --out build/tests/measure`` on the working tree with 32 insert-buffer entries and with the one
+failing check of the frame_end run (the FRAME_COUNT check after the blanking frames, see Known
+misses) switched off, since a failing run stops the mutant and coverage checks. Run ``baseline``
+is the same command before the tests of this round.
 
-================================  ==========  ===============
-Figure                            Bar         Measured
-================================  ==========  ===============
-Pixels per clock                  at least 4  4.0000
-Latency beyond one line period    16          16
-Mutants, all modules              26 of 30    26 of 30
-Mutants, control logic            14 of 20    17 of 20
-Line coverage                     90%         98.9%
-Branch coverage                   90%         98.1%
-================================  ==========  ===============
+================================  ==========  ===============  ===============  ===============
+Figure                            Bar         baseline         measure          fix1
+================================  ==========  ===============  ===============  ===============
+Pixels per clock                  at least 4  4.0000           4.0000           4.0000
+Latency beyond one line period    16          16               16               16
+Mutants, all modules              26 of 30    26 of 30         28 of 30         28 of 30
+Mutants, control logic            14 of 20    17 of 20         18 of 20         18 of 20
+Line coverage                     90%         98.9%            99.3%            99.3%
+Branch coverage                   90%         98.2%            98.4%            98.4%
+Simulation of the ten runs                    6.5 s            6.6 s
+Wall time of the group, 4 jobs                7 min 5 s        6 min 54 s       7 min 7 s
+================================  ==========  ===============  ===============  ===============
+
+Run ``fix1`` is the same command on the RTL with the fix described under Known misses and every
+check switched on.
+
+Most of the wall time is the Verilator build of the bench and of the mutated design. The bench
+check took 263 s and 318 s, the mutant check 424 s and 413 s, in the two runs.
+
+Proofs
+------
+
+``tests/formal/run.sh`` runs SymbiYosys on single units. Each proof has a task that must fail,
+which shows that the check can fail.
+
+=========================  =================================================================  ========
+Task                       What it shows                                                      Result
+=========================  =================================================================  ========
+linestore_queue prove      ``dpc_linestore`` never holds a second write-back entry through a  pass
+                           cycle in which its head waits and nothing is pushed, under the
+                           beat order below (abc pdr, unbounded)
+linestore_queue reach      under the same beat order a head does wait for its bank, and the   pass
+                           queue does hold two entries (cover, 12 cycles)
+linestore_queue gaps       with rows allowed to start one idle cycle after the previous row,  fails as
+                           the property fails in 6 cycles                                     it must
+old_fifo_push prove        the old-list FIFO and its head compare give the same valid flags,  undecided
+                           retire masks and matched entries whether or not the hold gates
+                           the push (abc pdr)
+old_fifo_push unqualified  the same with every entry compared, valid or not, fails in 2       fails as
+                           cycles                                                             it must
+=========================  =================================================================  ========
+
+The beat order assumed at the line store's input follows from the Cuckoo-DPC interface, section
+Pixel stream: a row, real or virtual, starts at beat 0 and its beats come in consecutive cycles;
+a real row starts at least 56 cycles after the previous real beat; the virtual row comes once,
+after the last row; and a real beat right after a virtual one is a start of frame, which comes at
+least 512 cycles after the last real beat. These are assumed at the unit and not proved from
+``dpc_input``. The read data of the macros is free in every cycle.
+
+The old_fifo_push proof did not finish within its 300 s limit, so it counts as failed.
 
 Known misses
 ------------
 
-The all-modules mutant bar is met with no margin. Seven drawn mutants survive, and no test
-written so far catches them. We list them as open weaknesses of the bench.
+The frame_end run found a fault in the RTL, which is fixed at its cause. It starts a frame in the
+last busy cycle of a frame-end step whose transfer timed out (cycle p + 124 after the last virtual
+beat p). The input unit sees the busy flag and counts the frame short, as the Cuckoo-DPC
+specification, section Framing, asks. ``dpc_frame`` received the registered ``ev_short_frame``
+one cycle later, when REFILL had already cleared ``frame_end_busy`` and returned to RUN, and RUN
+started a second, short step for it. That step captured the counts again, discarded the insert
+buffer and new list, and transferred the configuration once more while the new frame ran, so
+FRAME_COUNT read 165 after the blanking frames against 164 steps (run ``after1``, the same
+command with ``--out build/tests/after1`` and 3 jobs, on the frozen RTL). ``dpc_frame`` now keeps
+``frame_end_busy`` of the previous cycle in ``frame_end_was_busy``, and RUN takes
+``ev_short_frame`` only when it is low. With that change the check passes, and so do the bench,
+coverage and mutant checks (run ``fix1``: the same command with ``--out build/tests/fix1``).
 
-- ``dpc_confirm`` clock gate of the insert-buffer store with its test enable stuck at 0. It shows
-  only with a test pin high, which the functional bench never drives.
-- ``dpc_linestore`` second write-back queue entry loaded every cycle. It differs only when the
-  second entry waits two cycles, which needs two reads of one bank in a row. Consecutive beats
-  always alternate banks, so legal traffic never reaches it.
-- ``dpc_confirm`` old-list FIFO push without its hold term, ``dpc_frame`` wait timer compare,
-  ``dpc_frame`` configuration load stuck at 1, ``dpc_frame`` map write valid without reset, and
-  ``dpc_confirm`` room term of the insert buffer. No output changed in any run, including sweeps
-  aimed at them (APB resets across the configuration request, old-list reads in flight at the
-  frame-end hold, every free count of the insert buffer).
+Two drawn mutants survive in each draw in runs ``measure`` and ``fix1``.
 
-Uncovered code, not excluded: the ``default`` branches of the frame-end state machine and of the
-register write decode, which no input reaches; the APB respond state without PSEL and PENABLE,
-which an APB3 master never produces; and three reachable races that no run hits (a pclk reset
-between two back-to-back map writes, a configuration request that finds a late acknowledge
-after a time-out, and a frame end latched during an idle transfer stretched by an APB reset).
+- ``u_confirm.g_bank[0].u_store_gate.test_enable`` with ``scan_en`` inverted (``~scan_en |
+  test_mode``). The store flops only load while their write enable is high, so the gate's test
+  enable changes when the clock runs, never what the flops hold. No output can change, in either
+  mode. The insert run drives ``test_mode`` high for its last three frames, and they pass, but no
+  formal proof of this was written.
+- ``dpc_confirm`` old-list FIFO push without its hold term. The hold also clears the FIFO, so the
+  extra push lands only in entries that are not valid, and the head compare passes valid entries
+  alone. The proof of this was not decided within 300 s.
+- ``dpc_linestore`` second write-back entry's flags loaded in every cycle. The line-store proof
+  above shows that a loaded second entry is always pushed behind or taken into the head in the
+  next cycle, so this mutant writes the same words as the RTL under legal traffic.
+- ``dpc_frame`` map write valid without reset. It differs only when a pclk reset falls in the one
+  cycle after a map word is accepted. The mutant then writes that word, whose access completes
+  with PSLVERR, and the RTL does not. The Cuckoo-DPC interface, section Configuration and map
+  load, lets such a word be written or not, so no test written from it can catch this mutant.
 
-Not tested: a start of frame after the last virtual beat but before the frame-end step
-completes. It lies inside the least vertical blanking, which the bench keeps.
+The three other survivors of run ``baseline`` are caught in run ``measure``. The insert-buffer
+room term (``room_after[3]``, the drain of the next cycle counted after a beat of three) had
+survived because the insert run's refill frame offers two further beats of four, so the place
+lost in one cycle was taken again in the next, and the counts came out equal. The list that
+frame leaves is dropped by the next frame with detection off, so its contents were never seen.
+The limits_table run does not reach the insert buffer's room at all, because its room rule is the
+table's committed count. The new frame empties the buffer after each case, so the lost place is
+lost for good. The wait-timer compare shortens the hold after a timed-out transfer by three
+cycles, and the start of frame in the last refill cycle catches it. The configuration load stuck at
+1 takes the shadow's height at every count capture, which shows only when the shadow holds a copy
+that was never loaded, and the frame after two steps that kept the configuration catches it.
+
+Uncovered code, not excluded (run ``fix1``):
+
+- the ``default`` branches of the frame-end state machine and of the register write decode, which
+  no input reaches, and the APB respond state without PSEL and PENABLE, which an APB3 master never
+  produces;
+- a frame end or a short start of frame latched during an idle transfer (``rtl/dpc_frame.sv``,
+  lines 201 and 204). An idle transfer lasts at most 102 cycles, including a time-out stretched by
+  an APB reset, and it runs only before the first start of frame after ``prst_n``, when the line
+  period is 1,080 or is measured from the frame itself. The shortest frame that starts in the
+  transfer and ends before it, two 1-beat rows 57 cycles apart, needs 116 cycles, so only traffic
+  that breaks the blanking rules reaches these lines. No test was written for it;
+- a transfer that finds the previous acknowledge still high (``rtl/dpc_frame.sv``, line 275). An
+  acknowledge falls within about eight pclk cycles of its request, and the next transfer starts
+  at least a frame later, or after a pclk reset of at least 100 ns, which the acknowledge does not
+  outlive. The late acknowledge after a time-out is tested in the frame_end run and is ignored, as
+  specified, but it has fallen long before the next transfer.
+
+The pclk reset between two back-to-back map writes (``rtl/dpc_regs.sv``, line 212) is now reached
+by the reset_sweep run. A start of frame after the last virtual beat and before the frame-end step
+completes is tested in the frame_end run.

@@ -126,6 +126,7 @@ module dpc_frame (
   logic        started;
   logic        done_pending;             // frame events met during an idle step
   logic        short_pending;
+  logic        frame_end_was_busy;   // frame_end_busy one cycle ago
   logic [7:0]  idle_timer;
   logic [5:0]  wait_timer;
   logic [5:0]  config_timer;
@@ -184,7 +185,9 @@ module dpc_frame (
       end_drop <= 1'b0;
       cfg_req <= 1'b0;
       frame_end_busy <= 1'b0;
+      frame_end_was_busy <= 1'b0;
     end else begin
+      frame_end_was_busy <= frame_end_busy;
       idle_timer <= idle_timer + 8'd1;
       wait_timer <= wait_timer + 6'd1;
       config_timer <= config_timer + 6'd1;
@@ -220,7 +223,9 @@ module dpc_frame (
             frame_end_busy <= 1'b1;
             wait_timer <= '0;
             state <= DRAIN_WAIT;
-          end else if (ev_short_frame || short_pending) begin
+          // A short frame registered in a step's last busy cycle arrives after the
+          // return to RUN; it belongs to that step and starts no second one (test frame_end).
+          end else if ((ev_short_frame && !frame_end_was_busy) || short_pending) begin
             kind <= STEP_SHORT;
             frame_end_busy <= 1'b1;
             wait_timer <= '0;

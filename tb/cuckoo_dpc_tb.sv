@@ -312,6 +312,8 @@ module cuckoo_dpc_tb;
     bit figures;
     int line_period;
     int row_shift[int];   // cycles added to a row's start
+    bit keep_config;      // the step before this frame kept the configuration in use
+    int short_counted;    // SHORT_FRAMES counted here for a start of frame inside a frame-end step
     string label;
     function new();
       frame = new();
@@ -505,6 +507,16 @@ module cuckoo_dpc_tb;
   function automatic void candidate_configs(tb_frame tf, ref dpc_config list[$]);
     int active = -1;
     list.delete();
+    // a skipped or timed-out transfer leaves exactly the configuration of the frame before
+    if (tf.keep_config) begin
+      foreach (states[k]) begin
+        bit seen = 0;
+        if (!states[k].has_last) continue;
+        foreach (list[j]) if (same_config(list[j], states[k].last_config)) seen = 1;
+        if (!seen) list.push_back(states[k].last_config);
+      end
+      return;
+    end
     foreach (snapshot_cycle[i]) begin
       if (snapshot_cycle[i] <= tf.window_start) active = i;
     end
@@ -608,6 +620,7 @@ module cuckoo_dpc_tb;
     deadline = cycle + (reset_since(tf.sof_cycle - 2000) ? 1500 : 30000);
     forever begin
       read_reg(REG_FRAME_COUNT, data, slverr, aborted);
+      if (debug) $display("DEBUG cycle %0d frame '%s': FRAME_COUNT %0d, expected %0d, aborted %0d", cycle, tf.label, data, expected_frame, aborted);
       if (!aborted && !slverr && (data & 'hffff) == expected_frame) break;
       if (!aborted && !slverr && (data & 'hffff) == ((expected_frame + 1) & 'hffff) && reset_since(tf.sof_cycle - 2000)) return;
       if (cycle > deadline) begin
@@ -656,6 +669,7 @@ module cuckoo_dpc_tb;
         dpc_result res = null;
         int mismatches = 0;
         res = states[k].predict(tf.frame, candidates[c]);
+        res.counts[SHORT_FRAMES] += tf.short_counted;
         if (first == null) first = res;
         mismatches = compare_beats(res, tf, 0);
         if (available) mismatches += compare_counts(res, got, tf, 0);

@@ -77,6 +77,62 @@ task automatic load_map_back_to_back(int first, int words[$]);
   apb_lock = 0;
 endtask
 
+// Two MAP_DATA writes with no idle cycle between them and a pclk reset after the first completes. A word
+// that ends in PSLVERR is written again until it completes OKAY.
+task automatic map_pair_with_reset(int index, int first_word, int second_word, real delay);
+  bit slverr[2];
+  int pair[2] = '{first_word, second_word};
+  int tries = 0;
+  write_ok(REG_MAP_ADDR, index);
+  while (apb_lock) @(negedge apb_clk);
+  apb_lock = 1;
+  @(negedge apb_clk);
+  for (int i = 0; i < 2; i++) begin
+    int waits = 0;
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = 1;
+    apb_paddr = REG_MAP_DATA;
+    apb_pwdata = pair[i];
+    @(negedge apb_clk);
+    apb_penable = 1;
+    #1;
+    while (apb_pready !== 1'b1 && waits < 3000) begin
+      @(negedge apb_clk);
+      #1;
+      waits++;
+    end
+    slverr[i] = apb_pslverr;
+    @(posedge apb_clk);
+    if (i == 0) begin
+      fork
+        begin
+          #(delay);
+          pclk_reset_pulse(100.0);
+        end
+      join_none
+    end
+    if (slverr[i] === 1'b0) apply_write(REG_MAP_DATA, pair[i]);
+    @(negedge apb_clk);
+  end
+  apb_psel = 0;
+  apb_penable = 0;
+  apb_lock = 0;
+  if (slverr[0] !== 1'b0) error($sformatf("map pair %0d: the first write ended in PSLVERR before the reset", index));
+  if (debug) $display("DEBUG map pair %0d, reset %0.3f ns after the first: second slverr %0d", index, delay, slverr[1]);
+  if (slverr[1] === 1'b1) read_expect(REG_MAP_ADDR, index + 1, "MAP_ADDR after a write cut by the pclk reset");
+  while (prst_n !== 1'b1) @(negedge apb_clk);
+  while (slverr[1] !== 1'b0 && tries < 20) begin
+    bit aborted;
+    repeat (4) @(negedge apb_clk);
+    write_ok(REG_MAP_ADDR, index + 1);
+    reg_write(REG_MAP_DATA, second_word, slverr[1], aborted);
+    if (aborted) slverr[1] = 1;
+    tries++;
+  end
+  if (slverr[1] !== 1'b0) error($sformatf("map word %0d never written after the reset", index + 1));
+endtask
+
 function automatic void words_of(defect_set list, ref int words[$]);
   words.delete();
   foreach (list.items[i]) words.push_back(map_entry(list.items[i].row, list.items[i].column));
@@ -323,6 +379,7 @@ task automatic test_insert();
   int beats = 1024;
   int line_period = 1080;
   defect_set refill = new();
+  defect_set room = new();
   defect_set phases = new();
   int words[$];
   int beat = 20;
@@ -342,6 +399,19 @@ task automatic test_insert();
         beat++;
       end
     end
+  // row 2 of the next frame, after the old list has passed: the room rule one place short. After k idle beats a full buffer has k free
+  // places and one leaves in each cycle. A beat of three takes three of them, and the next beat offers
+  // exactly the k - 1 places left after the next drain, which the buffer takes only if it counts that
+  // drain. The buffer then empties, so a place lost here is not made up later in the row.
+  beat = 20;
+  for (int k = 2; k < 6; k++) begin
+    for (int b = 0; b < 14; b++) for (int lane = 0; lane < 4; lane++) add_fixed(room, 2, 4 * (beat + b) + lane, (lane % 2) == 0);
+    beat += 14 + k;
+    for (int lane = 0; lane < 3; lane++) add_fixed(room, 2, 4 * beat + lane, (lane % 2) == 0);
+    beat++;
+    for (int lane = 0; lane < k - 1; lane++) add_fixed(room, 2, 4 * beat + lane, (lane % 2) == 0);
+    beat += 48;
+  end
   // row 2: four entries in one beat and one more three beats later, eight times, then a single entry,
   // five times over: the four-entry beats meet the buffer's write place at every position
   beat = 20;
@@ -359,30 +429,37 @@ task automatic test_insert();
   configure(CTRL_ALL, 128, 128, 2, height, 0);
   settle();
   start = cycle + 10;
-  for (int f = 0; f < 5; f++) begin
+  for (int f = 0; f < 6; f++) begin
     tb_frame tf = new_frame(height, beats);
     string label;
+    // the last three frames run with test_mode high and scan_en low: every clock gate is open, and the
+    // block must behave as in functional mode
+    if (f == 3) test_mode = 1;
     case (f)
       0: begin
         plant(tf, refill);
-        write_at(start + 1000, REG_CTRL, CTRL_MAP | CTRL_LIST | CTRL_CORRECT);
         label = "insert buffer refilled at every free count";
       end
       1: begin
+        plant(tf, room);
+        write_at(start + 1000, REG_CTRL, CTRL_MAP | CTRL_LIST | CTRL_CORRECT);
+        label = "room rule one place short";
+      end
+      2: begin
         write_at(start + 1000, REG_CTRL, CTRL_ALL);
         label = "detection off, list dropped";
       end
-      2: begin
-        plant(tf, phases);
-        label = "four entries at every buffer position";
-      end
       3: begin
         plant(tf, phases);
-        label = "those entries carried and promoted";
+        label = "four entries at every buffer position, test mode";
+      end
+      4: begin
+        plant(tf, phases);
+        label = "those entries carried and promoted, test mode";
       end
       default: begin
         plant(tf, phases);
-        label = "those entries flagged";
+        label = "those entries flagged, test mode";
       end
     endcase
     run_frame(tf, start, line_period, label);
@@ -678,7 +755,7 @@ task automatic test_reset_sweep();
   int index = 0;
   longint start;
 
-  random_positions(3 * offsets + 2, 0, height - 1, 4 * beats, statics);
+  random_positions(3 * offsets + 2 + 2 * 7, 0, height - 1, 4 * beats, statics);
   words_of(statics, words);
   configure(CTRL_DETECT | CTRL_CORRECT, 128, 128, 2, height, 0);
   repeat (20) @(negedge apb_clk);
@@ -721,6 +798,12 @@ task automatic test_reset_sweep();
       if (kind == 0) read_expect(REG_MAP_ADDR, index + 1, "MAP_ADDR after a map write");
       index++;
     end
+  end
+  // two MAP_DATA writes back to back, and a pclk reset 0 to 75 ns after the first completes, while the
+  // second waits for the first acknowledge to fall: the second completes with PSLVERR and MAP_ADDR stays
+  for (int d = 0; d < 7; d++) begin
+    map_pair_with_reset(index, words[index], words[index + 1], d * 12.5 + $urandom_range(2000, 0) / 1000.0);
+    index += 2;
   end
   // last words without resets
   while (index < words.size()) begin
@@ -871,6 +954,161 @@ task automatic test_frame_end();
     end
     run_frame(tf, start, line_period, $sformatf("old-list hold %0d", f));
     start = next_start(line_period);
+  end
+  frame_end_in_blanking(start);
+endtask
+
+// STARTS OF FRAME AND TIME-OUTS INSIDE THE FRAME-END STEP
+// Edge times of the bench's own clocks, so that an APB reset can be placed against a crossing
+function automatic real pclk_edge(longint n);
+  return pclk_period / 2.0 + pclk_period * real'(n - 1);
+endfunction
+
+function automatic real apb_edge_after(real t);
+  real first = 3.7183 + apb_period / 2.0;
+  real k = $ceil((t - first) / apb_period + 1.0e-6);
+  if (k < 0) k = 0;
+  return first + k * apb_period;
+endfunction
+
+function automatic real pclk_edge_after(real t);
+  real k = $ceil((t - pclk_period / 2.0) / pclk_period + 1.0e-6);
+  return pclk_period / 2.0 + k * pclk_period;
+endfunction
+
+task automatic apb_reset_window(real assert_ns, real release_ns);
+  #(assert_ns - $realtime);
+  apb_rst_n = 0;
+  #(release_ns - assert_ns);
+  apb_rst_n = 1;
+endtask
+
+task automatic write_blanking_config(int height, int threshold);
+  write_ok(REG_FRAME_HEIGHT, height);
+  write_ok(REG_THRESH, (threshold << 16) | threshold);
+  write_ok(REG_CONFIRM_N, 2);
+  write_ok(REG_MAP_COUNT, 4);
+  write_ok(REG_CTRL, CTRL_MAP | CTRL_DETECT | CTRL_CORRECT);
+endtask
+
+// Frames of three 8-beat rows at an 80-cycle line. With no detection near the end of the frame, the last
+// virtual beat falls in cycle p = start + 247, the step's busy flag is set from p + 3, its count capture
+// takes the events of cycles up to p + 22, and the configuration request is raised for cycle p + 26.
+// A transfer that times out withdraws the request after cycle p + 88, holds the FIFOs in cycles p + 89 to
+// p + 92 and refills them in cycles p + 93 to p + 124, so a start of frame in cycle p + 125 finds the step
+// complete.
+task automatic frame_end_in_blanking(ref longint start);
+  int height = 3;
+  int beats = 8;
+  int line_period = 80;
+  int words[$];
+
+  // the counts of every frame are read before the next capture
+  count_read_delay = 0;
+  wait_map_in_use(0);
+  words.push_back(map_entry(0, 3));
+  words.push_back(map_entry(0, 17));
+  words.push_back(map_entry(1, 9));
+  words.push_back(map_entry(2, 21));
+  load_map(0, words);
+  write_blanking_config(height, 128);
+  for (int f = 0; f < 10; f++) begin
+    tb_frame tf = new_frame(height, beats);
+    longint p = start + height * line_period + beats - 1;
+    string label = $sformatf("blanking %0d", f);
+    set_pixel(tf, 0, 3, 3000);
+    set_pixel(tf, 0, 17, 3000);
+    set_pixel(tf, 1, 9, 3000);
+    set_pixel(tf, 2, 21, 3000);
+    set_pixel(tf, 1, 26, 2900);
+    if (debug) $display("DEBUG blanking frame %0d: start %0d, last virtual beat %0d", f, start, p);
+    case (f)
+      1: begin
+        // start of frame in the step before its count capture: SHORT_FRAMES in this frame's counts
+        tf.frame.cut_cycle = p + 5;
+        tf.short_counted = 1;
+        label = "start of frame 5 cycles after the last virtual beat";
+      end
+      2: begin
+        // after the capture: SHORT_FRAMES in the next frame's counts
+        tf.frame.cut_cycle = p + 45;
+        label = "start of frame 45 cycles after the last virtual beat";
+      end
+      3: begin
+        tf.short_counted = 1;
+        label = "after a start of frame 45 cycles into the step";
+      end
+      4: begin
+        // the APB side copies a new height, and an APB reset clears its acknowledge before the pclk side
+        // sees it: the transfer times out, and a start of frame in the last cycle of the refill is short
+        write_at(start + 10, REG_FRAME_HEIGHT, 4);
+        write_at(start + 20, REG_THRESH, (90 << 16) | 90);
+        fork
+          begin
+            real request = pclk_edge(p + 26);
+            real acknowledge = apb_edge_after(request) + 2.0 * apb_period;
+            real seen = pclk_edge_after(acknowledge);
+            while (cycle < p + 26) @(negedge pclk);
+            apb_reset_window((acknowledge + seen) / 2.0, acknowledge + 1600.0);
+          end
+        join_none
+        tf.frame.cut_cycle = p + 124;
+        label = "acknowledge lost in an APB reset, start of frame in the last refill cycle";
+      end
+      5: begin
+        // the previous step kept the configuration; this step's request meets an APB reset before the copy
+        // and times out, and the next start of frame comes in the first cycle after the refill
+        tf.keep_config = 1;
+        tf.short_counted = 1;
+        // the reset falls in cycle p + 24, late enough for the request to be raised and early enough to
+        // hold off the count copy until it ends
+        fork
+          begin
+            while (cycle < p + 24) @(negedge pclk);
+            #($urandom_range(4000, 500) / 1000.0);
+            apb_reset_pulse(1600.0);
+            write_blanking_config(height, 128);
+          end
+        join_none
+        label = "time-out, start of frame in the first cycle after the refill";
+      end
+      6: begin
+        tf.keep_config = 1;
+        label = "after two steps that kept the configuration";
+      end
+      7: begin
+        // the APB side leaves reset just in time to copy the request, and its acknowledge reaches the pclk
+        // side after the time-out, which ignores it
+        fork
+          begin
+            real copy = apb_edge_after(pclk_edge(p + 87) - 37.0);
+            while (cycle < p + 25) @(negedge pclk);
+            apb_reset_window($realtime + 2.0, copy - 2.0 * apb_period - 3.0);
+            write_blanking_config(height, 128);
+          end
+        join_none
+        label = "late acknowledge after the time-out";
+      end
+      8: begin
+        tf.keep_config = 1;
+        label = "after a late acknowledge";
+      end
+      default: ;
+    endcase
+    run_frame(tf, start, line_period, label);
+    if (f == 1 || f == 2 || f == 4) start = tf.frame.cut_cycle;
+    else if (f == 5) start = p + 125;
+    else start = next_start(line_period);
+  end
+  // every step captured once: a start of frame inside a step starts no second step
+  wait_checker();
+  begin
+    logic [31:0] data;
+    bit slverr;
+    bit aborted;
+    read_reg(REG_FRAME_COUNT, data, slverr, aborted);
+    if (aborted || slverr || data[15:0] != states[0].frame_count[15:0])
+      error($sformatf("FRAME_COUNT %0d after the blanking frames, %0d frame-end steps expected", data[15:0], states[0].frame_count));
   end
 endtask
 
