@@ -29,11 +29,98 @@ if {$::env(INPUT_REGION_WIDTH) > 0} {
 cut_rows -halo_width_x $halo -halo_width_y $halo
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
 
+# The rows under the keep-outs stay empty, so their taps go. Every other row keeps its
+# own taps 28 um apart.
+set keep_outs {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend keep_outs [$blockage getBBox]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__tapvpwrvgnd_1"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach keep_out $keep_outs {
+    if {[$box xMin] < [$keep_out xMax] && [$box xMax] > [$keep_out xMin] &&
+        [$box yMin] < [$keep_out yMax] && [$box yMax] > [$keep_out yMin]} {
+      odb::dbInst_destroy $inst
+      break
+    }
+  }
+}
+
 # PINS
 source flow/pins.tcl
 
 # POWER
 source flow/pdn.tcl
+
+# ROUTING OBSTRUCTIONS OVER MACROS
+# The SRAM views leave gaps in their met3 and met4 obstructions, which global routing
+# used as tracks, and a wire there touches the array's metal in the layout. Every
+# macro is covered on met1 to met4, but for windows at its signal pins along the edge
+# band, where the pins reach at most 1.06 um inside. Made after the grid, whose vias
+# land on the macro rings.
+set edge_band 1.5
+set pin_clearance 1.0
+set obstruction_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+  set band [um $edge_band]
+  set windows [dict create south {} north {} west {} east {}]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set reach [dict create south [expr {[$pin yMax] - $y1}] north [expr {$y2 - [$pin yMin]}] \
+      west [expr {[$pin xMax] - $x1}] east [expr {$x2 - [$pin xMin]}]]
+    set side [lindex [lsort -stride 2 -index 1 -integer $reach] 0]
+    if {$side in {south north}} {
+      dict lappend windows $side [list [expr {[$pin xMin] - [um $pin_clearance]}] [expr {[$pin xMax] + [um $pin_clearance]}]]
+    } else {
+      dict lappend windows $side [list [expr {[$pin yMin] - [um $pin_clearance]}] [expr {[$pin yMax] + [um $pin_clearance]}]]
+    }
+  }
+  set rects [list [list [expr {$x1 + $band}] [expr {$y1 + $band}] [expr {$x2 - $band}] [expr {$y2 - $band}]]]
+  foreach side {south north west east} {
+    if {$side in {south north}} {
+      set low $x1
+      set high $x2
+    } else {
+      set low [expr {$y1 + $band}]
+      set high [expr {$y2 - $band}]
+    }
+    set start $low
+    foreach window [concat [lsort -integer -index 0 [dict get $windows $side]] [list [list $high $high]]] {
+      lassign $window window_low window_high
+      set end [expr {min($window_low, $high)}]
+      if {$end > $start} {
+        switch $side {
+          south { lappend rects [list $start $y1 $end [expr {$y1 + $band}]] }
+          north { lappend rects [list $start [expr {$y2 - $band}] $end $y2] }
+          west { lappend rects [list $x1 $start [expr {$x1 + $band}] $end] }
+          east { lappend rects [list [expr {$x2 - $band}] $start $x2 $end] }
+        }
+      }
+      set start [expr {max($start, $window_high)}]
+    }
+  }
+  foreach layer {met1 met2 met3 met4} {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    foreach rect $rects {
+      odb::dbObstruction_create $block $tech_layer {*}$rect
+      incr obstruction_count
+    }
+  }
+}
+puts "FLOORPLAN $obstruction_count routing obstructions over the macros"
 
 # CHECKS
 foreach inst [$block getInsts] {

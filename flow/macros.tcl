@@ -85,6 +85,7 @@ for {set column 1} {$column < 3} {incr column} {
   lappend column_x [snap_site_up [expr {[lindex $column_x end] + $line_width + $macro_gap}]]
 }
 set macros_right [expr {[lindex $column_x 2] + $line_width}]
+set flags_x [lindex $column_x 2]
 if {$core_right - $macros_right < $east_strip_min} {
   error "core too narrow: east strip [expr {$core_right - $macros_right}] um"
 }
@@ -101,7 +102,10 @@ set bank1_top [top_edge_below [expr {$bank0_y - $band1}]]
 set bank1_y [expr {$bank1_top - $line_height}]
 set flags_top [top_edge_below [expr {$bank1_y - $port1_channel}]]
 set flags_y [expr {$flags_top - $flags_height}]
-set row3_top [top_edge_below [expr {$flags_y + [macro_height $sram(map)]}]]
+# The static map and candidate table are 30 um shorter than the flag store. Their
+# tops line up with its top, so band 2 is that much taller below them, where the
+# merge and the confirmation unit meet the table's write port.
+set row3_top $flags_top
 set row3_y [expr {$row3_top - [macro_height $sram(map)]}]
 
 proc place {inst x y orient} {
@@ -114,11 +118,11 @@ foreach column {0 1 2} {
 }
 place $sram(map) [lindex $column_x 0] $row3_y R0
 place $sram(table) [lindex $column_x 1] $row3_y R0
-place $sram(flags) [lindex $column_x 2] $flags_y R0
+place $sram(flags) $flags_x $flags_y R0
 set band2_top [expr {min($row3_y, $flags_y)}]
 
 puts "FLOORPLAN core [format %.2f [expr {$core_right - $core_left}]] x [format %.2f [expr {$core_top - $core_bottom}]] um"
-puts "FLOORPLAN band 2 [format %.2f [expr {$band2_top - $core_bottom}]] um, band 1 [format %.2f [expr {$bank0_y - $bank1_top}]] um, port 1 channel [format %.2f [expr {$bank1_y - $flags_top}]] um"
+puts "FLOORPLAN band 2 [format %.2f [expr {$band2_top - $core_bottom}]] um below the flag store, [format %.2f [expr {$row3_y - $core_bottom}]] um below the map and table, band 1 [format %.2f [expr {$bank0_y - $bank1_top}]] um, port 1 channel [format %.2f [expr {$bank1_y - $flags_top}]] um"
 puts "FLOORPLAN east strip [format %.2f [expr {$core_right - $macros_right}]] um, north strip [format %.2f [expr {$core_top - $bank0_top}]] um"
 
 # ROUTING CHANNELS
@@ -128,13 +132,16 @@ proc channel {x1 y1 x2 y2} {
   set blockage [odb::dbBlockage_create [ord::get_db_block] [um $x1] [um $y1] [um $x2] [um $y2]]
   $blockage setSoft
 }
-channel $core_left $band2_top [lindex $column_x 0] $bank0_top
+channel $core_left $row3_y [lindex $column_x 0] $bank0_top
 foreach column {0 1} {
   set x1 [expr {[lindex $column_x $column] + $line_width}]
   set x2 [lindex $column_x [expr {$column + 1}]]
   channel $x1 $bank0_y $x2 $bank0_top
   channel $x1 $bank1_y $x2 $bank1_top
-  channel $x1 $band2_top $x2 [expr {max($row3_top, $flags_top)}]
+  if {$column == 1} {
+    set x2 $flags_x
+  }
+  channel $x1 $row3_y $x2 $row3_top
 }
 channel [lindex $column_x 0] [expr {min($row3_top, $flags_top)}] $macros_right $bank1_y
 # The north strip holds only the tie cells of bank 0's port 1; logic there could
@@ -149,5 +156,29 @@ set pin_strip $::env(PIN_STRIP)
 if {$pin_strip > 0} {
   channel [lindex $column_x 0] $bank1_top $macros_right [expr {$bank1_top + $pin_strip}]
   channel [lindex $column_x 0] [expr {$bank0_y - $pin_strip}] $macros_right $bank0_y
-  channel [lindex $column_x 0] [expr {$band2_top - $pin_strip}] [expr {[lindex $column_x 2] + [macro_width $sram(flags)]}] $band2_top
+  channel [lindex $column_x 0] [expr {$row3_y - $pin_strip}] [expr {[lindex $column_x 1] + [macro_width $sram(table)]}] $row3_y
+  channel $flags_x [expr {$flags_y - $pin_strip}] [expr {$flags_x + [macro_width $sram(flags)]}] $flags_y
+}
+
+# KEEP-OUTS OVER HOT SPOTS
+# Each entry of KEEP_OUTS is a band (1 or 2), an x range and the share of it kept
+# free of cells, as stripes of two rows across the range. They lower the cell density
+# where the global route overflows, and free the met1 tracks above the blocked rows.
+# They are hard blockages, since the legalizer would fill soft ones again.
+set row_height 2.72
+set stripe_height [expr {2 * $row_height}]
+foreach {band x1 x2 share} [expr {[info exists ::env(KEEP_OUTS)] ? $::env(KEEP_OUTS) : ""}] {
+  if {$band == 1} {
+    set y1 [expr {$bank1_top + $pin_strip}]
+    set y2 [expr {$bank0_y - $pin_strip}]
+  } else {
+    set y1 $core_bottom
+    set y2 [expr {($x1 < $flags_x ? $row3_y : $flags_y) - $pin_strip}]
+  }
+  set stripe_pitch [expr {ceil($stripe_height / $share / $row_height) * $row_height}]
+  set y [expr {$core_bottom + ceil(($y1 - $core_bottom) / $row_height + 1) * $row_height}]
+  while {$y + $stripe_height <= $y2} {
+    odb::dbBlockage_create $block [um $x1] [um $y] [um $x2] [um [expr {$y + $stripe_height}]]
+    set y [expr {$y + $stripe_pitch}]
+  }
 }

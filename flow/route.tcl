@@ -32,11 +32,11 @@ if {$step eq "global"} {
 
   # GLOBAL ROUTE
   # Less capacity on the lower layers, where pin access and the rails crowd the
-  # tracks, keeps detailed routing short; the upper layers carry the long nets.
-  # The bands carry more demand than these layers hold, so the route is allowed to
-  # end with overflow, which detailed routing then shows as violations.
-  set_global_routing_layer_adjustment met1 0.20
-  set_global_routing_layer_adjustment met2 0.20
+  # tracks. At 0.2 on met1 and met2 the global route of run rel-1 showed 974
+  # overflowed tracks, and detailed routing still had 9,260 violations after ten
+  # iterations: these figures let the global route see what the router can finish.
+  set_global_routing_layer_adjustment met1 0.45
+  set_global_routing_layer_adjustment met2 0.35
   set_global_routing_layer_adjustment met3 0.10
   set_global_routing_layer_adjustment met4 0.10
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

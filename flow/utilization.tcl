@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# Placeable area: rows (core less macros and halos) less the routing channels
+# Placeable area: rows (core less macros and halos) less the channels and keep-outs
 set placeable 0.0
 foreach row [$block getRows] {
   set r [$row getBBox]

@@ -168,12 +168,16 @@ if {!$crowded} {
 
 # UTILIZATION
 # Placed standard cells after scan insertion over the placeable area: the rows
-# (core less macros and halos) less the routing channels.
+# (core less macros and halos) less the routing channels and the keep-outs.
+set keep_outs {}
+foreach blockage [$block getBlockages] {
+  lappend keep_outs [$blockage getBBox]
+}
 set placeable 0.0
 foreach row [$block getRows] {
   set r [$row getBBox]
   set area [expr {double([$r dx]) * [$r dy]}]
-  foreach channel $channels {
+  foreach channel $keep_outs {
     set dx [expr {min([$r xMax], [$channel xMax]) - max([$r xMin], [$channel xMin])}]
     set dy [expr {min([$r yMax], [$channel yMax]) - max([$r yMin], [$channel yMin])}]
     if {$dx > 0 && $dy > 0} {
