@@ -74,10 +74,11 @@ Proofs
 ------
 
 ``tests/formal/run.sh`` runs SymbiYosys on single units. Each proof has a task that must fail,
-which shows that the check can fail.
+which shows that the check can fail. Run ``formal1`` is that script on the working tree, all ten
+tasks in 15 s.
 
 =========================  =================================================================  ========
-Task                       What it shows                                                      Result
+Task                       What it shows                                                      formal1
 =========================  =================================================================  ========
 linestore_queue prove      ``dpc_linestore`` never holds a second write-back entry through a  pass
                            cycle in which its head waits and nothing is pushed, under the
@@ -86,11 +87,25 @@ linestore_queue reach      under the same beat order a head does wait for its ba
                            queue does hold two entries (cover, 12 cycles)
 linestore_queue gaps       with rows allowed to start one idle cycle after the previous row,  fails as
                            the property fails in 6 cycles                                     it must
-old_fifo_push prove        the old-list FIFO and its head compare give the same valid flags,  undecided
+old_fifo_push prove        the old-list FIFO and its head compare give the same valid flags,  pass
                            retire masks and matched entries whether or not the hold gates
-                           the push (abc pdr)
+                           the push, with all twelve places strengthened (smtbmc z3,
+                           k-induction, depth 4)
 old_fifo_push unqualified  the same with every entry compared, valid or not, fails in 2       fails as
                            cycles                                                             it must
+store_gate prove           bank 0 of the insert-buffer store holds the same words as a copy   pass
+                           whose clock gate takes ``~scan_en | test_mode``, with both pins
+                           free (smtbmc yices, k-induction, depth 8)
+store_gate reach           the mutated gate passes a pclk edge that the RTL gate stops, and   pass
+                           the bank's write enable is high before an edge in functional mode
+                           and in capture (cover, 20 steps)
+store_gate unloaded        the copy without its load enable differs from the RTL bank at the  fails as
+                           first edge                                                         it must
+store_gate shift           both banks as mux-D scan flops on the same free chain inputs hold  pass
+                           the same words in functional, shift and capture modes (smtbmc
+                           yices, k-induction, depth 8)
+store_gate undefined       the same with ``scan_en`` high and ``test_mode`` low allowed       fails as
+                           fails at the first edge                                            it must
 =========================  =================================================================  ========
 
 The beat order assumed at the line store's input follows from the Cuckoo-DPC interface, section
@@ -98,9 +113,34 @@ Pixel stream: a row, real or virtual, starts at beat 0 and its beats come in con
 a real row starts at least 56 cycles after the previous real beat; the virtual row comes once,
 after the last row; and a real beat right after a virtual one is a start of frame, which comes at
 least 512 cycles after the last real beat. These are assumed at the unit and not proved from
-``dpc_input``. The read data of the macros is free in every cycle.
+``dpc_input``. The read data of the macros is free in every cycle. The macro stubs declare it as
+nets, because the frontend drives a variable that has no driver with x, and the optimizer may
+fold x. Before this round the line store's model had x there, and the three linestore_queue tasks
+give the same results with the nets.
 
-The old_fifo_push proof did not finish within its 300 s limit, so it counts as failed.
+The old_fifo_push property on its own is not inductive. An invalid place may hold a stale entry
+that differs between the two FIFOs, and nothing bounds how long it waits. On the head compare
+checks alone, abc pdr did not finish within 300 s, and k-induction on smtbmc yices failed its
+induction step at depth 20. The proof now also asserts that every place has the same valid flag in
+both FIFOs and that a valid place holds the same entry. The hold clears both FIFOs in the cycle of
+the extra push, so this holds by induction at depth 2 and above. The task runs at depth 4 on z3 in
+about 2 s, and yices gives the same result. abc pdr with the strengthening still did not finish
+within 300 s. The strengthening was seen to fail, at step 2, with the valid condition taken off the
+entry check. The RTL FIFO's own check that no push finds it full is assumed, and the mutated
+FIFO's copy of that check is dropped.
+
+The store_gate proof binds a check into ``dpc_confirm`` (32 insert-buffer entries), which is the
+top of the proof with every input and the initial state free. The clock gate cell is modelled as
+in the kit's functional model, a latch that is open while CLK is low, followed by an AND. The
+proof runs on the global clock of SymbiYosys, so pclk, the reset and both test pins may change in
+any step. The RTL bank with its own gate (``scan_en | test_mode``) is compared with a copy of the
+bank's write loop clocked through a second gate that takes ``~scan_en | test_mode``. The unit's own
+assertions are removed, since they need the rest of the block. The RTL has no scan multiplexers,
+which the flow inserts, so the prove task holds for every value of the two pins. The shift and
+undefined tasks model the scan-inserted bank instead, and are a model rather than the netlist.
+There the mutant differs only with ``scan_en`` high and ``test_mode`` low, where the RTL gate is
+open and the bank shifts while the mutated gate stays closed. That pair is none of the modes in
+the Cuckoo-DPC interface, section Resets and modes.
 
 Known misses
 ------------
@@ -123,11 +163,14 @@ Two drawn mutants survive in each draw in runs ``measure`` and ``fix1``.
 - ``u_confirm.g_bank[0].u_store_gate.test_enable`` with ``scan_en`` inverted (``~scan_en |
   test_mode``). The store flops only load while their write enable is high, so the gate's test
   enable changes when the clock runs, never what the flops hold. No output can change, in either
-  mode. The insert run drives ``test_mode`` high for its last three frames, and they pass, but no
-  formal proof of this was written.
+  mode. The insert run drives ``test_mode`` high for its last three frames, and they pass. The
+  store_gate proof shows it for bank 0 at RTL with both test pins free, and in a model of the
+  scan-inserted bank for the functional, shift and capture modes. With ``scan_en`` high and
+  ``test_mode`` low, which is no mode of the interface, the mutated bank would not shift.
 - ``dpc_confirm`` old-list FIFO push without its hold term. The hold also clears the FIFO, so the
   extra push lands only in entries that are not valid, and the head compare passes valid entries
-  alone. The proof of this was not decided within 300 s.
+  alone. The old_fifo_push proof decides this, with every place of the FIFO strengthened
+  (run ``formal1``).
 - ``dpc_linestore`` second write-back entry's flags loaded in every cycle. The line-store proof
   above shows that a loaded second entry is always pushed behind or taken into the head in the
   next cycle, so this mutant writes the same words as the RTL under legal traffic.

@@ -76,4 +76,17 @@ module old_fifo_push_check (
     end
   end
 
+  // INDUCTIVE STRENGTHENING
+  // The hold clears both FIFOs in the cycle of the extra push, so every place has the same valid
+  // flag in both, and a valid place holds the same entry. The compare checks above follow from this
+  // in one step, which they do not on their own.
+  always_ff @(posedge clk) begin
+    if (started && rst_n) begin
+      assert (u_gold.valid == u_gate.valid);
+      for (int i = 0; i < 12; i++) begin
+        if (u_gold.valid[i]) assert (u_gold.entry[i] == u_gate.entry[i]);
+      end
+    end
+  end
+
 endmodule

@@ -12,8 +12,9 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   input  logic [8:0]  addr1,
   output logic [31:0] dout1
 );
-  (* anyseq *) logic [31:0] free0;
-  (* anyseq *) logic [31:0] free1;
+  // The free data are nets, because the frontend drives a variable without a driver with x
+  (* anyseq *) wire [31:0] free0;
+  (* anyseq *) wire [31:0] free1;
   assign dout0 = free0;
   assign dout1 = free1;
 endmodule
@@ -31,8 +32,8 @@ module sky130_sram_1kbyte_1rw1r_8x1024_8 (
   input  logic [9:0] addr1,
   output logic [7:0] dout1
 );
-  (* anyseq *) logic [7:0] free0;
-  (* anyseq *) logic [7:0] free1;
+  (* anyseq *) wire [7:0] free0;
+  (* anyseq *) wire [7:0] free1;
   assign dout0 = free0;
   assign dout1 = free1;
 endmodule
