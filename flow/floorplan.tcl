@@ -27,29 +27,8 @@ if {$::env(INPUT_REGION_WIDTH) > 0} {
 
 # ROWS AND TAPS
 cut_rows -halo_width_x $halo -halo_width_y $halo
+cut_keep_outs
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
-
-# The rows under the keep-outs stay empty, so their taps go. Every other row keeps its
-# own taps 28 um apart.
-set keep_outs {}
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
-    lappend keep_outs [$blockage getBBox]
-  }
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__tapvpwrvgnd_1"} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach keep_out $keep_outs {
-    if {[$box xMin] < [$keep_out xMax] && [$box xMax] > [$keep_out xMin] &&
-        [$box yMin] < [$keep_out yMax] && [$box yMax] > [$keep_out yMin]} {
-      odb::dbInst_destroy $inst
-      break
-    }
-  }
-}
 
 # PINS
 source flow/pins.tcl

@@ -163,10 +163,12 @@ if {$pin_strip > 0} {
 # KEEP-OUTS OVER HOT SPOTS
 # Each entry of KEEP_OUTS is a band (1 or 2), an x range and the share of it kept
 # free of cells, as stripes of two rows across the range. They lower the cell density
-# where the global route overflows, and free the met1 tracks above the blocked rows.
-# They are hard blockages, since the legalizer would fill soft ones again.
+# where the global route overflows, and free the met1 tracks above the stripes. The
+# rows under a stripe are cut away after cut_rows (cut_keep_outs), so that the stripes
+# hold neither cells nor taps; a blockage would leave rows that no tap serves.
 set row_height 2.72
 set stripe_height [expr {2 * $row_height}]
+set keep_outs {}
 foreach {band x1 x2 share} [expr {[info exists ::env(KEEP_OUTS)] ? $::env(KEEP_OUTS) : ""}] {
   if {$band == 1} {
     set y1 [expr {$bank1_top + $pin_strip}]
@@ -178,7 +180,45 @@ foreach {band x1 x2 share} [expr {[info exists ::env(KEEP_OUTS)] ? $::env(KEEP_O
   set stripe_pitch [expr {ceil($stripe_height / $share / $row_height) * $row_height}]
   set y [expr {$core_bottom + ceil(($y1 - $core_bottom) / $row_height + 1) * $row_height}]
   while {$y + $stripe_height <= $y2} {
-    odb::dbBlockage_create $block [um $x1] [um $y] [um $x2] [um [expr {$y + $stripe_height}]]
+    lappend keep_outs [list [um $x1] [um $y] [um $x2] [um [expr {$y + $stripe_height}]]]
     set y [expr {$y + $stripe_pitch}]
+  }
+}
+
+proc cut_keep_outs {} {
+  global keep_outs
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set cuts {}
+    foreach keep_out $keep_outs {
+      lassign $keep_out x1 y1 x2 y2
+      if {[$box yMin] >= $y1 && [$box yMax] <= $y2 && $x1 < [$box xMax] && $x2 > [$box xMin]} {
+        lappend cuts [list $x1 $x2]
+      }
+    }
+    if {![llength $cuts]} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set left [$box xMin]
+    set right [$box xMax]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    set start $left
+    set part 0
+    foreach cut [concat [lsort -integer -index 0 $cuts] [list [list $right $right]]] {
+      lassign $cut cut_left cut_right
+      set first [expr {$left + (($start - $left + $site_width - 1) / $site_width) * $site_width}]
+      set sites [expr {(min($cut_left, $right) - $first) / $site_width}]
+      if {$sites > 0} {
+        odb::dbRow_create $block ${name}_$part $site $first $y $orient HORIZONTAL $sites $site_width
+        incr part
+      }
+      set start [expr {max($start, $cut_right)}]
+    }
   }
 }

@@ -2,6 +2,7 @@ set input_netlist $::env(BUILD_DIR)/1_synth.v
 source flow/load.tcl
 source flow/macros.tcl
 cut_rows -halo_width_x $halo -halo_width_y $halo
+cut_keep_outs
 
 # Standard-cell area once every flop has its scan twin
 set db [ord::get_db]
@@ -21,7 +22,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# Placeable area: rows (core less macros and halos) less the channels and keep-outs
+# Placeable area: rows (core less macros, halos and keep-outs) less the channels
 set placeable 0.0
 foreach row [$block getRows] {
   set r [$row getBBox]

@@ -168,7 +168,7 @@ if {!$crowded} {
 
 # UTILIZATION
 # Placed standard cells after scan insertion over the placeable area: the rows
-# (core less macros and halos) less the routing channels and the keep-outs.
+# (core less macros, halos and keep-outs) less the routing channels.
 set keep_outs {}
 foreach blockage [$block getBlockages] {
   lappend keep_outs [$blockage getBBox]
