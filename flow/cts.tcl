@@ -23,8 +23,10 @@ file mkdir $reports
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # ROOT BUFFER
-# A clkbuf_16 beside each clock pin takes the port's whole load, so the port's
-# driver sees one short net.
+# A cell beside each clock pin takes the port's whole load, so the port's driver
+# sees one short net. On pclk a clkinv_8 drives the two trunk heads about 0.1 ns
+# sooner than a clkbuf_16 at the slow corner, and a clkinv_16 loses that again in
+# the port's buf_4 driver. The tree counts the root's inversion like a trunk stage.
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 proc inside_core {x y} {
@@ -48,17 +50,17 @@ proc add_clock_net {name} {
   $net setSigType CLOCK
   return $net
 }
-foreach clock_port {pclk apb_clk} {
+foreach {clock_port root_master root_output} {pclk clkinv_8 Y apb_clk clkbuf_16 X} {
   set port [$block findBTerm $clock_port]
   set net [$port getNet]
-  set root [add_cell clkbuf_16 ${clock_port}_root [[$port getBBox] xMin] [[$port getBBox] yMin]]
+  set root [add_cell $root_master ${clock_port}_root [[$port getBBox] xMin] [[$port getBBox] yMin]]
   set root_net [add_clock_net ${clock_port}_root]
   foreach iterm [$net getITerms] {
     $iterm disconnect
     $iterm connect $root_net
   }
   [$root findITerm A] connect $net
-  [$root findITerm X] connect $root_net
+  [$root findITerm $root_output] connect $root_net
 }
 
 # MACRO CLOCK PINS
@@ -435,6 +437,7 @@ proc build_clock {clock root_net spines} {
     }
   }
   lassign [centre $root_driver] root_x root_y
+  set root_inversions [string match *clkinv* [[$root_driver getMaster] getName]]
   set spines [spine_offsets $spines $root_x $root_y]
   set sinks [clock_sinks $root_net]
   set gates {}
@@ -481,7 +484,7 @@ proc build_clock {clock root_net spines} {
       continue
     }
     if {$parent eq ""} {
-      set input [list $root_net 0]
+      set input [list $root_net $root_inversions]
       set list {}
       set t 0
     } else {

@@ -80,7 +80,7 @@ foreach inst $changed {
 global_route -end_incremental -allow_congestion
 global_connect
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  -clock met3-$::env(MAX_ROUTING_LAYER)
 set route_options {}
 if {[info exists ::env(DROUTE_END_ITER)]} {
   lappend route_options -droute_end_iter $::env(DROUTE_END_ITER)

@@ -22,9 +22,14 @@ proc record {file stage} {
 }
 
 # LAYERS
-# Signals and clocks on met1 to met4; met5 carries power only.
+# Signals on met1 to met4; met5 carries power only. The global router gives the
+# clock range to clock nets that drive other clock cells (trunk, branches, taps,
+# gate outputs), and keeps nets into register clock pins on the signal range. The
+# tree step balances with met3 for every clock wire. On met1 and met2, with 5.7
+# times the resistance, the routed tree of run rel-1 came out 0.07 ns later than
+# that estimate at the west edge and 0.35 ns later in the east third.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  -clock met3-$::env(MAX_ROUTING_LAYER)
 
 if {$step eq "global"} {
   set summary $reports/route_summary.rpt
@@ -43,6 +48,8 @@ if {$step eq "global"} {
   global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
   estimate_parasitics -global_routing
   record $summary "global route"
+  source flow/clock_balance.tcl
+  record $summary "clock balance"
 
   # TIMING REPAIR ON GLOBAL ROUTES
   repair_design

@@ -158,3 +158,13 @@ fast corner. A dash means the stage did not produce the figure.
      - -
      - -
      - macro_list
+   * - clock-routed
+     - 9b56f04 (working tree)
+     - global route with the clock balance, detailed route capped at iteration 3
+     - +0.005 after global-route repair
+     - 0
+     - +0.045 (both corners)
+     - 11,410
+     - 19,105 (router)
+     - -
+     - clock_routed

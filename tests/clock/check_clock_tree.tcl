@@ -57,10 +57,27 @@ if {$routed} {
     exit 1
   }
   puts "parasitics: extracted from the routed wires (max RC), [dict size $clock_drivers] clock nets annotated"
+} elseif {[grt::have_routes]} {
+  # A globally routed database is read on its routes. A clock pin that its net's
+  # route misses fails the check, after the figures.
+  source $platform_dir/setRC.tcl
+  utl::teeStringBegin
+  estimate_parasitics -global_routing
+  set estimate [utl::teeStringEnd]
+  set bare_clock_pins {}
+  foreach line [split $estimate "\n"] {
+    if {[regexp {EST-0026\] Missing route to pin (\S+) in net (\S+)\.} $line -> pin net_name]} {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        lappend bare_clock_pins "$net_name $pin"
+      }
+    }
+  }
+  puts "parasitics: global-route estimate, the database has global routes and no wires"
 } else {
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement
-  puts "parasitics: placement estimate, the database has no routed wires"
+  puts "parasitics: placement estimate, the database has no routes"
 }
 
 # SINKS
@@ -81,6 +98,12 @@ set sorted [lsort -real -stride 2 -index 1 $arrival]
 lassign [lrange $sorted 0 1] earliest_pin earliest
 lassign [lrange $sorted end-1 end] latest_pin latest
 set failures 0
+if {[info exists bare_clock_pins]} {
+  foreach bare $bare_clock_pins {
+    puts "FAIL clock net [lindex $bare 0] has no route to [lindex $bare 1]"
+    incr failures
+  }
+}
 puts [format "pclk sinks %d: insertion %.3f to %.3f ns, skew %.3f ns" [dict size $arrival] $earliest $latest [expr {$latest - $earliest}]]
 puts "  earliest $earliest_pin"
 puts "  latest   $latest_pin"
