@@ -7,8 +7,11 @@ factory map lists or that have been confirmed over several frames, and replaces 
 with the median of its unflagged neighbours. New outliers are detected against their 3x3
 neighbourhood in every frame and become candidates, which are promoted after N frames in a row.
 
-The block is hardened flat as ``cuckoo_dpc`` on sky130 hd cells. It holds about 35,000 placed
-cells and nine SRAM macros, all of them shapes of the installed sky130 SRAM release.
+The block is hardened flat as ``cuckoo_dpc`` on sky130 hd cells. It holds about 45,000 cells
+after synthesis and scan and about 54,000 placed at the end, with nine SRAM macros, all of them
+shapes of the installed sky130 SRAM release. The plan's 35,000 placed cells was an estimate made
+before the first synthesis; the count above is measured with the insert buffer at 32 entries, the
+bottom of its range.
 
 Pixels enter on the west edge and are registered at the lower-left corner. The ordered merge
 compares every beat against the heads of the static map and of the confirmed list, and the
@@ -601,8 +604,14 @@ three rows, and two bands of standard cells run east-west between them.
   corner, it packed into a cluster that the corner's tracks could not serve.
 - The SRAMs block met1 to met4 over their whole outline, so a net runs east-west only inside a
   band, and crosses between the bands only in the west channel, the channels between columns
-  and the east strip. A strip of 20 um along each macro face of a band is kept free of logic,
-  which gives the nets along the band and the macro pins free met1 and met3 tracks.
+  and the east strip. The macros' own views leave gaps in their met3 and met4 obstructions, so
+  the floorplan covers every macro with routing obstructions on met1 to met4, with windows at its
+  signal pins. A strip of 10 um along each macro face of a band is kept free of logic, which
+  gives the macro pins free met1 and met3 tracks.
+- Keep-outs of two rows each lower the cell density where the global route overflows: across
+  band 1 from x = 400 um to the east strip, and in band 2 west of the candidate table, below it
+  and below the flag store. The static map and candidate table stand with their tops level with
+  the flag store's, so band 2 is 30 um higher below them.
 - Every macro's port 1 pins lie on its north and east faces. The line-store and static-map
   instances tie them off, which needs strips for tie cells and taps. The flag store and the
   candidate table use them, through the channel above the bottom row.
@@ -645,11 +654,39 @@ b = 266.46 um. The width is 26.7 um above the least, and that goes to the east s
 40.7 um wide. The macros take 2.48 mm2 of the die.
 
 The first synthesis gave 44,888 cells and 0.39 mm2 after scan, and the first global routes
-overflowed in both bands. The outline as built is therefore 2,422 x 1,730 um, with an 80 um west
-channel, 90 um channels between columns, a 20 um pin strip along each macro row that faces a
-band (two in band 1, one in band 2), band 1 170.0 um and band 2 166.8 um high including their
-strips, and an east strip of 90.2 um. The strips and channels are not placeable, so the starting
-utilization stays at 44.9% (run trial-place-4).
+overflowed in both bands. The outline as built is 2,422 x 1,730 um, a limit since the RTL freeze.
+Inside it the reserve for routing was moved to where the global route asked for it (runs
+routing_reserve and rel-3):
+
+==================================  ==================
+East-west, as built                 Width (um)
+==================================  ==================
+core margins                        2 x 10.88
+west channel                        70.38
+macro columns                       3 x 683.1
+channels between columns            2 x 80.04
+east strip                          120.06
+die                                 2,422
+==================================  ==================
+
+==================================  ==================
+North-south, as built               Height (um)
+==================================  ==================
+core margins                        2 x 10.88
+north strip                         20.84
+line-store banks                    2 x 416.54
+band 1, with two 10 um pin strips   190.66
+channel above the bottom row        66.46 (96.38 above map and table before)
+bottom row, set by the flag store   446.46
+band 2 below the flag store         150.66 (180.58 below map and table)
+die                                 1,730
+==================================  ==================
+
+Each channel is sized for the nets that the global route of probe h10 takes across it, at about
+2.2 vertical tracks per um (met2 at 0.65 of its tracks, met4 at 0.9 less the straps): the west
+channel carries 148 nets in 154 tracks and the busiest channel between columns 167 in 176. The
+channel above the bottom row is held at 66.46 um by the 60 um macro spacing. Band 1 takes 58% of
+the height left to the bands, since the window's neighbour bus to the four lanes runs along it.
 
 Placeable area and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -659,20 +696,26 @@ placeable area is the core less the macros, their halos and the routing channels
 between macros, and between a macro and the core edge, are kept for routing, tie cells, taps and
 clock repeaters. The bands run the full width.
 
-======================================================  ===================  ==========
-Region                                                  Size (um)            Area (mm2)
-======================================================  ===================  ==========
-band 1                                                  2,270 x 170          0.386
-band 2                                                  2,270 x 96.5         0.219
-pockets above the static map and the candidate table    2 x 683.1 x 29.9     0.041
-pocket beside the flag store                            227.8 x 446.5        0.102
-placeable area, before halos                                                 0.748
-======================================================  ===================  ==========
+As built (run rel-3, floorplan):
 
-The split of b between the bands follows the cell estimates of their units, with the four lanes in
-band 1, and is set from the first synthesis. At about 9.7 um2 a cell after scan replacement,
-35,000 cells take 0.34 mm2, which is 45% of 0.748 mm2. The outline is derived again from the cell
-area of the first synthesis and becomes a limit at RTL freeze.
+======================================================  ==========  ==========  ==========
+Region                                                  Rows (mm2)  Channels    Placeable
+======================================================  ==========  ==========  ==========
+band 1, x 81 to 2,320 um                                0.336       0.036       0.300
+band 2 below the flag store's bottom                    0.275       0.002       0.274
+pockets above it, beside the flag store and in the      0.630       0.437       0.193
+east strip at its height, with the channels there
+east strip beside the line-store banks and band 1       0.108       0           0.108
+placeable area                                                                  0.875
+======================================================  ==========  ==========  ==========
+
+The rows column is after the keep-outs, which remove about 0.10 mm2 of rows from band 1 and
+0.08 mm2 from band 2. Channels are the pin strips and routing channels over the rows. With
+0.392 mm2 of cells after scan (45,102 cells) this gives a starting utilization of 44.8%.
+
+The first estimate took 35,000 cells at about 9.7 um2 a cell after scan replacement, 0.34 mm2,
+which is 45% of 0.748 mm2. The outline was derived again from the cell area of the first
+synthesis (0.39 mm2 after scan) and became a limit at RTL freeze.
 
 Clock tree
 ~~~~~~~~~~
@@ -694,7 +737,10 @@ gate cost 0.3 to 0.45 ns apiece at the slow corner and spanned the die.
 - Ungated registers hang on a tap with clkbuf_16 leaves of at most 24 registers. Each clock gate
   is copied by region, about one copy for 32 registers, on the same enable nets.
 - Taps, gate copies and macro clock feeds are balanced by delay-cell chains measured at the slow
-  corner.
+  corner, first on placement estimates and again on the global routes
+  (flow/clock_balance.tcl), where the tree's own nets run on met3 and met4.
+- The pclk root is a clkinv_8, which drives the two trunk heads about 0.1 ns sooner than a
+  clkbuf_16 behind the port's driver.
 
 Power grid
 ~~~~~~~~~~
@@ -726,3 +772,9 @@ The RTL is frozen at commit cf34491. The changes that led there came from report
 first placements and global routes: the insert buffer at its smallest accepted depth of 32, each
 lane's rows side by side in the line-store word, and the insert-buffer store split into four
 banks. From here on an RTL change needs a reason from a report, a review or a failing test.
+
+One change followed, at commit f24c36e, from a failing test. The frame_end run starts a frame in
+the last busy cycle of a frame-end step, and ``dpc_frame`` started a second, short step for it
+(Verification, section Known misses). ``dpc_frame`` now ignores a short-frame event registered in
+that cycle. It adds one flop and does not change the pixel path, the latency or the insert-buffer
+drain.

@@ -69,8 +69,9 @@ and our own checks: the clock tree (tests/clock), the floorplan and scan targets
 targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`,
 `make final` and `make views` (GDS, LEF, Liberty for each corner, netlist, SPEF and SDC). Every
 stage saves a database under `build/flow/` or `build/backend/` and reruns only when the content
-of its inputs changes. Detailed routing of the present placement does not converge in a session (runs/rel_1.rst);
-`DROUTE_END_ITER` caps it, and `ECO_REPAIR=0` leaves an unconverged route out of the ECO repair.
+of its inputs changes. Detailed routing of the present placement does not converge in a session
+(runs/rel_3.rst). `DROUTE_END_ITER` caps it and `ECO_REPAIR=0` leaves an unconverged route out of
+the ECO repair; both are for debugging and are not part of a sign-off run.
 `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 
 ## Documents
@@ -83,40 +84,42 @@ of its inputs changes. Detailed routing of the present placement does not conver
 
 ## Status
 
-The RTL is frozen at commit cf34491 (see the specification's Status section).
+Nothing is signed off. Release 1.0 is not named: the routing class is still open after three
+floorplans, and with it DRC, LVS, antenna, electrical and setup; the pclk insertion target is
+missed as well. Each open item has a row in signoff/pending with its best figure.
+
+The RTL was frozen at commit cf34491 and changed once since, at f24c36e, for a fault that a new
+bench case found (a second short frame-end step after a start of frame in a step's last busy
+cycle; specification, Status).
 
 Closed, with their runs:
 
-- The trial netlist: full RTL and bench, the bench figures above, mutants and coverage in CI.
-- Floorplan and placement for routability (trial-place-4): global-route overflow from 38,255
-  tracks on bk-3 to 974, at a starting utilization of 44.9%.
-- The scripted clock tree: sign-off's clock checks pass (slew and port-register spread in both
-  modes at every corner), and the line-store macros are placed on the taps of their capture
-  registers.
-- A first full pass to GDS and a whole `signoff run` in both modes at ss, tt and ff from
-  `make signoff` (rel-1). Passing: lock, design, bench, coverage, mutants, goals, size,
-  structure, equiv, rtl, crossings, gatesim, placement, macros, grid, power, IR drop, corners,
-  parasitics, sdc, constrained, exceptions and clocks. Our own floorplan, scan and scan-shift
-  checks pass on it.
-- Hand-off views: `make views` wrote the LEF, a Liberty for each corner from its own session,
-  the netlist, the SPEF of both RC corners, the SDC and the GDS of rel-1 in 92 s.
+- Full RTL and bench, the bench figures above, mutants and coverage in CI. Every drawn mutant
+  that survives is now either killed by a test or proved equivalent by a formal proof in every
+  interface mode (tests/formal, run formal1), and the three races and the blanking case that no
+  run reached have directed tests (Verification, Known misses).
+- The floorplan for routing at 45% (runs/routing_reserve.rst): routing obstructions over every
+  macro with windows at its pins, channels sized for the nets that cross them, band 1 at 58% of
+  the bands' height, band 2 30 um higher below the map and table, and keep-outs over the hot
+  spots. Global-route overflow at the adjustments that the router can fill fell from 10,847 to
+  2,050 at global placement and to 3,000 in the flow (rel-3), and the router's violations after
+  iteration 3 from 25,013 (rel-1) to 7,601 (rel-3).
+- Hand-off views from `make views` (LEF, Liberty at ss, tt and ff each from its own session, SDC
+  for both modes, netlists with and without supplies, SPEF at three RC corners, GDS), generated
+  pin-order tables and the integration notes (doc/interface.rst), and the macro-list proof
+  (runs/macro_list.rst).
 
 Open, each in signoff/pending with its figure:
 
-- Routing. Detailed routing of the present placement converges too slowly: 70,886 violations
-  after iteration 0, 25,013 after 3, 9,768 after 8, at 8 to 17 minutes an iteration. 43% of what
-  is left sits below the flag store at the east end of band 2 (u_confirm's insert-buffer store)
-  and most of the rest in band 1 above the candidate table. The DRC, LVS, antenna, electrical
-  and setup misses follow from that unfinished route. The next step is to spread those two
-  places, then route without a cap and run the ECO repair. At 44.9% the placer cannot spread
-  the bands below a density of 0.51, and global-route probes fall from 8,017 overflowed tracks
-  to 2,843 at 38.8% starting utilization (runs/routing_margin.rst), so the 45% target and a
-  clean route on met1 to met4 may not both be reachable at this cell count.
-- Clock tree on the routed layout: insertion 3.088 to 3.804 ns and skew 0.716 ns by
-  tests/clock/check_clock_tree.tcl (sign-off: skew 0.682 ns), against 3.5 ns and 0.6 ns, and the
-  column-1 line-store macros 0.36 ns ahead of their capture registers. The tree was balanced on
-  placement estimates (3.018 to 3.377 ns, skew 0.359 ns); it has to be balanced on extracted
-  wires. The check itself had read the routed database without parasitics until rel-1, which
-  is now fixed (runs/rel_1.rst).
+- Routing. The detailed router of rel-3, uncapped, fell to 2,862 violations by iteration 10 and
+  then gained about 1% an iteration; it does not end in a session (runs/rel_3.rst). What is left
+  is shorts round u_confirm's insert-buffer store, which the placer puts at the bottom of the
+  pocket east of the flag store whatever the keep-outs round it, and in band 1 where the window's
+  neighbour bus runs. A region or a fixed array for the store made it worse
+  (runs/routing_reserve.rst). DRC, LVS, antenna, electrical and setup follow from the unfinished
+  route.
+- pclk insertion. The balance on the global routes keeps the registers' skew within 0.6 ns, but
+  this tree's trunk stages set an insertion of about 3.3 ns on global routes and more once
+  extracted (runs/clock_routed.rst).
 
 Flat timing across a hierarchy does not apply: the block is hardened flat as one level.
