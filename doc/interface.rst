@@ -264,8 +264,9 @@ the final database. The receiver abuts the west edge, the downstream
 stage lies across the die to the east, and the APB bus and the tester reach the south edge. The
 north edge has no pins.
 
-Measured figures in this section come from run rel-1 and from the views written from its layout.
-They will move with the final layout.
+Measured figures in this section come from run rel-4 and from the views written from its layout,
+unless a figure names rel-1. rel-4's route is unfinished, so they will move with the final
+layout.
 
 Pin order
 ~~~~~~~~~
@@ -348,57 +349,57 @@ East edge (downstream stage, 51 pins). South to north, offsets from the south-ea
 ====================  ====  =====  ===========
 Pin                   Side  Layer  Offset (um)
 ====================  ====  =====  ===========
-``m_axis_tvalid``     east  met3   1144.78
-``m_axis_tuser``      east  met3   1146.82
-``m_axis_tlast``      east  met3   1148.86
-``m_axis_tdata[0]``   east  met3   1150.90
-``m_axis_tdata[1]``   east  met3   1152.94
-``m_axis_tdata[2]``   east  met3   1154.98
-``m_axis_tdata[3]``   east  met3   1157.02
-``m_axis_tdata[4]``   east  met3   1159.06
-``m_axis_tdata[5]``   east  met3   1161.10
-``m_axis_tdata[6]``   east  met3   1163.14
-``m_axis_tdata[7]``   east  met3   1165.18
-``m_axis_tdata[8]``   east  met3   1167.22
-``m_axis_tdata[9]``   east  met3   1169.26
-``m_axis_tdata[10]``  east  met3   1171.30
-``m_axis_tdata[11]``  east  met3   1173.34
-``m_axis_tdata[12]``  east  met3   1175.38
-``m_axis_tdata[13]``  east  met3   1177.42
-``m_axis_tdata[14]``  east  met3   1179.46
-``m_axis_tdata[15]``  east  met3   1181.50
-``m_axis_tdata[16]``  east  met3   1183.54
-``m_axis_tdata[17]``  east  met3   1185.58
-``m_axis_tdata[18]``  east  met3   1187.62
-``m_axis_tdata[19]``  east  met3   1189.66
-``m_axis_tdata[20]``  east  met3   1191.70
-``m_axis_tdata[21]``  east  met3   1193.74
-``m_axis_tdata[22]``  east  met3   1195.78
-``m_axis_tdata[23]``  east  met3   1197.82
-``m_axis_tdata[24]``  east  met3   1199.86
-``m_axis_tdata[25]``  east  met3   1201.90
-``m_axis_tdata[26]``  east  met3   1203.94
-``m_axis_tdata[27]``  east  met3   1205.98
-``m_axis_tdata[28]``  east  met3   1208.02
-``m_axis_tdata[29]``  east  met3   1210.06
-``m_axis_tdata[30]``  east  met3   1212.10
-``m_axis_tdata[31]``  east  met3   1214.14
-``m_axis_tdata[32]``  east  met3   1216.18
-``m_axis_tdata[33]``  east  met3   1218.22
-``m_axis_tdata[34]``  east  met3   1220.26
-``m_axis_tdata[35]``  east  met3   1222.30
-``m_axis_tdata[36]``  east  met3   1224.34
-``m_axis_tdata[37]``  east  met3   1226.38
-``m_axis_tdata[38]``  east  met3   1228.42
-``m_axis_tdata[39]``  east  met3   1230.46
-``m_axis_tdata[40]``  east  met3   1232.50
-``m_axis_tdata[41]``  east  met3   1234.54
-``m_axis_tdata[42]``  east  met3   1236.58
-``m_axis_tdata[43]``  east  met3   1238.62
-``m_axis_tdata[44]``  east  met3   1240.66
-``m_axis_tdata[45]``  east  met3   1242.70
-``m_axis_tdata[46]``  east  met3   1244.74
-``m_axis_tdata[47]``  east  met3   1246.78
+``m_axis_tvalid``     east  met3   1134.58
+``m_axis_tuser``      east  met3   1136.62
+``m_axis_tlast``      east  met3   1138.66
+``m_axis_tdata[0]``   east  met3   1140.70
+``m_axis_tdata[1]``   east  met3   1142.74
+``m_axis_tdata[2]``   east  met3   1144.78
+``m_axis_tdata[3]``   east  met3   1146.82
+``m_axis_tdata[4]``   east  met3   1148.86
+``m_axis_tdata[5]``   east  met3   1150.90
+``m_axis_tdata[6]``   east  met3   1152.94
+``m_axis_tdata[7]``   east  met3   1154.98
+``m_axis_tdata[8]``   east  met3   1157.02
+``m_axis_tdata[9]``   east  met3   1159.06
+``m_axis_tdata[10]``  east  met3   1161.10
+``m_axis_tdata[11]``  east  met3   1163.14
+``m_axis_tdata[12]``  east  met3   1165.18
+``m_axis_tdata[13]``  east  met3   1167.22
+``m_axis_tdata[14]``  east  met3   1169.26
+``m_axis_tdata[15]``  east  met3   1171.30
+``m_axis_tdata[16]``  east  met3   1173.34
+``m_axis_tdata[17]``  east  met3   1175.38
+``m_axis_tdata[18]``  east  met3   1177.42
+``m_axis_tdata[19]``  east  met3   1179.46
+``m_axis_tdata[20]``  east  met3   1181.50
+``m_axis_tdata[21]``  east  met3   1183.54
+``m_axis_tdata[22]``  east  met3   1185.58
+``m_axis_tdata[23]``  east  met3   1187.62
+``m_axis_tdata[24]``  east  met3   1189.66
+``m_axis_tdata[25]``  east  met3   1191.70
+``m_axis_tdata[26]``  east  met3   1193.74
+``m_axis_tdata[27]``  east  met3   1195.78
+``m_axis_tdata[28]``  east  met3   1197.82
+``m_axis_tdata[29]``  east  met3   1199.86
+``m_axis_tdata[30]``  east  met3   1201.90
+``m_axis_tdata[31]``  east  met3   1203.94
+``m_axis_tdata[32]``  east  met3   1205.98
+``m_axis_tdata[33]``  east  met3   1208.02
+``m_axis_tdata[34]``  east  met3   1210.06
+``m_axis_tdata[35]``  east  met3   1212.10
+``m_axis_tdata[36]``  east  met3   1214.14
+``m_axis_tdata[37]``  east  met3   1216.18
+``m_axis_tdata[38]``  east  met3   1218.22
+``m_axis_tdata[39]``  east  met3   1220.26
+``m_axis_tdata[40]``  east  met3   1222.30
+``m_axis_tdata[41]``  east  met3   1224.34
+``m_axis_tdata[42]``  east  met3   1226.38
+``m_axis_tdata[43]``  east  met3   1228.42
+``m_axis_tdata[44]``  east  met3   1230.46
+``m_axis_tdata[45]``  east  met3   1232.50
+``m_axis_tdata[46]``  east  met3   1234.54
+``m_axis_tdata[47]``  east  met3   1236.58
 ====================  ====  =====  ===========
 
 South edge (APB and scan, 101 pins). West to east, offsets from the south-west corner.
@@ -550,18 +551,18 @@ on each ``m_axis_*`` output and 10 fF on the APB and scan outputs, with a transi
 1.0 ns.
 
 ========================================  ==============  ==============  ==============
-Clock figure (run rel-1)                  ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
+Clock figure (run rel-4)                  ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
 ========================================  ==============  ==============  ==============
-pclk mean arrival at registers            3.253 ns        1.862 ns        1.246 ns
-apb_clk mean arrival at registers         2.821 ns        1.666 ns        1.094 ns
-pclk arrival, earliest to latest sink     3.088 to        not measured    not measured
-                                          3.804 ns
-pclk skew                                 0.716 ns        not measured    not measured
+pclk mean arrival at registers            3.334 ns        1.881 ns        1.252 ns
+apb_clk mean arrival at registers         2.268 ns        1.251 ns        0.826 ns
+pclk arrival, earliest to latest sink     3.242 to        not measured    not measured
+                                          3.815 ns
+pclk skew                                 0.572 ns        not measured    not measured
 ========================================  ==============  ==============  ==============
 
 The mean arrivals are sign-off's. The range and skew come from our own clock-tree check on the
-extracted routed wires, over 7,514 sinks with the macro clock pins, and sign-off reads a skew of
-0.682 ns. Run rel-1 misses both pclk limits (3.804 ns against 3.5 ns, 0.716 ns against 0.6 ns).
+extracted routed wires, over 7,515 sinks with the macro clock pins, and sign-off reads a skew of
+0.494 ns. Run rel-4 meets the skew limit and misses the insertion limit (3.815 ns against 3.5 ns).
 
 Seen from the clock ports, the Liberty views carry that insertion delay in every arc. In the views
 of rel-1 the ``s_axis_*`` inputs need at most 2.71 ns of setup and 1.75 ns of hold at
@@ -581,13 +582,13 @@ of the LEF, and the chip grid joins them at their ends on the west edge (x = 0) 
 whole die.
 
 ====================================================  ===================
-Figure (run rel-1)                                    Value
+Figure (run rel-4)                                    Value
 ====================================================  ===================
-power, functional mode, tt_025C_1v80                  149.6 mW
+power, functional mode, tt_025C_1v80                  150.2 mW
 of which the nine SRAM macros                         97.7 mW
-of which the clock network                            17.3 mW
-static IR drop, VDD                                   0.312% (5.61 mV)
-static IR drop, VSS                                   0.312% (5.62 mV)
+of which the clock network                            17.2 mW
+static IR drop, VDD                                   0.290% (5.22 mV)
+static IR drop, VSS                                   0.291% (5.23 mV)
 ====================================================  ===================
 
 The activity comes from the testbench's sustained workload (run ``test=workload``), which streams
@@ -623,18 +624,18 @@ port only while the clocks are stopped.
 Every flop is a mux-D scan flop in one of eight chains, stitched by placement. No chain mixes
 clocks or has a lockup latch, and none ends on the first stage of a synchronizer. The chain
 lengths follow the placement, so they change with every layout. Those below were counted in the
-final netlist of run rel-1, where the scan shift simulation passed through all eight chains.
+final netlist of run rel-4, where the scan shift simulation passed through all eight chains.
 
 =====  =========  ===============  ================  ================
-Chain  Clock      Input            Output            Flops (rel-1)
+Chain  Clock      Input            Output            Flops (rel-4)
 =====  =========  ===============  ================  ================
 0      pclk       ``scan_in[0]``   ``scan_out[0]``   1,072
 1      pclk       ``scan_in[1]``   ``scan_out[1]``   1,072
 2      pclk       ``scan_in[2]``   ``scan_out[2]``   1,072
 3      pclk       ``scan_in[3]``   ``scan_out[3]``   1,072
 4      pclk       ``scan_in[4]``   ``scan_out[4]``   1,072
-5      pclk       ``scan_in[5]``   ``scan_out[5]``   1,072
-6      pclk       ``scan_in[6]``   ``scan_out[6]``   1,070
+5      pclk       ``scan_in[5]``   ``scan_out[5]``   1,075
+6      pclk       ``scan_in[6]``   ``scan_out[6]``   1,068
 7      apb_clk    ``scan_in[7]``   ``scan_out[7]``   529
 =====  =========  ===============  ================  ================
 
@@ -690,8 +691,8 @@ the fast view would get the slow clock-to-output and hide hold misses at the chi
 written from the functional constraints without ``set_driving_cell``, since the driver on the
 clock port would otherwise be counted into every arc, and the chip adds its own. The arcs carry
 no OCV derate, so the chip's derates apply to them as to any cell. The SRAMs have a typical view
-only, so every view that times through them is an estimate. ``make views`` took 2 min 29 s on
-four threads for rel-1.
+only, so every view that times through them is an estimate. ``make views`` took 2 min 30 s on
+two threads for rel-4.
 
 Changing the configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

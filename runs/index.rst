@@ -168,3 +168,43 @@ fast corner. A dash means the stage did not produce the figure.
      - 19,105 (router)
      - -
      - clock_routed
+   * - routing-reserve probes
+     - 003630c, 861f111
+     - global placement, global-route probes at 0.45/0.35/0.1/0.1
+     - -
+     - -
+     - -
+     - 10,847 to 2,050
+     - -
+     - 392,200 after scan
+     - routing_reserve
+   * - rel-2
+     - 003630c
+     - detailed route, iteration 3, stopped
+     - +0.104 after the tree's repair
+     - 0
+     - +0.050
+     - 3,950
+     - 9,979 (router)
+     - -
+     - rel_3
+   * - rel-3
+     - 861f111
+     - detailed route uncapped, iteration 13 when the session ended
+     - -0.126 after global-route antennas
+     - -0.539
+     - +0.031
+     - 3,000
+     - 2,078 (router)
+     - 392,185 after scan
+     - rel_3
+   * - rel-4 (debug)
+     - fb34660
+     - GDS (route capped at iteration 8, ECO repair off), whole sign-off
+     - -0.818
+     - -21.54
+     - +0.025 (ff)
+     - 3,136
+     - 5,437 (router), 2,501 (DRC deck)
+     - 485,773 final
+     - rel_3

@@ -81,8 +81,71 @@ Violations after each iteration of the detailed router:
      - 9,768, 9,260, -
      -
      - 3,008, 2,882, 2,862
+   * - 11 to 13
+     -
+     -
+     - 2,674, 2,282, 2,078
 
 From iteration 5 on rel-3 gains little: at iteration 9 the 2,882 violations were 2,481 shorts
 (790 on met1, 1,079 on met2, 548 on met3) and 398 spacing faults, and each iteration spent most of
 its time in a few regions. The router's default of 64 iterations at five to eight minutes each
 does not end in this session, so rel-3 gave no routed database and no sign-off figures here.
+
+Debug run rel-4
+---------------
+
+rel-4 routed rel-3's placement under the new clock tree, capped at iteration 8 (44,622, 25,030,
+23,632, 8,729, 5,114, 4,453, 4,108, 3,958 and 3,635 violations after iterations 0 to 8), with the
+ECO repair left out, then fill, GDS and a whole ``signoff run`` in both modes at ss, tt and ff
+(the Makefile's own sign-off target with DROUTE_END_ITER=8 and ECO_REPAIR=0 on its command line).
+It is not a sign-off run: its route is unfinished.
+
+SIGNOFF FAIL: 23 checks pass (lock, design, bench, coverage, mutants, goals, size, structure,
+equiv, rtl, crossings, gatesim, placement, macros, grid, power, ir, corners, parasitics, sdc,
+constrained, exceptions, clocks). record failed on the figures recorded from rel-1, and passes
+once renewed from this run. Open, all on the unfinished route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - rel-1
+     - rel-4
+   * - routing, router violations in sign-off's count
+     - 16,949
+     - 5,437
+   * - DRC markers
+     - 6,435
+     - 2,501
+   * - LVS shorts
+     - 775
+     - 27
+   * - wires touching metal inside a macro outline
+     - 663
+     - 2,119
+   * - antenna nets
+     - 183
+     - 115
+   * - setup WNS at ss_100C_1v60
+     - -0.830 ns (287 endpoints)
+     - -0.818 ns (141 endpoints)
+   * - slew misses at ss_100C_1v60
+     - 1,533
+     - 2,358
+
+The wires inside macro outlines rose: the capped route still carries the global route's forced
+crossings of the flag store and the candidate table, and sign-off's router count shows them as
+shorts with those macros and with the routing obstructions. Setup misses are in the store's
+corner (u_confirm/lane_bank to u_confirm/read_word).
+
+Our own checks on rel-4: the floorplan and scan targets pass (44.8%, eight chains of 1,068 to
+1,075 pclk flops and 529 apb_clk flops, the shift through every chain in 161 us); the clock
+check fails on insertion, 3.242 to 3.815 ns against 3.5 ns, with skew 0.572 ns and every
+line-store macro within 0.2 ns of its capture registers. Sign-off's own clock figures: mean pclk
+arrival 3.334 ns at ss, skew 0.494 ns, clock-pin slew 129.6 ps at tt.
+
+Other figures of rel-4: 44,988 cells after synthesis, 56,041 placed at the end with
+485,773 um2 of cells, power 150.2 mW at tt on the workload (97.7 mW in the macros, 17.2 mW in the
+clock network), static IR drop 0.290% (5.23 mV), pixels per clock 4.0000 and latency 16 clocks on
+the final netlist (gate-level run test=workload). ``make views`` wrote the twelve hand-off views
+from its final database in 2 min 30 s on two threads.

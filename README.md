@@ -10,36 +10,39 @@ as `cuckoo_dpc` on sky130_fd_sc_hd cells.
 
 ![Routed cuckoo_dpc: nine SRAM macros, band 1 with the four lanes and the window, band 2 with the merge, confirmation, input, frame sequencer and registers](doc/layout.png)
 
-The picture is the final layout of run `rel-1` (flow/layout_picture.py): macros dark, lanes
+The picture is the final layout of run `rel-4` (flow/layout_picture.py): macros dark, lanes
 orange, window yellow, line-store control red, merge blue, confirmation green, frame sequencer
 purple, APB registers pink, input cyan, clock tree and repair cells grey.
 
 ## Targets and results
 
-Figures come from the runs named in the last column; runs/index.rst lists every run with its
-commit. Run `rel-1` is `make signoff` of commit e63ce60 from a clean build folder, with the
-detailed router capped at iteration 3 and the ECO repair left out (runs/rel_1.rst). Nothing is
-signed off: sign-off ended with SIGNOFF FAIL, with routing, antenna, DRC, LVS, slack and
-electrical open on the unfinished route, and every open item is in signoff/pending with its
-figure.
+Nothing is signed off, and release 1.0 is not named. Figures come from the runs named in the
+last column; runs/index.rst lists every run with its commit. Run `rel-3` is `make signoff` of
+commit 861f111 from a clean build folder, uncapped: its detailed route fell to 2,078 violations
+by iteration 13 and had not ended when the session did. Run `rel-4` is a debug run of commit
+fb34660 on rel-3's placement with the route capped at iteration 8 and the ECO repair left out, so
+that every other sign-off check could be read; it ended SIGNOFF FAIL with routing, antenna, DRC,
+LVS, slack and electrical open on the unfinished route (runs/rel_3.rst). Each open item is in
+signoff/pending with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| pclk period, ss_100C_1v60, 5% OCV | 12.35 ns | setup -0.830 ns on the unfinished route (287 endpoints); met at tt and ff; shift mode met | rel-1 |
-| Hold, every corner and mode | no violation | +0.051 ns worst (ff) | rel-1 |
-| Pixels per clock, sustained | at least 4 | 4.0000 | bench `workload`, rel-1 |
-| Latency beyond one line period | exactly 16 clocks | 16 | bench `workload`, rel-1 |
-| Starting utilization | 45% | 44.9% | trial-place-4, rel-1 |
-| Planned cells | about 35,000 | 44,879 synthesized, 53,384 placed at the end | rel-1 |
-| Macros | nine, release shapes only | 8 x 32x512, 1 x 8x1024 | rel-1 |
-| Die | 1.4:1, long side east-west | 2,422 x 1,730 um, core 2,399.82 x 1,708.16 um | rel-1 |
-| pclk insertion delay | at most 3.5 ns | missed: 3.088 to 3.804 ns routed (own script); sign-off mean 3.253 ns | rel-1 |
-| pclk skew | at most 0.6 ns | missed: 0.716 ns (own script), 0.682 ns (sign-off) | rel-1 |
-| Clock-pin slew, port-register spread | sign-off's bars | 126.7 ps at tt, all port registers within their band | rel-1 |
-| Static IR drop per rail | at most 3% | 0.312% (5.6 mV), 149.6 mW | rel-1 |
-| Routing, DRC, LVS, antenna | clean | open: 16,949 router violations, 6,435 DRC markers, 775 shorts, 183 antenna nets | rel-1 |
-| Mutants, all and control | 85% and 70% | 26 of 30, 17 of 20 | rel-1 |
-| Coverage, lines and branches | 90% each | 98.9%, 98.2% | rel-1 |
+| pclk period, ss_100C_1v60, 5% OCV | 12.35 ns | setup -0.818 ns on the unfinished route (141 endpoints); met at tt and ff; shift mode met | rel-4 |
+| Hold, every corner and mode | no violation | +0.025 ns worst (ff) | rel-4 |
+| Pixels per clock, sustained | at least 4 | 4.0000 on the RTL and on the final netlist | bench `workload` (fix1), gate-level `workload` (rel-4) |
+| Latency beyond one line period | exactly 16 clocks | 16 on the RTL and on the final netlist | bench `workload` (fix1), gate-level `workload` (rel-4) |
+| Starting utilization | 45% within one point | 44.8% | rel-3, rel-4 |
+| Cells | about 35,000 planned (an estimate) | 44,988 synthesized, 56,041 placed at the end | rel-4 |
+| Macros | nine, release shapes only | 8 x 32x512, 1 x 8x1024 | rel-4, macro-list |
+| Die | 1.4:1, at most 4,190,100 um2 | 2,422 x 1,730 um, core 2,399.82 x 1,708.16 um | rel-4 |
+| pclk insertion delay | at most 3.5 ns | missed: 3.242 to 3.815 ns routed (own script); sign-off mean 3.334 ns | rel-4 |
+| pclk skew | at most 0.6 ns | 0.572 ns (own script), 0.494 ns (sign-off) | rel-4 |
+| Line-store macro clocks | within 0.2 ns of their capture registers | met, worst 0.147 ns | rel-4 |
+| Clock-pin slew, port-register spread | sign-off's bars | 129.6 ps at tt, all port registers within their band | rel-4 |
+| Static IR drop per rail | at most 3% | 0.290% (5.23 mV), 150.2 mW | rel-4 |
+| Routing, DRC, LVS, antenna | clean | open: 5,437 router violations, 2,501 DRC markers, 27 shorts, 2,119 wires inside macro outlines, 115 antenna nets | rel-4 |
+| Mutants, all and control | 85% and 70% | 28 of 30, 18 of 20; three survivors proved equivalent, one allowed by the interface | fix1, formal1 |
+| Coverage, lines and branches | 90% each | 99.3%, 98.4% | fix1 |
 
 The first synthesis, at the planned 40 insert-buffer entries, gave 50,263 cells with nine
 macros. At 32 entries, the smallest accepted depth, and with the insert-buffer store split into
@@ -94,10 +97,12 @@ cycle; specification, Status).
 
 Closed, with their runs:
 
-- Full RTL and bench, the bench figures above, mutants and coverage in CI. Every drawn mutant
-  that survives is now either killed by a test or proved equivalent by a formal proof in every
-  interface mode (tests/formal, run formal1), and the three races and the blanking case that no
-  run reached have directed tests (Verification, Known misses).
+- Full RTL and bench, the bench figures above, mutants and coverage in CI. Of the four drawn
+  mutants that survive, three are proved equivalent by formal proofs in every interface mode
+  (tests/formal, run formal1), and the fourth writes a map word that the interface lets be
+  written or not. Two of the three untested races and the blanking case have directed tests; the
+  third (a frame end latched during an idle transfer) needs traffic that breaks the blanking rules
+  and has none (Verification, Known misses).
 - The floorplan for routing at 45% (runs/routing_reserve.rst): routing obstructions over every
   macro with windows at its pins, channels sized for the nets that cross them, band 1 at 58% of
   the bands' height, band 2 30 um higher below the map and table, and keep-outs over the hot
@@ -118,8 +123,10 @@ Open, each in signoff/pending with its figure:
   neighbour bus runs. A region or a fixed array for the store made it worse
   (runs/routing_reserve.rst). DRC, LVS, antenna, electrical and setup follow from the unfinished
   route.
-- pclk insertion. The balance on the global routes keeps the registers' skew within 0.6 ns, but
-  this tree's trunk stages set an insertion of about 3.3 ns on global routes and more once
-  extracted (runs/clock_routed.rst).
+- pclk insertion: 3.242 to 3.815 ns on rel-4's extracted wires against 3.5 ns. Skew (0.572 ns)
+  and the line-store macro offsets are met. This tree's trunk stages set about 3.3 ns on global
+  routes, and the latest pin is the flag store's port 1 clock (runs/clock_routed.rst).
+- Release 1.0: it needs a `make signoff` of the release commit that ends its route, which no run
+  has done.
 
 Flat timing across a hierarchy does not apply: the block is hardened flat as one level.
