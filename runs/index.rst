@@ -190,12 +190,12 @@ fast corner. A dash means the stage did not produce the figure.
      - rel_3
    * - rel-3
      - 861f111
-     - detailed route uncapped, iteration 13 when the session ended
+     - detailed route uncapped, iteration 14 when the session ended
      - -0.126 after global-route antennas
      - -0.539
      - +0.031
      - 3,000
-     - 2,078 (router)
+     - 1,929 (router)
      - 392,185 after scan
      - rel_3
    * - rel-4 (debug)

@@ -81,10 +81,10 @@ Violations after each iteration of the detailed router:
      - 9,768, 9,260, -
      -
      - 3,008, 2,882, 2,862
-   * - 11 to 13
+   * - 11 to 14
      -
      -
-     - 2,674, 2,282, 2,078
+     - 2,674, 2,282, 2,078, 1,929
 
 From iteration 5 on rel-3 gains little: at iteration 9 the 2,882 violations were 2,481 shorts
 (790 on met1, 1,079 on met2, 548 on met3) and 398 spacing faults, and each iteration spent most of
@@ -102,8 +102,9 @@ It is not a sign-off run: its route is unfinished.
 
 SIGNOFF FAIL: 23 checks pass (lock, design, bench, coverage, mutants, goals, size, structure,
 equiv, rtl, crossings, gatesim, placement, macros, grid, power, ir, corners, parasitics, sdc,
-constrained, exceptions, clocks). record failed on the figures recorded from rel-1, and passes
-once renewed from this run. Open, all on the unfinished route:
+constrained, exceptions, clocks). record failed on the figures recorded from rel-1. A second
+``signoff run ... --record`` on the same files renewed runs/signoff.csv and ended SIGNOFF OPEN
+with the same 23 checks passing. Open, all on the unfinished route:
 
 .. list-table::
    :header-rows: 1

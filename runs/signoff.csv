@@ -2,16 +2,16 @@ name,figure,value
 cuckoo_dpc,bench_cycles,44848
 cuckoo_dpc,bench_latency_clocks,16
 cuckoo_dpc,bench_pixels_per_clock,4
-cuckoo_dpc,cell_area_um2,477820
+cuckoo_dpc,cell_area_um2,485773
 cuckoo_dpc,core_area_um2,4.09928e+06
 cuckoo_dpc,die_area_um2,4.19006e+06
-cuckoo_dpc,excepted_endpoints,4988
+cuckoo_dpc,excepted_endpoints,5006
 cuckoo_dpc,exceptions,16
-cuckoo_dpc,hold_slack_ns,0.051436
+cuckoo_dpc,hold_slack_ns,0.025376
 cuckoo_dpc,max_delays_ns,12.35
 cuckoo_dpc,period_ns,12.35
-cuckoo_dpc,power_mw,149.62
-cuckoo_dpc,setup_slack_ns,-0.830305
-cuckoo_dpc,synth_cells,44879
-cuckoo_dpc,timed_endpoints,36159
-cuckoo_dpc,wire_length_um,3.20919e+06
+cuckoo_dpc,power_mw,150.224
+cuckoo_dpc,setup_slack_ns,-0.817863
+cuckoo_dpc,synth_cells,44988
+cuckoo_dpc,timed_endpoints,36131
+cuckoo_dpc,wire_length_um,3.48853e+06

@@ -18,8 +18,8 @@ purple, APB registers pink, input cyan, clock tree and repair cells grey.
 
 Nothing is signed off, and release 1.0 is not named. Figures come from the runs named in the
 last column; runs/index.rst lists every run with its commit. Run `rel-3` is `make signoff` of
-commit 861f111 from a clean build folder, uncapped: its detailed route fell to 2,078 violations
-by iteration 13 and had not ended when the session did. Run `rel-4` is a debug run of commit
+commit 861f111 from a clean build folder, uncapped: its detailed route fell to 1,929 violations
+by iteration 14 and had not ended when the session did. Run `rel-4` is a debug run of commit
 fb34660 on rel-3's placement with the route capped at iteration 8 and the ECO repair left out, so
 that every other sign-off check could be read; it ended SIGNOFF FAIL with routing, antenna, DRC,
 LVS, slack and electrical open on the unfinished route (runs/rel_3.rst). Each open item is in
@@ -117,7 +117,8 @@ Closed, with their runs:
 Open, each in signoff/pending with its figure:
 
 - Routing. The detailed router of rel-3, uncapped, fell to 2,862 violations by iteration 10 and
-  then gained about 1% an iteration; it does not end in a session (runs/rel_3.rst). What is left
+  to 1,929 by iteration 14, at 6 to 10 minutes an iteration; it did not end in the session
+  (runs/rel_3.rst). What is left
   is shorts round u_confirm's insert-buffer store, which the placer puts at the bottom of the
   pocket east of the flag store whatever the keep-outs round it, and in band 1 where the window's
   neighbour bus runs. A region or a fixed array for the store made it worse
