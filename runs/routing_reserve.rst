@@ -130,6 +130,11 @@ the store's multiplexers strewn round it, which tripled the overflow. The store 
 placed by the placer, with the band 2 keep-outs round its natural cluster, and it still sits at
 the bottom of the pocket east of the flag store.
 
+Placement padding does not reach the global placer: probes pad2 and pad8 (the cut1 settings with
+PAD_SITES of 2 and 8 on u_input and u_confirm) gave the same global placement to the last cell,
+with the store at x 1,940 to 2,370 um and y 41 to 275 um in both, so padding spreads the store
+only in legalization.
+
 The placer's result moves a great deal with small changes: h11 and h13 changed one distance each
 and overflowed three times as much as h10, with u_confirm's store cluster at another place. h10 is
 the best of the settings tried, not a setting shown to be robust.
