@@ -709,7 +709,7 @@ proc capture_clock_pins {inst} {
         }
         dict set seen [$cell getName] 1
         set clock [$cell findITerm CLK]
-        if {$clock ne "NULL" && [string match sky130_fd_sc_hd__sdf* [[$cell getMaster] getName]]} {
+        if {$clock ne "NULL" && [regexp {^sky130_fd_sc_hd__s(e)?df} [[$cell getMaster] getName]]} {
           lappend found $clock
         } elseif {$clock eq "NULL" && ![[$cell getMaster] isBlock]} {
           foreach output [$cell getITerms] {

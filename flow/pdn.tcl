@@ -15,7 +15,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # and the north strip, whose short rows would otherwise stay unconnected.
 set strap_width 1.6
 set strap_spacing 1.7
-set met4_pitch 27.14
+set met4_pitch $::env(MET4_PITCH)
 set met5_width 3.2
 set met5_pitch 40.8
 set met4_pair [expr {2 * $strap_width + $strap_spacing}]

@@ -45,7 +45,9 @@ if {$step eq "global"} {
   set_global_routing_layer_adjustment met3 0.10
   set_global_routing_layer_adjustment met4 0.10
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
+  # Thirty congestion iterations: on the enable-flop netlist's placement five left
+  # 1,147 overflowed tracks and thirty left 348, in 2.4 minutes at four threads.
+  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
   estimate_parasitics -global_routing
   record $summary "global route"
   source flow/clock_balance.tcl

@@ -1,4 +1,5 @@
-# Mux-D scan: every flop becomes its sky130 scan twin (sdf*), with SCE on scan_en.
+# Mux-D scan: every flop becomes its sky130 scan twin (sdf*, or sedf* for a flop with a
+# load enable), with SCE on scan_en.
 # Until the chains are stitched, each SCD reads its own Q, which pulls nothing in placement.
 proc scan_replace {} {
   set db [ord::get_db]
@@ -7,7 +8,7 @@ proc scan_replace {} {
   set replaced 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![regexp {^sky130_fd_sc_hd__(df[a-z]+)_([0-9]+)$} [$master getName] -> kind drive]} {
+    if {![regexp {^sky130_fd_sc_hd__(e?df[a-z]+)_([0-9]+)$} [$master getName] -> kind drive]} {
       continue
     }
     set scan_master [$db findMaster sky130_fd_sc_hd__s${kind}_$drive]
@@ -81,7 +82,7 @@ proc scan_stitch {} {
   set has_previous [dict create]
 
   foreach inst [$block getInsts] {
-    if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
+    if {![regexp {^sky130_fd_sc_hd__s(e)?df} [[$inst getMaster] getName]]} {
       continue
     }
     if {[$inst findITerm CLK] eq "NULL"} {
@@ -108,7 +109,7 @@ proc scan_stitch {} {
       }
       set load [lindex $loads 0]
       set successor [$load getInst]
-      if {[[$load getMTerm] getName] eq "D" && [string match sky130_fd_sc_hd__sdf* [[$successor getMaster] getName]]
+      if {[[$load getMTerm] getName] eq "D" && [regexp {^sky130_fd_sc_hd__s(e)?df} [[$successor getMaster] getName]]
           && [dict get $domain_of [$successor getName]] eq $source && $successor ne $inst
           && ![dict exists $has_previous [$successor getName]]} {
         dict set next [$inst getName] $successor

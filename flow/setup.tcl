@@ -12,10 +12,13 @@ set cell_libs [dict create \
   typical $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib \
   fast $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib]
 
-# Cells with no function in this design or no scan twin
+# Cells with no function in this design or no scan twin. Registers with a load enable
+# map to edfxtp, whose scan twin sedfxtp holds the enable multiplexer inside the cell:
+# as plain flops with a multiplexer each, the insert-buffer store's 1,008 registers
+# and their hold multiplexers filled the corner below the flag store (run rel-4).
 set dont_use_cells {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
-  sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr*
+  sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr*
   sky130_fd_sc_hd__dfbbn_* sky130_fd_sc_hd__dfbbp_* sky130_fd_sc_hd__dfrtn_*
 }
 

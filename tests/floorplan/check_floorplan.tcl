@@ -388,7 +388,7 @@ foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {[regexp {^sky130_fd_sc_hd__(df|edf)} $name]} {
     incr plain
-  } elseif {[string match sky130_fd_sc_hd__sdf* $name] || [string match sky130_fd_sc_hd__sedf* $name]} {
+  } elseif {[regexp {^sky130_fd_sc_hd__s(e)?df} $name] || [string match sky130_fd_sc_hd__sedf* $name]} {
     lappend scan_flops $inst
   }
 }
@@ -416,7 +416,7 @@ proc source_port {iterm} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[string match sky130_fd_sc_hd__sdf* $master]} {
+    if {[regexp {^sky130_fd_sc_hd__s(e)?df} $master]} {
       return [$inst getName]
     }
     set inputs {}

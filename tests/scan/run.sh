@@ -30,7 +30,7 @@ case "$design" in
     netlist=$design
     ;;
 esac
-flops=$(grep -cE '^\s*sky130_fd_sc_hd__sdf[a-z]+_[0-9]+\s' "$netlist")
+flops=$(grep -cE '^\s*sky130_fd_sc_hd__s(e)?df[a-z]+_[0-9]+\s' "$netlist")
 if [ "$flops" -eq 0 ]; then
   fail "no scan flops in $netlist"
 fi
