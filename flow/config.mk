@@ -29,7 +29,9 @@ INPUT_REGION_WIDTH ?= 0
 
 # PLACEMENT
 PLACE_DENSITY ?= 0.50
-PAD_UNITS ?= u_input u_confirm
+# u_confirm lost its padding with the enable flops: at two sites a side its store
+# registers no longer fitted in band 2 beside the keep-outs (109 cells, DPL-0036).
+PAD_UNITS ?= u_input
 PAD_SITES ?= 2
 GPL_TIMING_DRIVEN ?= 0
 GPL_ROUTABILITY_DRIVEN ?= 0
