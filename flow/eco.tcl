@@ -43,6 +43,26 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+# The pins of each routed net, so that a net whose pins change loses its wires: when
+# the repair removes a buffer it merges the buffer's two nets, wires and all, and the
+# merged wire then holds a diagonal step between the buffer's old pins (DRT-1010 on
+# run rel-5's first ECO, 54 nets).
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
 global_route -start_incremental
 if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
   repair_design
@@ -68,15 +88,27 @@ foreach inst [$block getInsts] {
 puts "ECO [llength $changed] new or resized cells"
 
 # REROUTE
-# Only the nets on new or resized cells lose their wires and are routed again.
+# Only the nets on new or resized cells, and the nets whose pins changed, lose their
+# wires and are routed again.
+set rerouted 0
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr rerouted
     }
   }
 }
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "ECO $rerouted nets lose their wires"
 global_route -end_incremental -allow_congestion
 global_connect
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
