@@ -80,8 +80,9 @@ asynchronous, and every signal between them passes one of the crossings describe
 The design has two modes. In functional mode both clocks run at their rates. In scan shift mode
 ``scan_en`` is high and both clock ports shift at 20 MHz. ``test_mode`` makes every reset
 synchronizer pass its port straight through and opens every clock gate. Every flip-flop is a
-mux-D scan flop. With ``test_mode`` high and ``scan_en`` low the outputs are those of functional
-mode, because every gated register also has its own load enable. The eight chains are stitched by placement. Chains 0 to 6 are pclk and chain 7 is
+mux-D scan flop; a register with a load enable is the kit's enable scan flop (``sedfxtp``), which
+holds the load multiplexer inside the cell. With ``test_mode`` high and ``scan_en`` low the outputs
+are those of functional mode, because every gated register also has its own load enable. The eight chains are stitched by placement. Chains 0 to 6 are pclk and chain 7 is
 apb_clk, no chain mixes clocks, and none ends on the first stage of a synchronizer.
 
 Explicit clock gates (``dpc_clock_gate``, the kit's ``sky130_fd_sc_hd__sdlclkp`` with its test
@@ -746,7 +747,11 @@ Power grid
 ~~~~~~~~~~
 
 met1 rails run along the cell rows, met4 straps run north-south in the bands and channels, and met5
-straps run east-west across the whole die for power only. The SRAM supply pins on met4 join the met5
+straps run east-west across the whole die for power only. The met4 straps stand in VDD and VSS pairs
+of 1.6 um every 81.42 um. The first grid had them every 27.14 um and dropped 0.29% of the 3% allowed
+(run rel-4), while each pair with its via stacks to the rails closed met2 to met4 tracks under it;
+at three times the pitch every row still meets a strap of each net, and the global route of the
+same placement overflowed 1,092 tracks in place of 2,050 (runs/routing_capacity.rst). The SRAM supply pins on met4 join the met5
 straps. The chip grid feeds the block at the ends of its met5 straps on the west and east edges.
 
 Verification figures

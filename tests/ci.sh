@@ -31,6 +31,7 @@ step() {
 
 # FLOW
 step fourstate bash tests/fourstate/run.sh
+step formal bash tests/formal/run.sh
 step place make ci-place NUM_CORES="$flow_cores"
 step early make early
 step map_reset env CHECK_DB=build/flow/3_1_global_place.odb openroad -no_init -exit tests/reset/check_map_reset.tcl

@@ -63,7 +63,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the bench, mutants and coverage through `signoff run --only lock,design,bench,mutants,coverage`,
-the four-state reset simulation in Icarus, the flow through global placement with its floorplan
+the four-state reset simulation in Icarus, the ten formal proof tasks of tests/formal (four of
+them must fail on a broken copy), the flow through global placement with its floorplan
 and scan check, and `signoff run --early` on the placed database, and ends with a count line.
 
 `make signoff` builds the block from synthesis to GDS and runs `signoff run signoff/cuckoo_dpc.toml`
