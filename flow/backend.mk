@@ -70,6 +70,7 @@ $(BE)/eco.stamp: $(BE)/5_2_route.odb FORCE
 	$(call stamp,$< flow/eco.tcl $(BE_COMMON),)
 
 $(BE)/5_3_eco.odb: $(BE)/eco.stamp
+	$(call backend_run,5_3_eco_extract,$(BE_ENV) ECO_STEP=extract $(OPENROAD) flow/eco.tcl)
 	$(call backend_run,5_3_eco,$(BE_ENV) $(OPENROAD) flow/eco.tcl)
 
 # FILL, DATABASE, NETLIST AND GDS

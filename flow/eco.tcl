@@ -8,7 +8,8 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set block [ord::get_db_block]
 set reports $::env(BACKEND_DIR)/reports
-set summary [open $reports/eco_summary.rpt w]
+set extract_step [expr {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"}]
+set summary [open $reports/eco_summary.rpt [expr {$extract_step ? "w" : "a"}]]
 
 proc record {stage} {
   global summary
@@ -19,22 +20,36 @@ proc record {stage} {
 }
 
 # PARASITICS
-# Each corner gets the extraction of its own RC corner, as at sign-off.
+# Each corner gets the extraction of its own RC corner, as at sign-off. The extractor
+# rewrites the order of every routed wire, and the detailed router then stops on the
+# rewritten wires (DRT-1010 on 54 nets of run rel-5, seen again on the routed database
+# alone with one extraction before detailed_route). So the routed database is extracted
+# in a session of its own (ECO_STEP=extract) and this one reads its SPEF; the
+# extraction here comes after the last detailed route.
 set rules_dir $pdk_root/sky130A/libs.tech/openlane
 set spef_dir $::env(BACKEND_DIR)/eco
 file mkdir $spef_dir
-proc extract_corners {} {
+proc extract_corners {suffix} {
   global rules_dir spef_dir
   foreach {corner rules} {slow rules.openrcx.sky130A.max.calibre fast rules.openrcx.sky130A.min.calibre} {
     extract_parasitics -ext_model_file $rules_dir/$rules
-    write_spef $spef_dir/$corner.spef
-  }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef_dir/$corner.spef
+    write_spef $spef_dir/$corner$suffix.spef
   }
 }
-extract_corners
-record "routed"
+proc read_corners {suffix} {
+  global spef_dir
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef_dir/$corner$suffix.spef
+  }
+}
+if {$extract_step} {
+  extract_corners _routed
+  read_corners _routed
+  record "routed"
+  close $summary
+  exit
+}
+read_corners _routed
 
 # REPAIR ROUND
 # New and resized cells move; every other cell stays where it is. ECO_REPAIR=0 leaves
@@ -128,7 +143,8 @@ if {[llength $changed]} {
     check_antennas -report_file $reports/antenna_eco.rpt
   }
 }
-extract_corners
+extract_corners ""
+read_corners ""
 record "after the ECO"
 close $summary
 
