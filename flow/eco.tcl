@@ -143,10 +143,81 @@ if {[llength $changed]} {
     check_antennas -report_file $reports/antenna_eco.rpt
   }
 }
+
+# DIODES FOR WHAT REMAINS
+# repair_antennas leaves alone a net that has a diode already (GRT-0243). In run rel-5
+# six nets into line-store address pins kept a met3 side-area ratio of up to 8,195
+# against 5,225 to 7,138 allowed. Three more diodes stand beside each pin that the
+# report names, the legalizer moves only them, and those nets are routed again.
+proc antenna_pins {file} {
+  set pins [dict create]
+  set handle [open $file]
+  set net ""
+  set pin ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
+      dict set pins $pin $net
+    }
+  }
+  close $handle
+  return $pins
+}
+if {[llength $changed]} {
+  set violating [antenna_pins $reports/antenna_eco.rpt]
+  if {[dict size $violating]} {
+    global_route -start_incremental
+    set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+    set diodes {}
+    set nets {}
+    dict for {pin name} $violating {
+      set net [$block findNet $name]
+      set iterm [$block findITerm $pin]
+      if {$net eq "NULL" || $iterm eq "NULL"} {
+        error "antenna report names $pin on $name, which the database lacks"
+      }
+      set box [$iterm getBBox]
+      for {set copy 0} {$copy < 3} {incr copy} {
+        set diode [odb::dbInst_create $block $diode_master eco_diode_[llength $diodes]]
+        $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect $net
+        lappend diodes $diode
+      }
+      if {$net ni $nets} {
+        lappend nets $net
+      }
+    }
+    global_connect
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $diodes} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+      }
+    }
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "ECO [llength $diodes] diodes on [llength $nets] nets"
+    global_route -end_incremental -allow_congestion
+    detailed_route {*}$route_options -output_drc $reports/eco_drc.rpt -verbose 1
+    check_antennas -report_file $reports/antenna_eco.rpt
+  }
+}
+# The database is written ahead of the extraction, which drops the router's patches
+# (sign-off's routing check on run rel-5).
+write_db $::env(BACKEND_DIR)/5_3_eco.odb.tmp
 extract_corners ""
 read_corners ""
 record "after the ECO"
 close $summary
-
-write_db $::env(BACKEND_DIR)/5_3_eco.odb.tmp
 file rename -force $::env(BACKEND_DIR)/5_3_eco.odb.tmp $::env(BACKEND_DIR)/5_3_eco.odb

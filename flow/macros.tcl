@@ -127,23 +127,33 @@ puts "FLOORPLAN east strip [format %.2f [expr {$core_right - $macros_right}]] um
 
 # ROUTING CHANNELS
 # Soft blockages keep logic out of the channels beside the macros, which carry
-# the clock trunk, the nets between the bands and the west-face pins.
-proc channel {x1 y1 x2 y2} {
+# the clock trunk, the nets between the bands and the west-face pins. The channels
+# between the macros (the column gaps and the port 1 channel) also lose their rows
+# (cut_keep_outs): repair put buffers of nets that crossed a macro there, and each
+# such net then ran round the macros to leave the channel. In run rel-5 all 84
+# endpoints that missed setup after the ECO passed such a buffer, the worst through
+# a 4,967 um route between two buffers 1,135 um apart.
+set channel_cuts {}
+proc channel {x1 y1 x2 y2 {cut 0}} {
+  global channel_cuts
   set blockage [odb::dbBlockage_create [ord::get_db_block] [um $x1] [um $y1] [um $x2] [um $y2]]
   $blockage setSoft
+  if {$cut} {
+    lappend channel_cuts [list [um $x1] [um $y1] [um $x2] [um $y2]]
+  }
 }
 channel $core_left $row3_y [lindex $column_x 0] $bank0_top
 foreach column {0 1} {
   set x1 [expr {[lindex $column_x $column] + $line_width}]
   set x2 [lindex $column_x [expr {$column + 1}]]
-  channel $x1 $bank0_y $x2 $bank0_top
-  channel $x1 $bank1_y $x2 $bank1_top
+  channel $x1 $bank0_y $x2 $bank0_top 1
+  channel $x1 $bank1_y $x2 $bank1_top 1
   if {$column == 1} {
     set x2 $flags_x
   }
-  channel $x1 $row3_y $x2 $row3_top
+  channel $x1 $row3_y $x2 $row3_top 1
 }
-channel [lindex $column_x 0] [expr {min($row3_top, $flags_top)}] $macros_right $bank1_y
+channel [lindex $column_x 0] [expr {min($row3_top, $flags_top)}] $macros_right $bank1_y 1
 # The north strip holds only the tie cells of bank 0's port 1; logic there could
 # reach band 1 only round the macros.
 channel $core_left $bank0_top $macros_right $core_top
@@ -186,12 +196,40 @@ foreach {band x1 x2 share} [expr {[info exists ::env(KEEP_OUTS)] ? $::env(KEEP_O
 }
 
 proc cut_keep_outs {} {
-  global keep_outs
+  global keep_outs channel_cuts
   set block [ord::get_db_block]
   foreach row [$block getRows] {
     set box [$row getBBox]
-    set cuts {}
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    # Stripes over one row merge where they touch, and each merged stripe leaves two
+    # sites of row at either end, so that rows cut at one x and rows resuming there
+    # overlap: ends that met edge to edge left a notch in the merged nwell (nwell.2a,
+    # two markers at x = 800 um in run rel-4). Channel cuts end at the channel edges.
+    set stripes {}
     foreach keep_out $keep_outs {
+      lassign $keep_out x1 y1 x2 y2
+      if {[$box yMin] >= $y1 && [$box yMax] <= $y2 && $x1 < [$box xMax] && $x2 > [$box xMin]} {
+        lappend stripes [list $x1 $x2]
+      }
+    }
+    set cuts {}
+    set current {}
+    foreach stripe [lsort -integer -index 0 $stripes] {
+      if {[llength $current] && [lindex $stripe 0] <= [lindex $current 1]} {
+        lset current 1 [expr {max([lindex $current 1], [lindex $stripe 1])}]
+      } else {
+        if {[llength $current]} {
+          lappend cuts $current
+        }
+        set current $stripe
+      }
+    }
+    if {[llength $current]} {
+      lappend cuts $current
+    }
+    set cuts [lmap cut $cuts {list [expr {[lindex $cut 0] + 2 * $site_width}] [expr {[lindex $cut 1] - 2 * $site_width}]}]
+    foreach keep_out $channel_cuts {
       lassign $keep_out x1 y1 x2 y2
       if {[$box yMin] >= $y1 && [$box yMax] <= $y2 && $x1 < [$box xMax] && $x2 > [$box xMin]} {
         lappend cuts [list $x1 $x2]
@@ -200,8 +238,6 @@ proc cut_keep_outs {} {
     if {![llength $cuts]} {
       continue
     }
-    set site [$row getSite]
-    set site_width [$site getWidth]
     set name [$row getName]
     set orient [$row getOrient]
     set left [$box xMin]

@@ -12,7 +12,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     continue
   }
-  if {[regexp {^sky130_fd_sc_hd__(df[a-z]+)_([0-9]+)$} [$master getName] -> kind drive]} {
+  if {[regexp {^sky130_fd_sc_hd__(e?df[a-z]+)_([0-9]+)$} [$master getName] -> kind drive]} {
     set twin [$db findMaster sky130_fd_sc_hd__s${kind}_$drive]
     if {$twin eq "NULL"} {
       set twin [$db findMaster sky130_fd_sc_hd__s${kind}_1]
