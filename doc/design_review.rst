@@ -158,3 +158,78 @@ to S5 from a second review of the revised plan.
        ``tests/reset/check_map_reset.tcl`` in CI, which finds no register with an
        asynchronous clear or set behind any input of the static map (it fails on the line
        store, whose access registers have one)
+
+Closure findings
+----------------
+
+Rows C1 to C8 come from a reading of run rel-1 (its records, layout picture, flow and reports;
+nothing was run for it). Each names the run or test that covers it; where a finding is still
+open, signoff/pending holds its row and best figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - Row
+     - Finding
+     - State
+     - Fix, or what limits it
+     - Test or run
+   * - C1
+     - The routing reserve lay in channels and strips, not in the bands where the global route
+       overflowed.
+     - fixed
+     - Channels sized for their counted nets, the rest moved into the bands (band heights, pin
+       strips, keep-out stripes); met4 straps at three times the pitch; the channels between
+       macros hold no rows. Global-route overflow 10,486 on the rel-1 floorplan (probe base) to
+       87 in the flow (rel-5).
+     - probes in runs/routing_reserve.rst and runs/routing_capacity.rst; runs rel-5, rel-6
+   * - C2
+     - u_confirm's insert-buffer store clustered below the flag store and held 43% of the
+       router violations.
+     - fixed
+     - The census of that corner (flow/probe/corner_census.tcl) showed the store's registers
+       and their hold multiplexers. Registers with a load enable now map to the kit's enable
+       scan flop, which holds the multiplexer: 8,591 fewer cells, and the store spreads along
+       band 2. No RTL change.
+     - runs/routing_capacity.rst (census, probes ef81, ef81k); run rel-5
+   * - C3
+     - Routed wires inside SRAM outlines are LVS faults.
+     - fixed
+     - Routing obstructions over every macro on met1 to met4, windows at the pins.
+     - run rel-5: sign-off LVS with no wire inside a macro
+   * - C4
+     - Detailed routing must start from zero overflow and run uncapped to zero violations; the
+       ECO repair must run on the converged route.
+     - fixed, but for zero overflow
+     - The route of rel-5 ended at 0 violations after 7 iterations (15 minutes) from 87
+       overflowed tracks; the ECO repair ran on it. DROUTE_END_ITER is set by no make default.
+     - runs rel-5, rel-6
+   * - C5
+     - The pclk tree was balanced on placement estimates and grew on routed wires.
+     - partly fixed
+     - Clock nets that drive clock cells route on met3 and met4, and the taps are balanced
+       again on the global routes. Insertion is still above 3.5 ns: the latest taps sit behind
+       four trunk stages and a gate copy. The non-default rule was tried and dropped (the
+       global router stripped it).
+     - tests/clock/check_clock_tree.tcl on runs rel-4, rel-5, rel-6 (runs/clock_routed.rst)
+   * - C6
+     - Setup and hold at ss after C1 to C5.
+     - see rel-6
+     - rel-5's misses all passed repair buffers in the channels between macros, whose rows are
+       now removed. No register was added.
+     - runs rel-5, rel-6
+   * - C7
+     - Antenna, electrical, DRC and LVS shorts followed the unfinished route.
+     - see rel-6
+     - On rel-5's converged route: LVS clean; DRC 1,469 m3.6 (patches dropped by an
+       extraction before the database was written) and 4 nwell.2a; 6 antenna nets; slew
+       misses on the channel detours. Each has its fix in commit d53a9ce.
+     - runs/rel_5.rst, run rel-6
+   * - C8
+     - Surviving mutants and three untested races.
+     - fixed in part
+     - Three survivors proved equivalent (tests/formal, in CI), one allowed by the interface;
+       races (a) and (b) and the blanking case have directed tests; race (c) is argued
+       unreachable under the blanking rules and has no test.
+     - bench runs reset_sweep, frame_end and insert; tests/formal; Verification, Known misses

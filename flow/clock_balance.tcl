@@ -442,7 +442,7 @@ foreach clock {pclk} {
       global_route -end_incremental -allow_congestion
       break
     }
-    detailed_placement
+    detailed_placement -max_displacement $::max_displacement
     global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
   }
@@ -468,7 +468,7 @@ foreach clock {pclk} {
         incr restored
       }
     }
-    detailed_placement
+    detailed_placement -max_displacement $::max_displacement
     global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
     puts "BALANCE $clock: pass $best_pass kept, $restored chains or cells restored"

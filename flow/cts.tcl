@@ -658,7 +658,7 @@ set pclk_taps [build_clock pclk [$block findNet pclk_root] $pclk_spines]
 lassign [centre [$block findInst apb_clk_root_driver]] apb_x apb_y
 set apb_taps [build_clock apb [$block findNet apb_clk_root] [dict create root [list "" $apb_x $apb_y $apb_x $apb_y]]]
 global_connect
-detailed_placement
+detailed_placement -max_displacement $::max_displacement
 
 # MACRO CLOCKS
 # Each macro clock pin is fed from the input of the register tap that clocks most
@@ -745,20 +745,22 @@ foreach entry $detached {
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   if {$chosen eq ""} {
-    # No ungated capture register: the leaf of the nearest register on a direct tap.
+    # No ungated capture register (the flag store's write port): a leaf of the direct
+    # tap whose first cell is nearest the pin, since the feed stands beside that cell.
+    # Ranked by the nearest register instead, the flag store's port 0 feed stood
+    # beside a tap cell in the pocket, about 930 um of wire from its pin, and was the
+    # latest pclk pin (3.98 ns on the global routes of run rel-5).
     set best 1e18
     foreach tap [dict get $clock_taps $root_name] {
       lassign $tap name input iterms
-      if {![regexp {_tap[0-9]+$} $name]} {
+      if {![regexp {_tap[0-9]+$} $name] || ![llength $iterms]} {
         continue
       }
-      foreach iterm $iterms {
-        lassign [centre [$iterm getInst]] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best} {
-          set best $distance
-          set chosen [[$iterm getNet] getName]
-        }
+      lassign [centre [$input getInst]] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best} {
+        set best $distance
+        set chosen [[[lindex $iterms 0] getNet] getName]
       }
     }
   }
@@ -794,7 +796,7 @@ foreach entry $detached {
   puts "CTS $inst_name/$pin_name beside leaf $chosen ([$leaf_driver getName])"
   incr macro_index
 }
-detailed_placement
+detailed_placement -max_displacement $::max_displacement
 
 # TAP BALANCE
 # Each tap's registers are centred on those of the latest register tap by a chain
@@ -1065,7 +1067,7 @@ foreach clock {pclk apb} {
         set_trim $tap $trim
       }
     }
-    detailed_placement
+    detailed_placement -max_displacement $::max_displacement
   }
   set rebuilt 0
   foreach tap $taps {cells trim} $best_snapshot {
@@ -1079,7 +1081,7 @@ foreach clock {pclk apb} {
 }
 
 # LEGALIZATION
-detailed_placement
+detailed_placement -max_displacement $::max_displacement
 check_placement -verbose
 global_connect
 

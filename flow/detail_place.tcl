@@ -43,13 +43,13 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 foreach unit $::env(PAD_UNITS) {
   set_placement_padding -instances [get_cells $unit/*] -left $::env(PAD_SITES) -right $::env(PAD_SITES)
 }
-detailed_placement
+detailed_placement -max_displacement $::max_displacement
 estimate_parasitics -placement
 repair_electrical
-detailed_placement
+detailed_placement -max_displacement $::max_displacement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-detailed_placement
+detailed_placement -max_displacement $::max_displacement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

@@ -94,7 +94,7 @@ foreach inst [$block getInsts] {
   }
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+detailed_placement -max_displacement $::max_displacement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
@@ -196,7 +196,7 @@ if {[llength $changed]} {
         $inst setPlacementStatus LOCKED
       }
     }
-    detailed_placement
+    detailed_placement -max_displacement $::max_displacement
     foreach inst [$block getInsts] {
       if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED

@@ -1,6 +1,13 @@
 source flow/setup.tcl
 set_thread_count $::env(NUM_CORES)
 
+# LEGALIZATION REACH
+# The channels between the macros hold no rows, so a buffer that repair or the tree
+# puts there on a route across a macro moves to the nearest band: up to about 460 um
+# from the middle of the port 1 channel. The legalizer's default reach of 100 rows
+# (272 um) left five such cells unplaced (DPL-0036, run rel-6). The reach is in um.
+set ::max_displacement {1000 600}
+
 # CORNERS
 # Timing is judged at the slow corner; the fast corner is loaded for hold.
 define_corners slow fast

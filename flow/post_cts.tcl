@@ -29,11 +29,11 @@ record "clock tree"
 # TIMING REPAIR
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 repair_timing -setup -repair_tns 100 -setup_margin 0.1
-detailed_placement
+detailed_placement -max_displacement $::max_displacement
 estimate_parasitics -placement
 record "setup repair"
 repair_timing -hold -hold_margin 0.05
-detailed_placement
+detailed_placement -max_displacement $::max_displacement
 estimate_parasitics -placement
 record "hold repair"
 check_placement -verbose

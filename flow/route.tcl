@@ -57,7 +57,7 @@ if {$step eq "global"} {
   repair_design
   repair_timing -setup -repair_tns 100 -setup_margin 0.05
   repair_timing -hold -hold_margin 0.05
-  detailed_placement
+  detailed_placement -max_displacement $::max_displacement
   check_placement -verbose
   global_route -start_incremental
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt

@@ -208,3 +208,23 @@ fast corner. A dash means the stage did not produce the figure.
      - 5,437 (router), 2,501 (DRC deck)
      - 485,773 final
      - rel_3
+   * - probes m27 to ef81k
+     - 96c3cb5
+     - global placement and global route
+     - -
+     - -
+     - -
+     - 2,050 to 303
+     - -
+     - 383,572 after scan (synthesis)
+     - routing_capacity
+   * - rel-5
+     - 96c3cb5 to d9008aa
+     - GDS, uncapped route ended at 0 violations, ECO repair on, whole sign-off
+     - -2.938
+     - -53.41
+     - +0.036 (ff)
+     - 87
+     - 0 (router), 1,473 (DRC deck)
+     - 485,307 final
+     - rel_5
