@@ -697,22 +697,26 @@ placeable area is the core less the macros, their halos and the routing channels
 between macros, and between a macro and the core edge, are kept for routing, tie cells, taps and
 clock repeaters. The bands run the full width.
 
-As built (run rel-3, floorplan):
+As built (run rel-6, floorplan; rows counted by their centre line):
 
 ======================================================  ==========  ==========  ==========
 Region                                                  Rows (mm2)  Channels    Placeable
 ======================================================  ==========  ==========  ==========
-band 1, x 81 to 2,320 um                                0.336       0.036       0.300
-band 2 below the flag store's bottom                    0.275       0.002       0.274
-pockets above it, beside the flag store and in the      0.630       0.437       0.193
+band 1, x 11 to 2,291 um                                0.319       0.034       0.285
+band 2 below the flag store's bottom                    0.258       0.002       0.256
+pockets above it, beside the flag store and in the      0.230       0.039       0.191
 east strip at its height, with the channels there
-east strip beside the line-store banks and band 1       0.108       0           0.108
-placeable area                                                                  0.875
+east strip beside the line-store banks and band 1       0.120       0           0.120
+west channel and north strip                            0.094       0.094       0
+placeable area                                                                  0.852
 ======================================================  ==========  ==========  ==========
 
 The rows column is after the keep-outs, which remove about 0.10 mm2 of rows from band 1 and
-0.08 mm2 from band 2. Channels are the pin strips and routing channels over the rows. With
-0.392 mm2 of cells after scan (45,102 cells) this gives a starting utilization of 44.8%.
+0.10 mm2 from band 2, and after the channels between the macros (the column gaps and the port 1
+channel), which hold no rows: a repair buffer there had to be reached round a macro (run rel-5).
+Channels are the pin strips and the routing channels that keep their rows, the west channel and
+the north strip. With 0.385 mm2 of cells after scan (36,513 cells at global placement) this gives
+a starting utilization of 45.1%.
 
 The first estimate took 35,000 cells at about 9.7 um2 a cell after scan replacement, 0.34 mm2,
 which is 45% of 0.748 mm2. The outline was derived again from the cell area of the first

@@ -134,21 +134,17 @@ if {[info exists ::env(DROUTE_END_ITER)]} {
 }
 if {[llength $changed]} {
   detailed_route {*}$route_options -output_drc $reports/eco_drc.rpt -verbose 1
-  # Rerouted long nets can break an antenna rule again.
-  check_antennas -report_file $reports/antenna_eco.rpt
-  if {[ant::antenna_violation_count] > 0} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10
-    global_connect
-    detailed_route {*}$route_options -output_drc $reports/eco_drc.rpt -verbose 1
-    check_antennas -report_file $reports/antenna_eco.rpt
-  }
 }
+# Rerouted long nets can break an antenna rule again; the diode rounds below mend them.
+check_antennas -report_file $reports/antenna_eco.rpt
 
-# DIODES FOR WHAT REMAINS
-# repair_antennas leaves alone a net that has a diode already (GRT-0243). In run rel-5
-# six nets into line-store address pins kept a met3 side-area ratio of up to 8,195
-# against 5,225 to 7,138 allowed. Three more diodes stand beside each pin that the
-# report names, the legalizer moves only them, and those nets are routed again.
+# DIODES
+# Each pin that the antenna check names gets three diodes beside it, the legalizer
+# moves only them (at the flow's reach), and their nets are routed again; two rounds
+# at most. repair_antennas is not used here: it leaves alone a net that has a diode
+# already (GRT-0243; in run rel-5 six nets into line-store address pins kept a met3
+# side-area ratio of up to 8,195 against 5,225 to 7,138 allowed), and it legalizes
+# at the placer's default reach, which may not reach a band from a channel.
 proc antenna_pins {file} {
   set pins [dict create]
   set handle [open $file]
@@ -165,12 +161,13 @@ proc antenna_pins {file} {
   close $handle
   return $pins
 }
-if {[llength $changed]} {
+for {set round 0} {$round < 2} {incr round} {
   set violating [antenna_pins $reports/antenna_eco.rpt]
   if {[dict size $violating]} {
     global_route -start_incremental
     set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
     set diodes {}
+    set is_diode [dict create]
     set nets {}
     dict for {pin name} $violating {
       set net [$block findNet $name]
@@ -180,11 +177,12 @@ if {[llength $changed]} {
       }
       set box [$iterm getBBox]
       for {set copy 0} {$copy < 3} {incr copy} {
-        set diode [odb::dbInst_create $block $diode_master eco_diode_[llength $diodes]]
+        set diode [odb::dbInst_create $block $diode_master eco_diode_${round}_[llength $diodes]]
         $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
         $diode setPlacementStatus PLACED
         [$diode findITerm DIODE] connect $net
         lappend diodes $diode
+        dict set is_diode [$diode getName] 1
       }
       if {$net ni $nets} {
         lappend nets $net
@@ -192,7 +190,7 @@ if {[llength $changed]} {
     }
     global_connect
     foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $diodes} {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $is_diode [$inst getName]]} {
         $inst setPlacementStatus LOCKED
       }
     }

@@ -229,9 +229,14 @@ proc cut_keep_outs {} {
       lappend cuts $current
     }
     set cuts [lmap cut $cuts {list [expr {[lindex $cut 0] + 2 * $site_width}] [expr {[lindex $cut 1] - 2 * $site_width}]}]
+    # A channel takes every row whose centre line it holds: a row across the channel's
+    # edge at a macro's top kept a one-row strip through the column gap, where the
+    # placer put a flag-store capture register and the antenna repair then found no
+    # room beside it (DPL-0036, run rel-6).
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
     foreach keep_out $channel_cuts {
       lassign $keep_out x1 y1 x2 y2
-      if {[$box yMin] >= $y1 && [$box yMax] <= $y2 && $x1 < [$box xMax] && $x2 > [$box xMin]} {
+      if {$centre > $y1 && $centre < $y2 && $x1 < [$box xMax] && $x2 > [$box xMin]} {
         lappend cuts [list $x1 $x2]
       }
     }

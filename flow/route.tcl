@@ -71,7 +71,15 @@ if {$step eq "global"} {
   # diodes' rerouting moves the slack again (on the first placement a nand2_1 was left
   # driving 0.26 pF); a repair after it stopped with EST-0104, so what remains is left
   # to the routed database's own repair round (flow/eco.tcl).
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+  # The repair legalizes its diodes at the placer's default reach of 100 rows, which
+  # may not reach a band from a pin in a channel between macros. Should it stop so,
+  # the diodes are legalized at the flow's reach and the design is routed globally
+  # again; what the diodes then leave is the routed database's to repair (flow/eco.tcl).
+  if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion} message]} {
+    puts "ROUTE antenna repair stopped ($message): legalizing at the flow's reach and routing again"
+    detailed_placement -max_displacement $::max_displacement
+    global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/congestion_antenna.rpt
+  }
   global_connect
   estimate_parasitics -global_routing
   record $summary "antenna repair"
