@@ -54,12 +54,18 @@ if {$step eq "global"} {
   record $summary "clock balance"
 
   # TIMING REPAIR ON GLOBAL ROUTES
+  # The incremental route starts ahead of the repair, so that every net that the repair
+  # or the legalization changes is routed again. Started after the legalization, it kept
+  # the old guides of nets whose new buffers the legalizer had moved, up to 450 um out
+  # of the channels between macros, and the detailed router ran those nets across the
+  # candidate table (rel-6: 1,738 violations over it after iteration 3, on the table's
+  # port 1 data nets).
+  global_route -start_incremental
   repair_design
   repair_timing -setup -repair_tns 100 -setup_margin 0.05
   repair_timing -hold -hold_margin 0.05
   detailed_placement -max_displacement $::max_displacement
   check_placement -verbose
-  global_route -start_incremental
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt
   global_connect
   estimate_parasitics -global_routing
