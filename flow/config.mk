@@ -24,6 +24,8 @@ KEEP_OUTS ?= 2 600 800 0.30 2 800 1550 0.50 2 1850 2320 0.50 1 400 800 0.30 1 80
 # static drop was 0.29% of the 3% allowed at 27.14 um, and each strap pair with its
 # via stacks down to met1 closed met2, met3 and met4 tracks under it.
 MET4_PITCH ?= 81.42
+# Channels between macros that hold no rows (flow/macros.tcl): gaps, port1
+CHANNEL_CUTS ?= gaps port1
 APB_PIN_START ?= 0.82
 INPUT_REGION_WIDTH ?= 0
 

@@ -134,6 +134,9 @@ puts "FLOORPLAN east strip [format %.2f [expr {$core_right - $macros_right}]] um
 # endpoints that missed setup after the ECO passed such a buffer, the worst through
 # a 4,967 um route between two buffers 1,135 um apart.
 set channel_cuts {}
+# CHANNEL_CUTS names the channels that lose their rows: gaps (between the columns)
+# and port1 (between the bottom row and bank 1).
+set channel_cut_kinds [expr {[info exists ::env(CHANNEL_CUTS)] ? $::env(CHANNEL_CUTS) : "gaps port1"}]
 proc channel {x1 y1 x2 y2 {cut 0}} {
   global channel_cuts
   set blockage [odb::dbBlockage_create [ord::get_db_block] [um $x1] [um $y1] [um $x2] [um $y2]]
@@ -146,14 +149,14 @@ channel $core_left $row3_y [lindex $column_x 0] $bank0_top
 foreach column {0 1} {
   set x1 [expr {[lindex $column_x $column] + $line_width}]
   set x2 [lindex $column_x [expr {$column + 1}]]
-  channel $x1 $bank0_y $x2 $bank0_top 1
-  channel $x1 $bank1_y $x2 $bank1_top 1
+  channel $x1 $bank0_y $x2 $bank0_top [expr {"gaps" in $channel_cut_kinds}]
+  channel $x1 $bank1_y $x2 $bank1_top [expr {"gaps" in $channel_cut_kinds}]
   if {$column == 1} {
     set x2 $flags_x
   }
-  channel $x1 $row3_y $x2 $row3_top 1
+  channel $x1 $row3_y $x2 $row3_top [expr {"gaps" in $channel_cut_kinds}]
 }
-channel [lindex $column_x 0] [expr {min($row3_top, $flags_top)}] $macros_right $bank1_y 1
+channel [lindex $column_x 0] [expr {min($row3_top, $flags_top)}] $macros_right $bank1_y [expr {"port1" in $channel_cut_kinds}]
 # The north strip holds only the tie cells of bank 0's port 1; logic there could
 # reach band 1 only round the macros.
 channel $core_left $bank0_top $macros_right $core_top

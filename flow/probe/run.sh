@@ -14,7 +14,7 @@ cd "$root"
 export BUILD_DIR=$dir NUM_CORES=${NUM_CORES:-4}
 # the flow's settings as make exports them, then the probe's own
 set -a
-eval "$(make -s -p -n BUILD_DIR="$dir" 2>/dev/null | grep -E '^(TOP|FUNC_SDC|SYNTH_PERIOD_NS|DIE_WIDTH|DIE_HEIGHT|CORE_MARGIN|BAND1_SHARE|WEST_CHANNEL|MACRO_GAP|KEEP_OUTS|MET4_PITCH|PIN_STRIP|APB_PIN_START|INPUT_REGION_WIDTH|PLACE_DENSITY|PAD_UNITS|PAD_SITES|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER|GPL_TIMING_DRIVEN|GPL_ROUTABILITY_DRIVEN) [:?]?= ' | sed -E 's/ [:?]?= /="/; s/$/"/')"
+eval "$(make -s -p -n BUILD_DIR="$dir" 2>/dev/null | grep -E '^(TOP|FUNC_SDC|SYNTH_PERIOD_NS|DIE_WIDTH|DIE_HEIGHT|CORE_MARGIN|BAND1_SHARE|WEST_CHANNEL|MACRO_GAP|KEEP_OUTS|MET4_PITCH|CHANNEL_CUTS|PIN_STRIP|APB_PIN_START|INPUT_REGION_WIDTH|PLACE_DENSITY|PAD_UNITS|PAD_SITES|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER|GPL_TIMING_DRIVEN|GPL_ROUTABILITY_DRIVEN) [:?]?= ' | sed -E 's/ [:?]?= /="/; s/$/"/')"
 set +a
 for setting in "$@"; do export "$setting"; done
 openroad -no_init -exit flow/floorplan.tcl > "$dir/floorplan.log" 2>&1 || { tail "$dir/floorplan.log"; exit 1; }
