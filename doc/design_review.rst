@@ -178,12 +178,12 @@ open, signoff/pending holds its row and best figure.
    * - C1
      - The routing reserve lay in channels and strips, not in the bands where the global route
        overflowed.
-     - fixed
+     - fixed, but for zero overflow
      - Channels sized for their counted nets, the rest moved into the bands (band heights, pin
        strips, keep-out stripes); met4 straps at three times the pitch; the channels between
        macros hold no rows. Global-route overflow 10,486 on the rel-1 floorplan (probe base) to
-       87 in the flow (rel-5).
-     - probes in runs/routing_reserve.rst and runs/routing_capacity.rst; runs rel-5, rel-6
+       87 in the flow (rel-5, rel-6), and the detailed route ends at 0 violations.
+     - probes in runs/routing_reserve.rst and runs/routing_capacity.rst; runs rel-5, rel-6, rel-6b
    * - C2
      - u_confirm's insert-buffer store clustered below the flag store and held 43% of the
        router violations.
@@ -197,35 +197,43 @@ open, signoff/pending holds its row and best figure.
      - Routed wires inside SRAM outlines are LVS faults.
      - fixed
      - Routing obstructions over every macro on met1 to met4, windows at the pins.
-     - run rel-5: sign-off LVS with no wire inside a macro
+     - runs rel-5 and rel-6b: sign-off LVS with no short, open or wire inside a macro
    * - C4
      - Detailed routing must start from zero overflow and run uncapped to zero violations; the
        ECO repair must run on the converged route.
-     - fixed, but for zero overflow
-     - The route of rel-5 ended at 0 violations after 7 iterations (15 minutes) from 87
-       overflowed tracks; the ECO repair ran on it. DROUTE_END_ITER is set by no make default.
-     - runs rel-5, rel-6
+     - partly fixed
+     - The routes of rel-5 and rel-6 ended at 0 violations (15 and 17.5 minutes) from 87
+       overflowed tracks, not zero; DROUTE_END_ITER is set by no make default. The ECO repair
+       ran on rel-6's converged route, but the reroute of the 974 nets it touched did not
+       converge in the session (1,928 violations after iteration 14).
+     - runs rel-5, rel-6 (runs/rel_5.rst, runs/rel_6.rst)
    * - C5
      - The pclk tree was balanced on placement estimates and grew on routed wires.
      - partly fixed
-     - Clock nets that drive clock cells route on met3 and met4, and the taps are balanced
-       again on the global routes. Insertion is still above 3.5 ns: the latest taps sit behind
-       four trunk stages and a gate copy. The non-default rule was tried and dropped (the
-       global router stripped it).
-     - tests/clock/check_clock_tree.tcl on runs rel-4, rel-5, rel-6 (runs/clock_routed.rst)
+     - Clock nets that drive clock cells route on met3 and met4; the taps are balanced again on
+       the global routes; the flag store's write-port feed stands at the tap cell nearest its
+       pin. On rel-6b: insertion 3.012 to 3.508 ns (8 ps over), skew 0.496 ns, line-store
+       macros within 0.189 ns. The non-default rule was tried and dropped (the global router
+       stripped it).
+     - tests/clock/check_clock_tree.tcl on runs rel-4, rel-5, rel-6b (runs/clock_routed.rst,
+       runs/rel_6.rst)
    * - C6
      - Setup and hold at ss after C1 to C5.
-     - see rel-6
-     - rel-5's misses all passed repair buffers in the channels between macros, whose rows are
-       now removed. No register was added.
-     - runs rel-5, rel-6
+     - open
+     - Hold is met in both modes (+0.036 ns). Setup misses by 2.168 ns (rel-6b, ECO repair off)
+       on the candidate table's port 1 read, a half-cycle path whose capture registers sit in
+       band 2 since the port 1 channel lost its rows; rel-5's 84 misses, which passed repair
+       buffers in the channels, are gone. No register was added.
+     - runs rel-5, rel-6, rel-6b, rel-7 (experiment)
    * - C7
      - Antenna, electrical, DRC and LVS shorts followed the unfinished route.
-     - see rel-6
-     - On rel-5's converged route: LVS clean; DRC 1,469 m3.6 (patches dropped by an
-       extraction before the database was written) and 4 nwell.2a; 6 antenna nets; slew
-       misses on the channel detours. Each has its fix in commit d53a9ce.
-     - runs/rel_5.rst, run rel-6
+     - partly fixed
+     - On rel-6b's converged route: DRC clean, LVS clean, 7 antenna nets into line-store macro
+       pins (rel-4: 115), and 1,296 slew and 54 capacitance misses with the ECO repair off.
+       Fixes along the way: the ECO writes its database before extracting (m3.6), stripes of
+       one row merge and leave two sites (nwell.2a), the ECO extracts in a session of its own
+       (DRT-1010), and its own diode rounds replace repair_antennas.
+     - runs/rel_5.rst, runs/rel_6.rst
    * - C8
      - Surviving mutants and three untested races.
      - fixed in part

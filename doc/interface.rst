@@ -264,9 +264,9 @@ the final database. The receiver abuts the west edge, the downstream
 stage lies across the die to the east, and the APB bus and the tester reach the south edge. The
 north edge has no pins.
 
-Measured figures in this section come from run rel-4 and from the views written from its layout,
-unless a figure names rel-1. rel-4's route is unfinished, so they will move with the final
-layout.
+Measured figures in this section come from run rel-6b and from the views written from its
+layout. rel-6b is rel-6's converged route taken through the ECO with its timing and electrical
+repair off (runs/rel_6.rst), so the port timing will move with the repaired layout.
 
 Pin order
 ~~~~~~~~~
@@ -551,18 +551,19 @@ on each ``m_axis_*`` output and 10 fF on the APB and scan outputs, with a transi
 1.0 ns.
 
 ========================================  ==============  ==============  ==============
-Clock figure (run rel-4)                  ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
+Clock figure (run rel-6b)                 ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
 ========================================  ==============  ==============  ==============
-pclk mean arrival at registers            3.334 ns        1.881 ns        1.252 ns
-apb_clk mean arrival at registers         2.268 ns        1.251 ns        0.826 ns
-pclk arrival, earliest to latest sink     3.242 to        not measured    not measured
-                                          3.815 ns
-pclk skew                                 0.572 ns        not measured    not measured
+pclk mean arrival at registers            3.107 ns        1.756 ns        1.172 ns
+apb_clk mean arrival at registers         1.845 ns        1.029 ns        0.688 ns
+pclk arrival, earliest to latest sink     3.012 to        not measured    not measured
+                                          3.508 ns
+pclk skew                                 0.496 ns        not measured    not measured
 ========================================  ==============  ==============  ==============
 
 The mean arrivals are sign-off's. The range and skew come from our own clock-tree check on the
 extracted routed wires, over 7,515 sinks with the macro clock pins, and sign-off reads a skew of
-0.494 ns. Run rel-4 meets the skew limit and misses the insertion limit (3.815 ns against 3.5 ns).
+0.446 ns. Run rel-6b meets the skew limit and misses the insertion limit by 8 ps (3.508 ns against
+3.5 ns).
 
 Seen from the clock ports, the Liberty views carry that insertion delay in every arc. In the views
 of rel-1 the ``s_axis_*`` inputs need at most 2.71 ns of setup and 1.75 ns of hold at
@@ -582,13 +583,13 @@ of the LEF, and the chip grid joins them at their ends on the west edge (x = 0) 
 whole die.
 
 ====================================================  ===================
-Figure (run rel-4)                                    Value
+Figure (run rel-6b)                                   Value
 ====================================================  ===================
-power, functional mode, tt_025C_1v80                  150.2 mW
+power, functional mode, tt_025C_1v80                  151.8 mW
 of which the nine SRAM macros                         97.7 mW
 of which the clock network                            17.2 mW
-static IR drop, VDD                                   0.290% (5.22 mV)
-static IR drop, VSS                                   0.291% (5.23 mV)
+static IR drop, VDD                                   0.349% (6.29 mV)
+static IR drop, VSS                                   0.347% (6.25 mV)
 ====================================================  ===================
 
 The activity comes from the testbench's sustained workload (run ``test=workload``), which streams
@@ -624,18 +625,18 @@ port only while the clocks are stopped.
 Every flop is a mux-D scan flop in one of eight chains, stitched by placement. No chain mixes
 clocks or has a lockup latch, and none ends on the first stage of a synchronizer. The chain
 lengths follow the placement, so they change with every layout. Those below were counted in the
-final netlist of run rel-4, where the scan shift simulation passed through all eight chains.
+final netlist of run rel-6b, where the scan shift simulation passed through all eight chains.
 
 =====  =========  ===============  ================  ================
-Chain  Clock      Input            Output            Flops (rel-4)
+Chain  Clock      Input            Output            Flops (rel-6b)
 =====  =========  ===============  ================  ================
-0      pclk       ``scan_in[0]``   ``scan_out[0]``   1,072
+0      pclk       ``scan_in[0]``   ``scan_out[0]``   1,076
 1      pclk       ``scan_in[1]``   ``scan_out[1]``   1,072
 2      pclk       ``scan_in[2]``   ``scan_out[2]``   1,072
 3      pclk       ``scan_in[3]``   ``scan_out[3]``   1,072
 4      pclk       ``scan_in[4]``   ``scan_out[4]``   1,072
-5      pclk       ``scan_in[5]``   ``scan_out[5]``   1,075
-6      pclk       ``scan_in[6]``   ``scan_out[6]``   1,068
+5      pclk       ``scan_in[5]``   ``scan_out[5]``   1,077
+6      pclk       ``scan_in[6]``   ``scan_out[6]``   1,062
 7      apb_clk    ``scan_in[7]``   ``scan_out[7]``   529
 =====  =========  ===============  ================  ================
 

@@ -7,11 +7,12 @@ factory map lists or that have been confirmed over several frames, and replaces 
 with the median of its unflagged neighbours. New outliers are detected against their 3x3
 neighbourhood in every frame and become candidates, which are promoted after N frames in a row.
 
-The block is hardened flat as ``cuckoo_dpc`` on sky130 hd cells. It holds about 45,000 cells
-after synthesis and scan and about 54,000 placed at the end, with nine SRAM macros, all of them
-shapes of the installed sky130 SRAM release. The plan's 35,000 placed cells was an estimate made
-before the first synthesis; the count above is measured with the insert buffer at 32 entries, the
-bottom of its range.
+The block is hardened flat as ``cuckoo_dpc`` on sky130 hd cells. It holds 36,397 cells after
+synthesis and about 48,000 placed at the end (runs rel-5 and rel-6), with nine SRAM macros, all of
+them shapes of the installed sky130 SRAM release. The plan's 35,000 placed cells was an estimate
+made before the first synthesis; the count above is measured with the insert buffer at 32
+entries, the bottom of its range, and with every register that has a load enable on the kit's
+enable scan flop (44,988 cells after synthesis before that change).
 
 Pixels enter on the west edge and are registered at the lower-left corner. The ordered merge
 compares every beat against the heads of the static map and of the confirmed list, and the
@@ -746,6 +747,9 @@ gate cost 0.3 to 0.45 ns apiece at the slow corner and spanned the die.
   (flow/clock_balance.tcl), where the tree's own nets run on met3 and met4.
 - The pclk root is a clkinv_8, which drives the two trunk heads about 0.1 ns sooner than a
   clkbuf_16 behind the port's driver.
+- A macro clock pin hangs beside the tap of its capture registers; one with none (the flag
+  store's write port) hangs at the tap cell nearest the pin. As built (run rel-6b), insertion is
+  3.012 to 3.508 ns and skew 0.496 ns on extracted wires, against 3.5 ns and 0.6 ns.
 
 Power grid
 ~~~~~~~~~~
@@ -781,6 +785,11 @@ The RTL is frozen at commit cf34491. The changes that led there came from report
 first placements and global routes: the insert buffer at its smallest accepted depth of 32, each
 lane's rows side by side in the line-store word, and the insert-buffer store split into four
 banks. From here on an RTL change needs a reason from a report, a review or a failing test.
+
+The synthesis changed once after the freeze, with no RTL change: registers with a load enable
+map to the kit's enable flop (``edfxtp``, ``sedfxtp`` after scan replacement) since commit
+96c3cb5, because a census of the most congested corner of run rel-4 found the insert-buffer
+store's 1,008 registers and their hold multiplexers there (runs/routing_capacity.rst).
 
 One change followed, at commit f24c36e, from a failing test. The frame_end run starts a frame in
 the last busy cycle of a frame-end step, and ``dpc_frame`` started a second, short step for it

@@ -75,7 +75,7 @@ Proofs
 
 ``tests/formal/run.sh`` runs SymbiYosys on single units. Each proof has a task that must fail,
 which shows that the check can fail. Run ``formal1`` is that script on the working tree, all ten
-tasks in 15 s.
+tasks in 15 s. CI runs it too (``make ci``, step formal), and it passed there on commit 26639c7.
 
 =========================  =================================================================  ========
 Task                       What it shows                                                      formal1

@@ -228,3 +228,33 @@ fast corner. A dash means the stage did not produce the figure.
      - 0 (router), 1,473 (DRC deck)
      - 485,307 final
      - rel_5
+   * - rel-6
+     - d53a9ce to de80eeb
+     - ECO reroute, not ended (1,928 violations after iteration 14); detailed route ended at 0
+     - -2.218 routed
+     - -868.6
+     - +0.035
+     - 87
+     - 0 (router)
+     - -
+     - rel_6
+   * - rel-6b (debug)
+     - de80eeb
+     - GDS (rel-6's route, ECO repair off), whole sign-off
+     - -2.168
+     - -877.9
+     - +0.036 (ff)
+     - 87
+     - 0 (router), 0 (DRC deck)
+     - 482,371 final
+     - rel_6
+   * - rel-7 (experiment)
+     - 74c5c7e, CHANNEL_CUTS=gaps
+     - global route, stopped in its repair
+     - -2.248 before repair
+     - -843.6
+     - -
+     - 121
+     - -
+     - -
+     - rel_6

@@ -10,47 +10,55 @@ as `cuckoo_dpc` on sky130_fd_sc_hd cells.
 
 ![Routed cuckoo_dpc: nine SRAM macros, band 1 with the four lanes and the window, band 2 with the merge, confirmation, input, frame sequencer and registers](doc/layout.png)
 
-The picture is the final layout of run `rel-4` (flow/layout_picture.py): macros dark, lanes
+The picture is the final layout of run `rel-6b` (flow/layout_picture.py): macros dark, lanes
 orange, window yellow, line-store control red, merge blue, confirmation green, frame sequencer
-purple, APB registers pink, input cyan, clock tree and repair cells grey.
+purple, APB registers pink, input cyan, clock tree and repair cells grey. The channels between
+the macros hold no rows.
 
 ## Targets and results
 
 Nothing is signed off, and release 1.0 is not named. Figures come from the runs named in the
-last column; runs/index.rst lists every run with its commit. Run `rel-3` is `make signoff` of
-commit 861f111 from a clean build folder, uncapped: its detailed route fell to 1,929 violations
-by iteration 14 and had not ended when the session did. Run `rel-4` is a debug run of commit
-fb34660 on rel-3's placement with the route capped at iteration 8 and the ECO repair left out, so
-that every other sign-off check could be read; it ended SIGNOFF FAIL with routing, antenna, DRC,
-LVS, slack and electrical open on the unfinished route (runs/rel_3.rst). Each open item is in
-signoff/pending with its figure.
+last column; runs/index.rst lists every run with its commit.
+
+- `rel-6` is `make signoff` of commit de80eeb (started at d53a9ce and taken on as each stop was
+  fixed, runs/rel_6.rst): uncapped, its detailed route ended at 0 violations after 8 iterations
+  in 17.5 minutes. Its ECO repair then upsized 824 cells, and the reroute of the 974 nets it
+  touched had not converged (1,928 violations after iteration 14) when the session had to end
+  it.
+- `rel-6b` is a debug run: rel-6's converged route through the ECO with `ECO_REPAIR=0` (no
+  timing or electrical repair; its antenna diode rounds ran), then the whole sign-off, in a copy
+  of rel-6's build folder at the same commit, on seven threads. It ended SIGNOFF FAIL with 24
+  checks passing, routing and DRC passing though their pending rows were still in place, and
+  record failing on the old runs/signoff.csv; antenna, slack and electrical are open.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| pclk period, ss_100C_1v60, 5% OCV | 12.35 ns | setup -0.818 ns on the unfinished route (141 endpoints); met at tt and ff; shift mode met | rel-4 |
-| Hold, every corner and mode | no violation | +0.025 ns worst (ff) | rel-4 |
-| Pixels per clock, sustained | at least 4 | 4.0000 on the RTL and on the final netlist | bench `workload` (fix1), gate-level `workload` (rel-4) |
-| Latency beyond one line period | exactly 16 clocks | 16 on the RTL and on the final netlist | bench `workload` (fix1), gate-level `workload` (rel-4) |
-| Starting utilization | 45% within one point | 44.8% | rel-3, rel-4 |
-| Cells | about 35,000 planned (an estimate) | 44,988 synthesized, 56,041 placed at the end | rel-4 |
-| Macros | nine, release shapes only | 8 x 32x512, 1 x 8x1024 | rel-4, macro-list |
-| Die | 1.4:1, at most 4,190,100 um2 | 2,422 x 1,730 um, core 2,399.82 x 1,708.16 um | rel-4 |
-| pclk insertion delay | at most 3.5 ns | missed: 3.242 to 3.815 ns routed (own script); sign-off mean 3.334 ns | rel-4 |
-| pclk skew | at most 0.6 ns | 0.572 ns (own script), 0.494 ns (sign-off) | rel-4 |
-| Line-store macro clocks | within 0.2 ns of their capture registers | met, worst 0.147 ns | rel-4 |
-| Clock-pin slew, port-register spread | sign-off's bars | 129.6 ps at tt, all port registers within their band | rel-4 |
-| Static IR drop per rail | at most 3% | 0.290% (5.23 mV), 150.2 mW | rel-4 |
-| Routing, DRC, LVS, antenna | clean | open: 5,437 router violations, 2,501 DRC markers, 27 shorts, 2,119 wires inside macro outlines, 115 antenna nets | rel-4 |
+| pclk period, ss_100C_1v60, 5% OCV | 12.35 ns | missed: setup -2.168 ns in functional mode (701 endpoints, the candidate table's port 1 read paths) with the ECO repair off; shift mode +1.103 ns; met at tt and ff | rel-6b |
+| Hold, every corner and mode | no violation | +0.036 ns worst (ff, functional) | rel-6b |
+| Pixels per clock, sustained | at least 4 | 4.0000 on the RTL and on the final netlist | bench `workload` (fix1), gate-level `workload` (rel-6b) |
+| Latency beyond one line period | exactly 16 clocks | 16 on the RTL and on the final netlist | bench `workload` (fix1), gate-level `workload` (rel-6b) |
+| Starting utilization | 45% within one point | 45.1% | rel-6 |
+| Cells | about 35,000 planned (an estimate) | 36,397 synthesized, 48,090 placed at the end | rel-6b |
+| Macros | nine, release shapes only | 8 x 32x512, 1 x 8x1024 | rel-6b, macro-list |
+| Die | 1.4:1, at most 4,190,100 um2 | 2,422 x 1,730 um, core 2,399.82 x 1,708.16 um | rel-6b |
+| pclk insertion delay | at most 3.5 ns | missed by 8 ps: 3.012 to 3.508 ns routed (own script); sign-off mean 3.107 ns | rel-6b |
+| pclk skew | at most 0.6 ns | 0.496 ns (own script), 0.446 ns (sign-off) | rel-6b |
+| Line-store macro clocks | within 0.2 ns of their capture registers | met, worst 0.189 ns | rel-6b |
+| Clock-pin slew, port-register spread | sign-off's bars | 128.7 ps at tt, port skew 0.150 ns | rel-6b |
+| Static IR drop per rail | at most 3% | 0.349% (6.29 mV), 151.8 mW | rel-6b |
+| Routing, DRC, LVS | clean | clean: 0 router violations, 0 DRC markers, LVS without shorts, opens or wires inside macros | rel-6b |
+| Antenna | clean | open: 7 nets into line-store macro pins | rel-6b |
+| Slew and capacitance | sign-off's limits | open with the ECO repair off: 1,296 slew and 54 capacitance misses at ss | rel-6b |
 | Mutants, all and control | 85% and 70% | 28 of 30, 18 of 20; three survivors proved equivalent, one allowed by the interface | fix1, formal1 |
-| Coverage, lines and branches | 90% each | 99.3%, 98.4% | fix1 |
+| Coverage, lines and branches | 90% each | 99.3%, 98.4% | fix1, rel-6b |
 
 The first synthesis, at the planned 40 insert-buffer entries, gave 50,263 cells with nine
-macros. At 32 entries, the smallest accepted depth, and with the insert-buffer store split into
-four interleaved banks, it gives 44,879 cells: confirmation 11,580, merge 7,461, each lane about
-3,712, frame sequencer 3,711, APB registers 2,355, window 1,764, line store 1,671, input 1,045,
-output 431. Placement repair, the clock tree and timing repair add about 8,500 cells. The outline
-was sized for 45% at that count, and widened for routing with strips and channels that are not
-placeable (specification, Floorplan).
+macros. At 32 entries, the smallest accepted depth, with the insert-buffer store split into four
+interleaved banks, and with every register that has a load enable on the kit's enable scan flop,
+it gives 36,397 cells (44,988 with plain flops and a multiplexer each). The final layout holds
+48,090 placed cells with taps, port and repair buffers, the clock tree and antenna diodes. The outline was sized for 45% at the earlier
+count, and the placeable area was cut by keep-outs over the hot spots to hold 45% (specification,
+Floorplan).
 
 ## Using it
 
@@ -73,9 +81,9 @@ and our own checks: the clock tree (tests/clock), the floorplan and scan targets
 targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`,
 `make final` and `make views` (GDS, LEF, Liberty for each corner, netlist, SPEF and SDC). Every
 stage saves a database under `build/flow/` or `build/backend/` and reruns only when the content
-of its inputs changes. Detailed routing of the present placement does not converge in a session
-(runs/rel_3.rst). `DROUTE_END_ITER` caps it and `ECO_REPAIR=0` leaves an unconverged route out of
-the ECO repair; both are for debugging and are not part of a sign-off run.
+of its inputs changes. The main detailed route converges uncapped (runs/rel_6.rst); the ECO's reroute after a large repair did not, in rel-6. `DROUTE_END_ITER`
+caps it and `ECO_REPAIR=0` leaves the ECO's timing and electrical repair out; both are for
+debugging and are not part of a sign-off run.
 `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 
 ## Documents
@@ -88,47 +96,46 @@ the ECO repair; both are for debugging and are not part of a sign-off run.
 
 ## Status
 
-Nothing is signed off. Release 1.0 is not named: the routing class is still open after three
-floorplans, and with it DRC, LVS, antenna, electrical and setup; the pclk insertion target is
-missed as well. Each open item has a row in signoff/pending with its best figure.
+Nothing is signed off. Release 1.0 is not named: no `make signoff` of one commit has yet ended
+with the ECO repair on a converged route, and slack, electrical, antenna and the pclk insertion
+target are open. Each open item has a row in signoff/pending with its best figure.
 
 The RTL was frozen at commit cf34491 and changed once since, at f24c36e, for a fault that a new
-bench case found (a second short frame-end step after a start of frame in a step's last busy
-cycle; specification, Status).
+bench case found (specification, Status). Since commit 96c3cb5, synthesis maps registers with a
+load enable to the kit's enable flop; the RTL is unchanged by it.
 
 Closed, with their runs:
 
-- Full RTL and bench, the bench figures above, mutants and coverage in CI. Of the four drawn
-  mutants that survive, three are proved equivalent by formal proofs in every interface mode
-  (tests/formal, run formal1), and the fourth writes a map word that the interface lets be
-  written or not. Two of the three untested races and the blanking case have directed tests; the
-  third (a frame end latched during an idle transfer) needs traffic that breaks the blanking rules
-  and has none (Verification, Known misses).
-- The floorplan for routing at 45% (runs/routing_reserve.rst): routing obstructions over every
-  macro with windows at its pins, channels sized for the nets that cross them, band 1 at 58% of
-  the bands' height, band 2 30 um higher below the map and table, and keep-outs over the hot
-  spots. Global-route overflow at the adjustments that the router can fill fell from 10,847 to
-  2,050 at global placement and to 3,000 in the flow (rel-3), and the router's violations after
-  iteration 3 from 25,013 (rel-1) to 7,601 (rel-3).
+- Full RTL and bench, the bench figures above, mutants and coverage in CI, and the formal proofs
+  of the three equivalent survivors in CI (tests/formal). The fourth survivor writes a map word
+  that the interface lets be written or not. Two of the three untested races and the blanking
+  case have directed tests; the third (a frame end latched during an idle transfer) needs
+  traffic that breaks the blanking rules and has none (Verification, Known misses).
+- Routing. Three causes were found and fixed: the insert-buffer store's hold multiplexers
+  (registers now on the kit's enable scan flop), met4 straps that closed tracks at a third of
+  the pitch the drop needs, and repair buffers legalized into the channels between macros
+  (those channels hold no rows now). Global-route overflow fell from 10,486 on the rel-1
+  floorplan to 87, and the detailed route of rel-5 and of rel-6 ended at 0 violations in 15 and
+  17.5 minutes, uncapped (runs/routing_capacity.rst, runs/rel_5.rst, runs/rel_6.rst). On rel-6b
+  sign-off's routing, DRC and LVS checks pass.
 - Hand-off views from `make views` (LEF, Liberty at ss, tt and ff each from its own session, SDC
-  for both modes, netlists with and without supplies, SPEF at three RC corners, GDS), generated
-  pin-order tables and the integration notes (doc/interface.rst), and the macro-list proof
-  (runs/macro_list.rst).
+  for both modes, netlists with and without supplies, SPEF at three RC corners, GDS), written
+  from rel-6b; generated pin-order tables and the integration notes (doc/interface.rst); the
+  macro-list proof (runs/macro_list.rst).
 
 Open, each in signoff/pending with its figure:
 
-- Routing. The detailed router of rel-3, uncapped, fell to 2,862 violations by iteration 10 and
-  to 1,929 by iteration 14, at 6 to 10 minutes an iteration; it did not end in the session
-  (runs/rel_3.rst). What is left
-  is shorts round u_confirm's insert-buffer store, which the placer puts at the bottom of the
-  pocket east of the flag store whatever the keep-outs round it, and in band 1 where the window's
-  neighbour bus runs. A region or a fixed array for the store made it worse
-  (runs/routing_reserve.rst). DRC, LVS, antenna, electrical and setup follow from the unfinished
-  route.
-- pclk insertion: 3.242 to 3.815 ns on rel-4's extracted wires against 3.5 ns. Skew (0.572 ns)
-  and the line-store macro offsets are met. This tree's trunk stages set about 3.3 ns on global
-  routes, and the latest pin is the flag store's port 1 clock (runs/clock_routed.rst).
-- Release 1.0: it needs a `make signoff` of the release commit that ends its route, which no run
-  has done.
+- Setup and electrical. The candidate table's port 1 read is a half-cycle path from the falling
+  edge, and its pins face the port 1 channel, which holds no rows since rel-6: the capture
+  registers sit in band 2, about 1.2 mm of route round the table, behind a chain of small
+  repeaters. rel-6b misses setup by 2.168 ns on 701 endpoints with the ECO repair off. rel-6's
+  repair brought its own estimate to -2.633 ns on 23 endpoints, and its reroute did not converge.
+  An experiment that keeps the port 1 channel's rows (CHANNEL_CUTS=gaps, run rel-7, stopped at
+  global route) overflowed 121 tracks; its timing was not reached.
+- Antenna: 7 nets into line-store macro pins after two diode rounds.
+- pclk insertion: 3.508 ns against 3.5 ns on rel-6b's extracted wires; skew 0.496 ns and the
+  line-store macro offsets are met.
+- Release 1.0, which needs a `make signoff` of the release commit that ends its ECO and its
+  sign-off with every class closed or pending after three attempts.
 
 Flat timing across a hierarchy does not apply: the block is hardened flat as one level.
