@@ -566,10 +566,10 @@ extracted routed wires, over 7,515 sinks with the macro clock pins, and sign-off
 3.5 ns).
 
 Seen from the clock ports, the Liberty views carry that insertion delay in every arc. In the views
-of rel-1 the ``s_axis_*`` inputs need at most 2.71 ns of setup and 1.75 ns of hold at
-ss_100C_1v60 (1.25 ns and 1.03 ns at tt, 0.69 ns and 0.68 ns at ff), and ``m_axis_*`` switch 4.25
-to 4.84 ns after the pclk edge at the smallest load of the table (2.43 to 2.73 ns at tt, 1.63 to
-1.83 ns at ff).
+of rel-6b (``make views``, read by flow/liberty_ranges.py) the ``s_axis_*`` inputs need at most
+3.08 ns of setup and 1.78 ns of hold at ss_100C_1v60 (1.50 ns and 1.02 ns at tt, 0.84 ns and
+0.69 ns at ff), and ``m_axis_*`` switch 3.84 to 4.46 ns after the pclk edge at the smallest load
+of the table (2.17 to 2.49 ns at tt, 1.46 to 1.64 ns at ff).
 
 Power
 ~~~~~
@@ -692,8 +692,8 @@ the fast view would get the slow clock-to-output and hide hold misses at the chi
 written from the functional constraints without ``set_driving_cell``, since the driver on the
 clock port would otherwise be counted into every arc, and the chip adds its own. The arcs carry
 no OCV derate, so the chip's derates apply to them as to any cell. The SRAMs have a typical view
-only, so every view that times through them is an estimate. ``make views`` took 2 min 30 s on
-two threads for rel-4.
+only, so every view that times through them is an estimate. ``make views`` took 2 min 8 s on
+two threads for rel-6b, beside a sign-off run.
 
 Changing the configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
