@@ -75,6 +75,11 @@ Sign-off of rel-6b: SIGNOFF FAIL.
   ss on 701 endpoints; shift mode +1.103 ns; hold +0.036 ns), electrical (1,296 slew and 54
   capacitance misses at ss).
 
+With those rows removed from signoff/pending, ``signoff run signoff/cuckoo_dpc.toml -j 6 --record``
+on rel-6b's files (run rel-6b-record, in the same worktree) ended SIGNOFF OPEN: 26 checks pass,
+and antenna, slack and electrical are open, each on its pending row. It wrote runs/signoff.csv
+from rel-6b's figures.
+
 Our own checks on rel-6b: floorplan and scan targets pass (45.1%, chains of 1,062 to 1,077 pclk
 flops and 529 apb_clk flops); the clock check fails by 8 ps on insertion (3.012 to 3.508 ns),
 with skew 0.496 ns and every line-store macro within 0.2 ns of its capture registers (worst

@@ -29,7 +29,10 @@ last column; runs/index.rst lists every run with its commit.
   timing or electrical repair; its antenna diode rounds ran), then the whole sign-off, in a copy
   of rel-6's build folder at the same commit, on seven threads. It ended SIGNOFF FAIL with 24
   checks passing, routing and DRC passing though their pending rows were still in place, and
-  record failing on the old runs/signoff.csv; antenna, slack and electrical are open.
+  record failing on the old runs/signoff.csv; antenna, slack and electrical are open. With those
+  two rows removed, `signoff run --record` on the same files ended SIGNOFF OPEN: 26 checks pass,
+  and antenna, slack and electrical are open on their pending rows (run rel-6b-record, which
+  renewed runs/signoff.csv).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
