@@ -258,3 +258,13 @@ fast corner. A dash means the stage did not produce the figure.
      - -
      - -
      - rel_6
+   * - rel-6b-record
+     - de80eeb files, pending rows of b42f9f6
+     - sign-off only, on rel-6b's files, with --record
+     - -2.168
+     - -877.9
+     - +0.036 (ff)
+     - -
+     - 0 (router), 0 (DRC deck)
+     - 482,371 final
+     - rel_6

@@ -18,7 +18,9 @@ the macros hold no rows.
 ## Targets and results
 
 Nothing is signed off, and release 1.0 is not named. Figures come from the runs named in the
-last column; runs/index.rst lists every run with its commit.
+last column; runs/index.rst lists every run with its commit. The flow files of the last commit
+differ from those of de80eeb, where rel-6 and rel-6b ran, only by the CHANNEL_CUTS setting (whose
+default keeps de80eeb's floorplan), the probe script that reads it and flow/liberty_ranges.py.
 
 - `rel-6` is `make signoff` of commit de80eeb (started at d53a9ce and taken on as each stop was
   fixed, runs/rel_6.rst): uncapped, its detailed route ended at 0 violations after 8 iterations
