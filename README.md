@@ -25,8 +25,8 @@ default keeps de80eeb's floorplan), the probe script that reads it and flow/libe
 - `rel-6` is `make signoff` of commit de80eeb (started at d53a9ce and taken on as each stop was
   fixed, runs/rel_6.rst): uncapped, its detailed route ended at 0 violations after 8 iterations
   in 17.5 minutes. Its ECO repair then upsized 824 cells, and the reroute of the 974 nets it
-  touched had not converged (1,928 violations after iteration 14) when the session had to end
-  it.
+  touched had not converged (1,928 violations after iteration 14) when it was stopped by hand,
+  so that a sign-off could still run in the session.
 - `rel-6b` is a debug run: rel-6's converged route through the ECO with `ECO_REPAIR=0` (no
   timing or electrical repair; its antenna diode rounds ran), then the whole sign-off, in a copy
   of rel-6's build folder at the same commit, on seven threads. It ended SIGNOFF FAIL with 24
