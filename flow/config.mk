@@ -26,6 +26,10 @@ KEEP_OUTS ?= 2 600 800 0.30 2 800 1550 0.50 2 1850 2320 0.50 1 400 800 0.30 1 80
 MET4_PITCH ?= 81.42
 # Channels between macros that hold no rows (flow/macros.tcl): gaps, port1
 CHANNEL_CUTS ?= gaps port1
+# Rows kept at the foot of the port 1 channel over the table and the flag store, for
+# the registers that capture their port 1 reads (CAPTURE_MACROS). Six rows leave four
+# or five beside the macros' halos.
+PORT1_CAPTURE_ROWS ?= 6
 APB_PIN_START ?= 0.82
 INPUT_REGION_WIDTH ?= 0
 
@@ -35,6 +39,11 @@ PLACE_DENSITY ?= 0.50
 # registers no longer fitted in band 2 beside the keep-outs (109 cells, DPL-0036).
 PAD_UNITS ?= u_input
 PAD_SITES ?= 2
+# Registers placed by rule before the second global placement (flow/global_place.tcl):
+# the port 1 capture registers of these macros, and registers pulled to their loads
+# in a unit (pattern, unit).
+CAPTURE_MACROS ?= *u_confirm/u_table* *u_linestore/u_flags*
+PULL_REGISTERS ?= u_output/det_valid* u_confirm u_output/det_row* u_confirm u_output/det_beat* u_confirm
 GPL_TIMING_DRIVEN ?= 0
 GPL_ROUTABILITY_DRIVEN ?= 0
 

@@ -25,6 +25,114 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
 }
 global_placement {*}$placement_options
 
+# ANCHORED REGISTERS
+# Two kinds of register are set where their paths need them, held fixed through a
+# second global placement, and legalized with the rest afterwards:
+# - CAPTURE_MACROS: the registers that capture a macro's port 1 read data straight
+#   from its dout1 pins stand over those pins, in the capture strip of the port 1
+#   channel (flow/macros.tcl). The read has half a period from the falling edge.
+# - PULL_REGISTERS: pairs of a register pattern and a unit; each matching register
+#   stands at the centre of its loads in that unit. In run rel-6b, u_output's
+#   det_valid sat in the east strip with its output unit, and 669 of the 701 setup
+#   misses at ss ran from it through about 1.9 mm of wire into the confirmation
+#   unit's old-list compare in band 2 (up to -2.142 ns).
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc is_register {inst} {
+  return [regexp {^sky130_fd_sc_hd__s(e)?df} [[$inst getMaster] getName]]
+}
+proc anchor_at {inst x y} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {min(max($x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max($y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+set anchored {}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach pattern [expr {[info exists ::env(CAPTURE_MACROS)] ? $::env(CAPTURE_MACROS) : ""}] {
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend macros [$inst getName]
+    }
+  }
+  if {[llength $macros] != 1} {
+    error "CAPTURE_MACROS: $pattern matches [llength $macros] macros"
+  }
+  set macro [$block findInst [lindex $macros 0]]
+  set count 0
+  # The strip's first free row above the macro's top edge, at the row grid.
+  set top [[$macro getBBox] yMax]
+  foreach iterm [$macro getITerms] {
+    if {![string match dout1* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal] || $inst eq $macro} {
+        continue
+      }
+      if {![is_register $inst]} {
+        error "CAPTURE_MACROS: [$iterm getNet] reaches [$inst getName] before a register"
+      }
+      anchor_at $inst $pin_x [expr {$top + 12 * $dbu}]
+      lappend anchored $inst
+      incr count
+    }
+  }
+  if {!$count} {
+    error "CAPTURE_MACROS: no capture register on the dout1 pins of [$macro getName]"
+  }
+  puts "ANCHOR $count capture registers over the port 1 pins of [$macro getName]"
+}
+foreach {pattern unit} [expr {[info exists ::env(PULL_REGISTERS)] ? $::env(PULL_REGISTERS) : ""}] {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]] || ![is_register $inst]} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach load [[[$inst findITerm Q] getNet] getITerms] {
+      if {[$load isInputSignal] && [string match $unit/* [[$load getInst] getName]]} {
+        lassign [inst_centre [$load getInst]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr loads
+      }
+    }
+    if {!$loads} {
+      error "PULL_REGISTERS: [$inst getName] has no load in $unit"
+    }
+    set x [expr {$sum_x / $loads}]
+    set y [expr {$sum_y / $loads}]
+    anchor_at $inst $x $y
+    lappend anchored $inst
+    puts [format "ANCHOR %s at the centre of its %d loads in %s (%.1f, %.1f um)" [$inst getName] \
+      $loads $unit [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr count
+  }
+  if {!$count} {
+    error "PULL_REGISTERS: no register matches $pattern"
+  }
+}
+if {[llength $anchored]} {
+  global_placement {*}$placement_options
+  foreach inst $anchored {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # The input region has done its work once the cells are placed. The legalizer
 # crashed with it in place (DPL checkPadding), so it goes before legalization.
 foreach region [[ord::get_db_block] getRegions] {

@@ -156,7 +156,27 @@ foreach column {0 1} {
   }
   channel $x1 $row3_y $x2 $row3_top [expr {"gaps" in $channel_cut_kinds}]
 }
-channel [lindex $column_x 0] [expr {min($row3_top, $flags_top)}] $macros_right $bank1_y [expr {"port1" in $channel_cut_kinds}]
+# CAPTURE STRIP
+# PORT1_CAPTURE_ROWS rows stay at the foot of the port 1 channel over the candidate
+# table and the flag store, whose port 1 read data (a half cycle from the falling
+# edge) is captured there beside its pins (flow/global_place.tcl, capture registers).
+# Captured in band 2, the table's read in run rel-6b ran about 1.2 mm round the table
+# and missed setup by 2.168 ns at ss.
+set capture_rows [expr {[info exists ::env(PORT1_CAPTURE_ROWS)] ? $::env(PORT1_CAPTURE_ROWS) : 0}]
+set port1_bottom [expr {min($row3_top, $flags_top)}]
+set strip_top $port1_bottom
+if {$capture_rows > 0 && "port1" in $channel_cut_kinds} {
+  # The first row whose centre lies above the macro tops, then capture_rows rows.
+  set first_row [expr {ceil(($port1_bottom - $core_bottom) / 2.72 - 0.5)}]
+  set strip_top [expr {$core_bottom + ($first_row + $capture_rows) * 2.72}]
+  set strip_left [lindex $column_x 1]
+  set strip_right [expr {$flags_x + [macro_width $sram(flags)]}]
+  channel [lindex $column_x 0] $port1_bottom $strip_left $strip_top 1
+  channel $strip_right $port1_bottom $macros_right $strip_top 1
+  channel $strip_left $port1_bottom $strip_right $strip_top 0
+  puts "FLOORPLAN capture strip [format %.2f $strip_left] to [format %.2f $strip_right] um, y [format %.2f $port1_bottom] to [format %.2f $strip_top] um, $capture_rows rows"
+}
+channel [lindex $column_x 0] $strip_top $macros_right $bank1_y [expr {"port1" in $channel_cut_kinds}]
 # The north strip holds only the tie cells of bank 0's port 1; logic there could
 # reach band 1 only round the macros.
 channel $core_left $bank0_top $macros_right $core_top
