@@ -41,9 +41,9 @@ PAD_UNITS ?= u_input
 PAD_SITES ?= 2
 # Registers placed by rule before the second global placement (flow/global_place.tcl):
 # the port 1 capture registers of these macros, and registers pulled to their loads
-# in a unit (pattern, unit).
+# in a unit (pattern, unit): det_valid feeds the old-list compare in band 2.
 CAPTURE_MACROS ?= *u_confirm/u_table* *u_linestore/u_flags*
-PULL_REGISTERS ?= u_output/det_valid* u_confirm u_output/det_row* u_confirm u_output/det_beat* u_confirm
+PULL_REGISTERS ?= u_output/det_valid* u_confirm
 GPL_TIMING_DRIVEN ?= 0
 GPL_ROUTABILITY_DRIVEN ?= 0
 

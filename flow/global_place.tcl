@@ -32,7 +32,8 @@ global_placement {*}$placement_options
 #   from its dout1 pins stand over those pins, in the capture strip of the port 1
 #   channel (flow/macros.tcl). The read has half a period from the falling edge.
 # - PULL_REGISTERS: pairs of a register pattern and a unit; each matching register
-#   stands at the centre of its loads in that unit. In run rel-6b, u_output's
+#   stands at the centre of the registers that it reaches in that unit through at
+#   most eight levels of logic. In run rel-6b, u_output's
 #   det_valid sat in the east strip with its output unit, and 669 of the 701 setup
 #   misses at ss ran from it through about 1.9 mm of wire into the confirmation
 #   unit's old-list compare in band 2 (up to -2.142 ns).
@@ -94,6 +95,37 @@ foreach pattern [expr {[info exists ::env(CAPTURE_MACROS)] ? $::env(CAPTURE_MACR
   }
   puts "ANCHOR $count capture registers over the port 1 pins of [$macro getName]"
 }
+# Registers reached from a net through at most eight levels of logic: {inst ...}.
+proc registers_reached {net} {
+  set found {}
+  set seen [dict create]
+  set frontier [list $net]
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {![$load isInputSignal] || [dict exists $seen [$inst getName]]} {
+          continue
+        }
+        dict set seen [$inst getName] 1
+        if {[is_register $inst] || [[$inst getMaster] isBlock]} {
+          if {[$load getMTerm] ne [[$inst getMaster] findMTerm SCD]} {
+            lappend found $inst
+          }
+        } else {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
 foreach {pattern unit} [expr {[info exists ::env(PULL_REGISTERS)] ? $::env(PULL_REGISTERS) : ""}] {
   set count 0
   foreach inst [$block getInsts] {
@@ -103,23 +135,23 @@ foreach {pattern unit} [expr {[info exists ::env(PULL_REGISTERS)] ? $::env(PULL_
     set sum_x 0
     set sum_y 0
     set loads 0
-    foreach load [[[$inst findITerm Q] getNet] getITerms] {
-      if {[$load isInputSignal] && [string match $unit/* [[$load getInst] getName]]} {
-        lassign [inst_centre [$load getInst]] x y
+    foreach reached [registers_reached [[$inst findITerm Q] getNet]] {
+      if {[string match $unit/* [$reached getName]]} {
+        lassign [inst_centre $reached] x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
         incr loads
       }
     }
     if {!$loads} {
-      error "PULL_REGISTERS: [$inst getName] has no load in $unit"
+      error "PULL_REGISTERS: [$inst getName] reaches no register in $unit"
     }
     set x [expr {$sum_x / $loads}]
     set y [expr {$sum_y / $loads}]
     anchor_at $inst $x $y
     lappend anchored $inst
-    puts [format "ANCHOR %s at the centre of its %d loads in %s (%.1f, %.1f um)" [$inst getName] \
-      $loads $unit [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    puts [format "ANCHOR %s at the centre of the %d registers that it reaches in %s (%.1f, %.1f um)" \
+      [$inst getName] $loads $unit [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     incr count
   }
   if {!$count} {
