@@ -66,12 +66,17 @@ $(BE)/5_2_route.odb: $(BE)/route.stamp
 
 # ECO
 # A repair round on the extracted routed database; it reroutes only what it changed.
+# Extraction, repair and reroute run in sessions of their own (flow/eco.tcl); between
+# the last two, flow/eco_conflicts.py lists the nets whose wires lie under moved cells.
 $(BE)/eco.stamp: $(BE)/5_2_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl $(BE_COMMON),)
+	$(call stamp,$< flow/eco.tcl flow/eco_conflicts.py $(BE_COMMON),)
 
 $(BE)/5_3_eco.odb: $(BE)/eco.stamp
 	$(call backend_run,5_3_eco_extract,$(BE_ENV) ECO_STEP=extract $(OPENROAD) flow/eco.tcl)
-	$(call backend_run,5_3_eco,$(BE_ENV) $(OPENROAD) flow/eco.tcl)
+	$(call backend_run,5_3_eco_repair,$(BE_ENV) ECO_STEP=repair $(OPENROAD) flow/eco.tcl)
+	$(call backend_run,5_3_eco_conflicts,$(OPENROAD) -python flow/eco_conflicts.py \
+	  $(BE)/5_3_eco_placed.odb $(BE)/eco/changed_cells.txt $(BE)/eco/conflict_nets.txt)
+	$(call backend_run,5_3_eco,$(BE_ENV) ECO_STEP=reroute $(OPENROAD) flow/eco.tcl)
 
 # FILL, DATABASE, NETLIST AND GDS
 $(BE)/final.stamp: $(BE)/5_3_eco.odb FORCE

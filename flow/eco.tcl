@@ -1,4 +1,4 @@
-set input_db $::env(BACKEND_DIR)/5_2_route.odb
+set input_db $::env(BACKEND_DIR)/[expr {$::env(ECO_STEP) eq "reroute" ? "5_3_eco_placed.odb" : "5_2_route.odb"}]
 source flow/load.tcl
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
@@ -8,7 +8,13 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set block [ord::get_db_block]
 set reports $::env(BACKEND_DIR)/reports
-set extract_step [expr {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"}]
+# Steps (ECO_STEP): extract, repair (writes 5_3_eco_placed.odb and the lists of cells
+# and nets it changed), then reroute; flow/eco_conflicts.py runs between the last two.
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : ""}]
+if {$step ni {extract repair reroute}} {
+  error "ECO_STEP must be extract, repair or reroute, not '$step'"
+}
+set extract_step [expr {$step eq "extract"}]
 set summary [open $reports/eco_summary.rpt [expr {$extract_step ? "w" : "a"}]]
 
 proc record {stage} {
@@ -45,19 +51,10 @@ proc read_corners {suffix} {
 if {$extract_step} {
   extract_corners _routed
   read_corners _routed
-  record "routed"
-  close $summary
-  exit
-}
-read_corners _routed
 
-# REPAIR ROUND
+# REPAIR ROUND (ECO_STEP=repair)
 # New and resized cells move; every other cell stays where it is. ECO_REPAIR=0 leaves
 # the routed database as it is, for a route that has not converged.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
 # The pins of each routed net, so that a net whose pins change loses its wires: when
 # the repair removes a buffer it merges the buffer's two nets, wires and all, and the
 # merged wire then holds a diagonal step between the buffer's old pins (DRT-1010 on
@@ -72,58 +69,113 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    dict set pins_before [$net getName] [net_pins $net]
+if {$step eq "repair"} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
   }
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set pins_before [$net getName] [net_pins $net]
+    }
+  }
+  if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
+    repair_design
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    repair_timing -hold -hold_margin 0.03
+  }
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement -max_displacement $::max_displacement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  puts "ECO [llength $changed] new or resized cells"
+  # Nets that lose their wires: those on new or resized cells, and those whose pins
+  # changed. flow/eco_conflicts.py adds the nets whose wires lie under the moved cells.
+  set rip [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set rip [$net getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      dict set rip $name 1
+    }
+  }
+  set handle [open $spef_dir/changed_cells.txt w]
+  foreach inst $changed {
+    puts $handle [$inst getName]
+  }
+  close $handle
+  set handle [open $spef_dir/changed_nets.txt w]
+  foreach name [dict keys $rip] {
+    puts $handle $name
+  }
+  close $handle
+  record "repaired, estimated"
+  close $summary
+  write_db $::env(BACKEND_DIR)/5_3_eco_placed.odb
+  exit
 }
-global_route -start_incremental
-if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
-  repair_design
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100
-  repair_timing -hold -hold_margin 0.03
+
+# REROUTE (ECO_STEP=reroute)
+# The nets on new or resized cells, the nets whose pins changed and the nets whose
+# wires lie under a moved cell lose their wires and are routed again.
+proc read_names {file} {
+  set handle [open $file]
+  set names [split [string trim [read $handle]] "\n"]
+  close $handle
+  return [lsearch -all -inline -not -exact $names ""]
 }
 set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+foreach name [read_names $spef_dir/changed_cells.txt] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "changed cell $name is not in the placed ECO database"
   }
+  lappend changed $inst
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement -max_displacement $::max_displacement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-puts "ECO [llength $changed] new or resized cells"
-
-# REROUTE
-# Only the nets on new or resized cells, and the nets whose pins changed, lose their
-# wires and are routed again.
-set rerouted 0
+# The incremental global route takes a net again when one of its cells moves, so
+# each new or resized cell steps one site aside and back: its nets, the new nets of
+# the repair among them, get fresh guides. Nets that only lose their wires keep theirs.
+global_route -start_incremental
 foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + 460}] $y
+  $inst setLocation $x $y
+}
+set rerouted 0
+foreach file [list $spef_dir/changed_nets.txt $spef_dir/conflict_nets.txt] {
+  foreach name [read_names $file] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "$file names $name, which the database lacks"
+    }
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr rerouted
     }
   }
 }
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "ECO $rerouted nets lose their wires"
+puts "ECO [llength $changed] new or resized cells, $rerouted nets lose their wires"
 global_route -end_incremental -allow_congestion
 global_connect
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
