@@ -51,6 +51,11 @@ proc read_corners {suffix} {
 if {$extract_step} {
   extract_corners _routed
   read_corners _routed
+  record "routed"
+  close $summary
+  exit
+}
+read_corners _routed
 
 # REPAIR ROUND (ECO_STEP=repair)
 # New and resized cells move; every other cell stays where it is. ECO_REPAIR=0 leaves
