@@ -41,10 +41,17 @@ proc removable {inst} {
 }
 
 # Registers that take a macro's read data, through at most four levels of logic.
-proc capture_clock_pins {inst} {
+# With a clock pin clkN, only the read data of port N counts: in run rel-8a the
+# table's port 0 clock was fed from the tap of its port 1 capture registers, about
+# 1.2 mm of wire round the table, and came out 2.1 ns late on the global routes.
+proc capture_clock_pins {inst {clock_pin ""}} {
+  set data dout*
+  if {[regexp {^clk([0-9])$} $clock_pin -> port]} {
+    set data dout$port*
+  }
   set frontier {}
   foreach iterm [$inst getITerms] {
-    if {[string match dout* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+    if {[string match $data [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
       lappend frontier [$iterm getNet]
     }
   }
@@ -368,7 +375,7 @@ foreach clock {pclk} {
         if {$macro} {
           set predicted {}
           foreach sink $sinks {
-            foreach capture [capture_clock_pins [$sink getInst]] {
+            foreach capture [capture_clock_pins [$sink getInst] [[$sink getMTerm] getName]] {
               set shift 0.0
               set capture_pin [pin_name $capture]
               if {[dict exists $tap_of $capture_pin] && [dict exists $changes [dict get $tap_of $capture_pin]]} {
@@ -408,7 +415,7 @@ foreach clock {pclk} {
     if {![dict size $changes] || $pass == $balance_passes} {
       break
     }
-    global_route -start_incremental
+    global_route -start_incremental -allow_congestion
     set rebuilt 0
     dict for {key change} $changes {
       lassign $change wanted error
@@ -449,7 +456,7 @@ foreach clock {pclk} {
 
   # Back to the best pass, where a later one came out worse.
   if {$best_pass != $pass} {
-    global_route -start_incremental
+    global_route -start_incremental -allow_congestion
     set taps [find_taps $clock]
     set restored 0
     dict for {key tap} $taps {

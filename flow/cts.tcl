@@ -687,10 +687,17 @@ proc gated_leaf {net} {
 }
 # Clock pins of the registers that capture a macro's read data, through at most
 # four levels of logic.
-proc capture_clock_pins {inst} {
+# With a clock pin clkN, only the read data of port N counts: in run rel-8a the
+# table's port 0 clock was fed from the tap of its port 1 capture registers, about
+# 1.2 mm of wire round the table, and came out 2.1 ns late on the global routes.
+proc capture_clock_pins {inst {clock_pin ""}} {
+  set data dout*
+  if {[regexp {^clk([0-9])$} $clock_pin -> port]} {
+    set data dout$port*
+  }
   set frontier {}
   foreach iterm [$inst getITerms] {
-    if {[string match dout* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+    if {[string match $data [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
       lappend frontier [$iterm getNet]
     }
   }
@@ -730,7 +737,7 @@ foreach entry $detached {
   lassign $entry inst_name pin_name root_name
   set inst [$block findInst $inst_name]
   set leaf_count [dict create]
-  set captures [capture_clock_pins $inst]
+  set captures [capture_clock_pins $inst $pin_name]
   foreach iterm $captures {
     dict incr leaf_count [[$iterm getNet] getName]
   }

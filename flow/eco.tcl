@@ -161,7 +161,7 @@ foreach name [read_names $spef_dir/changed_cells.txt] {
 # The incremental global route takes a net again when one of its cells moves, so
 # each new or resized cell steps one site aside and back: its nets, the new nets of
 # the repair among them, get fresh guides. Nets that only lose their wires keep theirs.
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 foreach inst $changed {
   lassign [$inst getLocation] x y
   $inst setLocation [expr {$x + 460}] $y
@@ -221,7 +221,7 @@ proc antenna_pins {file} {
 for {set round 0} {$round < 2} {incr round} {
   set violating [antenna_pins $reports/antenna_eco.rpt]
   if {[dict size $violating]} {
-    global_route -start_incremental
+    global_route -start_incremental -allow_congestion
     set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
     set diodes {}
     set is_diode [dict create]

@@ -60,7 +60,9 @@ if {$step eq "global"} {
   # of the channels between macros, and the detailed router ran those nets across the
   # candidate table (rel-6: 1,738 violations over it after iteration 3, on the table's
   # port 1 data nets).
-  global_route -start_incremental
+  # Congestion is allowed in the incremental route as in the full one: the repair's
+  # own updates stopped run rel-8a with GRT-0232 at 37 overflowed tracks.
+  global_route -start_incremental -allow_congestion
   repair_design
   repair_timing -setup -repair_tns 100 -setup_margin 0.05
   repair_timing -hold -hold_margin 0.05
