@@ -15,8 +15,10 @@ foreach unit $::env(PAD_UNITS) {
 set_dont_touch [get_nets scan_en]
 # The input region diverges at the placer's default step limit of 1.05.
 set placement_options [list -density $::env(PLACE_DENSITY) -max_phi_coef 1.0]
+# Timing-driven placement reweights the nets of failing paths. Its resizer changes are
+# never kept (the first try, which kept them, stalled in its repair for over ten minutes).
 if {$::env(GPL_TIMING_DRIVEN)} {
-  lappend placement_options -timing_driven
+  lappend placement_options -timing_driven -keep_resize_below_overflow 0
 }
 # Routability mode inflates the cells of the insert-buffer store, whose read
 # multiplexers need more tracks than their area gives.

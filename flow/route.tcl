@@ -54,21 +54,19 @@ if {$step eq "global"} {
   record $summary "clock balance"
 
   # TIMING REPAIR ON GLOBAL ROUTES
-  # The incremental route starts ahead of the repair, so that every net that the repair
-  # or the legalization changes is routed again. Started after the legalization, it kept
-  # the old guides of nets whose new buffers the legalizer had moved, up to 450 um out
-  # of the channels between macros, and the detailed router ran those nets across the
-  # candidate table (rel-6: 1,738 violations over it after iteration 3, on the table's
-  # port 1 data nets).
-  # Congestion is allowed in the incremental route as in the full one: the repair's
-  # own updates stopped run rel-8a with GRT-0232 at 37 overflowed tracks.
-  global_route -start_incremental -allow_congestion
+  # The repair reads the global routes' parasitics; once its cells are legalized the
+  # whole design is routed globally again, so that every net gets guides that match
+  # its final pins. An incremental route round the repair was tried twice: started
+  # after the legalization it kept the old guides of moved buffers (rel-6: 1,738
+  # violations over the table after iteration 3 of the detailed route), and started
+  # ahead of the repair its updates stopped the run (rel-8a: GRT-0232 in repair_design
+  # at 37 overflowed tracks, then GRT-0229, an edge usage of 65,535, in repair_timing).
   repair_design
   repair_timing -setup -repair_tns 100 -setup_margin 0.05
   repair_timing -hold -hold_margin 0.05
   detailed_placement -max_displacement $::max_displacement
   check_placement -verbose
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt
+  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/congestion_repair.rpt
   global_connect
   estimate_parasitics -global_routing
   record $summary "global route repair"
