@@ -1,7 +1,7 @@
 include flow/config.mk
 
 export TOP BUILD_DIR NUM_CORES RTL_FILES FUNC_SDC SYNTH_PERIOD_NS
-export DIE_WIDTH DIE_HEIGHT CORE_MARGIN BAND1_SHARE WEST_CHANNEL MACRO_GAP PIN_STRIP KEEP_OUTS MET4_PITCH CHANNEL_CUTS PORT1_CAPTURE_ROWS APB_PIN_START INPUT_REGION_WIDTH PLACE_DENSITY PAD_UNITS PAD_SITES CAPTURE_MACROS PULL_REGISTERS
+export DIE_WIDTH DIE_HEIGHT CORE_MARGIN BAND1_SHARE WEST_CHANNEL MACRO_GAP PIN_STRIP KEEP_OUTS MET4_PITCH CHANNEL_CUTS PORT1_CAPTURE_ROWS APB_PIN_START INPUT_REGION_WIDTH BAND2_UNITS PLACE_DENSITY PAD_UNITS PAD_SITES CAPTURE_MACROS PULL_REGISTERS
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN
 
 B := $(BUILD_DIR)
@@ -43,7 +43,7 @@ $(B)/1_synth.v: $(B)/synth.stamp
 	$(call run,1_synth,yosys -c flow/synth.tcl)
 
 $(B)/floorplan.stamp: $(B)/1_synth.v FORCE
-	$(call stamp,$< flow/load.tcl flow/floorplan.tcl flow/macros.tcl flow/scan.tcl flow/pins.tcl flow/pins_west.txt flow/pins_east.txt flow/pdn.tcl $(FUNC_SDC) $(SETUP),$(DIE_WIDTH) $(DIE_HEIGHT) $(CORE_MARGIN) $(BAND1_SHARE) $(WEST_CHANNEL) $(MACRO_GAP) $(PIN_STRIP) $(KEEP_OUTS) $(MET4_PITCH) $(CHANNEL_CUTS) $(PORT1_CAPTURE_ROWS) $(APB_PIN_START) $(INPUT_REGION_WIDTH) $(shell openroad -version))
+	$(call stamp,$< flow/load.tcl flow/floorplan.tcl flow/macros.tcl flow/scan.tcl flow/pins.tcl flow/pins_west.txt flow/pins_east.txt flow/pdn.tcl $(FUNC_SDC) $(SETUP),$(DIE_WIDTH) $(DIE_HEIGHT) $(CORE_MARGIN) $(BAND1_SHARE) $(WEST_CHANNEL) $(MACRO_GAP) $(PIN_STRIP) $(KEEP_OUTS) $(MET4_PITCH) $(CHANNEL_CUTS) $(PORT1_CAPTURE_ROWS) $(APB_PIN_START) $(INPUT_REGION_WIDTH) $(BAND2_UNITS) $(shell openroad -version))
 
 $(B)/2_floorplan.odb: $(B)/floorplan.stamp
 	$(call run,2_floorplan,$(OPENROAD) flow/floorplan.tcl)

@@ -32,6 +32,8 @@ CHANNEL_CUTS ?= gaps port1
 PORT1_CAPTURE_ROWS ?= 6
 APB_PIN_START ?= 0.82
 INPUT_REGION_WIDTH ?= 0
+# Units held in band 2 during global placement (flow/floorplan.tcl); empty for none.
+BAND2_UNITS ?=
 
 # PLACEMENT
 PLACE_DENSITY ?= 0.50

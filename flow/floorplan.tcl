@@ -25,6 +25,31 @@ if {$::env(INPUT_REGION_WIDTH) > 0} {
   }
 }
 
+# BAND 2 REGION
+# BAND2_UNITS keeps the named units in band 2, below the bottom macro row. Left to
+# the placer, part of the merge (the static map's prefetch pointer) and of the
+# confirmation unit (the old list's read pointer) went into the pocket east of the
+# flag store beside the frame sequencer, and the paths between those parts and the
+# rest of their units in band 2 missed setup by up to 1.9 ns on the global routes of
+# run rel-8a. The region goes after global placement, as the input region does.
+if {[info exists ::env(BAND2_UNITS)] && [llength $::env(BAND2_UNITS)]} {
+  set band2_region [odb::dbRegion_create $block band2]
+  $band2_region setRegionType INCLUSIVE
+  odb::dbBox_create $band2_region [um $core_left] [um $core_bottom] [um $core_right] [um $band2_top]
+  set band2_group [odb::dbGroup_create $band2_region band2]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach unit $::env(BAND2_UNITS) {
+      if {[string match $unit/* [$inst getName]]} {
+        $band2_group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  puts "FLOORPLAN band 2 region: $members cells of $::env(BAND2_UNITS)"
+}
+
 # ROWS AND TAPS
 cut_rows -halo_width_x $halo -halo_width_y $halo
 cut_keep_outs

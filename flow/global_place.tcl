@@ -48,6 +48,11 @@ proc is_register {inst} {
 }
 proc anchor_at {inst x y} {
   set block [ord::get_db_block]
+  # An anchored register leaves any placement region of its unit.
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    $group removeInst $inst
+  }
   set core [$block getCoreArea]
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
