@@ -196,29 +196,45 @@ if {[llength $changed]} {
 check_antennas -report_file $reports/antenna_eco.rpt
 
 # DIODES
-# Each pin that the antenna check names gets three diodes beside it, the legalizer
-# moves only them (at the flow's reach), and their nets are routed again; two rounds
-# at most. repair_antennas is not used here: it leaves alone a net that has a diode
+# Each pin that the antenna check names gets diodes beside it, the legalizer moves
+# only them (at the flow's reach), and their nets are routed again; three rounds at
+# most. repair_antennas is not used here: it leaves alone a net that has a diode
 # already (GRT-0243; in run rel-5 six nets into line-store address pins kept a met3
 # side-area ratio of up to 8,195 against 5,225 to 7,138 allowed), and it legalizes
 # at the placer's default reach, which may not reach a band from a channel.
+# The count follows the miss. On met1 to met5 the kit allows a side-area ratio of
+# 2,609 + 400 x (diffusion area in um2 - 0.0225) once a diode is on the net (the
+# technology LEF's ANTENNADIFFSIDEAREARATIO), and a diode_2 brings 0.4347 um2; a
+# pin gets the diodes that lift its allowance to 1.25 times its ratio, at least three
+# and at most 40. Three diodes a pin and round left rel-6c's macro pins at ratios
+# of 4,375 to 7,814 against 3,643 to 6,269 allowed.
 proc antenna_pins {file} {
   set pins [dict create]
   set handle [open $file]
   set net ""
   set pin ""
+  set ratio 0.0
   while {[gets $handle line] >= 0} {
     if {[regexp {^Net: (\S+)} $line -> net]} {
       set pin ""
     } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[regexp {Partial area ratio:\s+([0-9.]+)} $line -> ratio]} {
     } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
-      dict set pins $pin $net
+      set count 3
+      if {[regexp {Required ratio:\s+([0-9.]+) \(Side area\)} $line -> required]} {
+        set present [expr {$required > 2609.0 ? 0.0225 + ($required - 2609.0) / 400.0 : 0.0}]
+        set needed [expr {0.0225 + (1.25 * $ratio - 2609.0) / 400.0}]
+        set count [expr {min(40, max(3, int(ceil(($needed - $present) / 0.4347))))}]
+      }
+      if {![dict exists $pins $pin] || [lindex [dict get $pins $pin] 1] < $count} {
+        dict set pins $pin [list $net $count]
+      }
     }
   }
   close $handle
   return $pins
 }
-for {set round 0} {$round < 2} {incr round} {
+for {set round 0} {$round < 3} {incr round} {
   set violating [antenna_pins $reports/antenna_eco.rpt]
   if {[dict size $violating]} {
     global_route -start_incremental -allow_congestion
@@ -226,14 +242,15 @@ for {set round 0} {$round < 2} {incr round} {
     set diodes {}
     set is_diode [dict create]
     set nets {}
-    dict for {pin name} $violating {
+    dict for {pin entry} $violating {
+      lassign $entry name count
       set net [$block findNet $name]
       set iterm [$block findITerm $pin]
       if {$net eq "NULL" || $iterm eq "NULL"} {
         error "antenna report names $pin on $name, which the database lacks"
       }
       set box [$iterm getBBox]
-      for {set copy 0} {$copy < 3} {incr copy} {
+      for {set copy 0} {$copy < $count} {incr copy} {
         set diode [odb::dbInst_create $block $diode_master eco_diode_${round}_[llength $diodes]]
         $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
         $diode setPlacementStatus PLACED

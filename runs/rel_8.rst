@@ -1,0 +1,125 @@
+Runs rel-6c and rel-8: the port 1 capture strip, anchored registers and the ECO's reroute
+=======================================================================================
+
+This record covers the runs of the fifth session. Slack is at ss_100C_1v60 unless stated;
+thread counts are pinned per run (rel-8a 8, rel-8b, rel-8c and rel-6c 7).
+
+What rel-6b left
+----------------
+
+Reading rel-6b's sign-off timing (timing/func/ss_100C_1v60 of its record run) by startpoint and
+endpoint, its 701 setup misses fell into three classes:
+
+- 669 from ``u_output/det_valid`` to the confirmation unit (old-list FIFO, its compare, the C2
+  registers), worst -2.142 ns. det_valid sat at (2,365, 906) um in the east strip with the rest
+  of the output unit, and its path ran 2.9 ns through three wire buffers (one driving 501 fF)
+  into the compare in band 2.
+- 22 from the candidate table's port 1 read (``dout1``, a half cycle from the falling edge) to
+  its capture registers ``list_word``, worst -2.168 ns: the registers sat below the table in band
+  2 at y = 174 to 180 um, the pins are on the table's top edge at y = 608 um, and the route ran
+  round the table through 16 wire buffers (4.8 ns).
+- 9 from ``u_merge/hold`` to the static map's prefetch pointer, worst -1.521 ns: that pointer
+  logic sat in the pocket east of the flag store (x = 2,150 to 2,200 um), far from the merge in
+  the west of band 2.
+
+Flow changes (commits 7601d5c to 76f305e)
+-----------------------------------------
+
+- Capture strip (flow/macros.tcl, PORT1_CAPTURE_ROWS = 6): rows stay at the foot of the port 1
+  channel over the table and the flag store, under a soft blockage, so that no other logic is
+  placed there.
+- Anchored registers (flow/global_place.tcl): after a first global placement, the registers
+  that take a macro's ``dout1`` directly (CAPTURE_MACROS: the table's 28 and the flag store's 8)
+  are set over their pins, and det_valid at the centre of the 253 registers that it reaches in
+  the confirmation unit within eight logic levels (PULL_REGISTERS); both are held fixed through a
+  second global placement and legalized with the rest. The first version pulled det_valid to its
+  direct loads in the unit, which are a single inverter beside it, and stopped on det_row, whose
+  loads carry other names (07d18f1 fixed both).
+- Clock tree (flow/cts.tcl, flow/clock_balance.tcl): a macro clock pin ``clkN`` follows the
+  capture registers of port N only. In rel-8a's first attempt the table's port 0 clock was fed
+  from the strip's tap, about 1.2 mm of wire round the table.
+- Global-route repair (flow/route.tcl): the repair runs on the global routes' parasitics, its
+  cells are legalized, and the whole design is routed globally again. The incremental route round
+  the repair stopped rel-8a twice: GRT-0232 (congestion) in repair_design, and with congestion
+  allowed, GRT-0229 (an edge usage of 65,535 above the flag store's capture registers) in
+  repair_timing.
+- ECO in three sessions (flow/eco.tcl, flow/eco_conflicts.py): repair, a list of nets whose met1
+  wires or vias lie under a new or moved cell, and a reroute in which those nets lose their
+  wires too. flow/eco_conflicts.py stopped with exit status 1 on a cell list that named a cell
+  missing from the database (a list of 800 existing cells and one invented name, on rel-6's
+  routed database).
+- RTL (76f305e, after the freeze): the static map's unused port 1 has its clock tied off, as the
+  specification's floorplan section says; it was a clock sink with no capture register, which
+  the tree hung on the nearest tap (4.142 ns on rel-8a's first balance pass). The bench's ten
+  runs pass on it, with latency 16 and 4 pixels per clock (signoff run --only bench).
+
+Run rel-6c (ECO test)
+---------------------
+
+rel-6's routed database (commit de80eeb's route, the one whose ECO did not converge), with its
+extracted parasitics, through the three-session ECO of commit 91c284d at seven threads. The
+repair changed the same 835 cells; flow/eco_conflicts.py added 1,474 nets, so 1,990 nets lost
+their wires (974 in rel-6). The reroute's violations after each iteration were 9,236, 1,761,
+1,280, 223, 63, 33, 33 and 0 (rel-6: 15,846, 6,563, 5,847 and, after iteration 14, 1,928), about
+1.5 minutes an iteration. The diode rounds then routed clean too. Setup after the ECO: -2.676 ns
+(TNS -288.8 ns), on the table's port 1 read, which no repair can mend with the capture registers
+where rel-6 placed them.
+
+Run rel-8a
+----------
+
+``make`` of the back end in a worktree, eight threads, taken on from 7601d5c to f391fc5 as each
+stop was fixed (the placement stages reran only where their inputs' content changed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Note
+   * - detailed placement
+     - +0.027
+     - 0
+     - placement estimates
+   * - clock tree, after its repair
+     - +0.084
+     - 0
+     -
+   * - first global route
+     - -1.924
+     - -1,165.2
+     - overflow 37 tracks (rel-6: 87)
+   * - global-route repair
+     - -0.105
+     - -0.264
+     - rel-6: -1.765 ns, -376.0 ns
+   * - antenna repair
+     - -0.158
+     - -2.568
+     - 1,178 diodes, 27 jumpers
+
+On the first global route (before the balance and the repair), read with flow-side timing on
+4_cts.odb (estimate_parasitics -global_routing), the capture paths of the table and the flag
+store no longer missed. The worst classes were ``u_merge/beat_index`` to
+``u_confirm/old_pointer`` (-1.924 ns, 8 endpoints; old_pointer had moved into the pocket east of
+the flag store), det_valid to the old-list compare and FIFO (-1.797 ns, about 600 endpoints,
+det_valid now at (991, 87) um) and ``u_confirm/lane_bank`` to the insert-buffer store (-1.225 ns,
+859 endpoints). The repair on the global routes mended them all but 0.105 ns.
+
+The clock balance on the global routes did not settle: the table's port 1 clock came out 2.1 ns
+late on the first pass (its feed had been balanced on placement estimates with a 3.3 ns chain),
+the passes swung between skews of 0.41 and 1.50 ns, and the pass kept gave pclk insertion 2.851
+to 3.698 ns and skew 0.847 ns, against 3.5 and 0.6 ns. rel-6 had balanced at its first pass
+(3.019 to 3.469 ns).
+
+Experiments stopped
+-------------------
+
+- rel-8b: rel-8a's commit with GPL_TIMING_DRIVEN=1, seven threads. Timing-driven global placement
+  stalled in its first reweighting round, in the resizer's repair of 37,049 nets, for over eight
+  minutes with no net repaired, both when it kept the resizer's changes (7601d5c) and when it
+  kept none (f391fc5, -keep_resize_below_overflow 0). Stopped both times.
+- rel-8c: commit 699f253 with BAND2_UNITS="u_merge u_confirm", which holds both units in band 2
+  during global placement. The placer diverged (GPL-0307): the region's overflow stood at 1.44,
+  so band 2 cannot hold both units at the placement density. The option stays in the flow, off.
