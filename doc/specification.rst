@@ -554,8 +554,12 @@ The line-store and flag-store reads have half a period, 6.175 ns, from the falli
 capture edge, less the clock skew between the macro and its capture register. We clock the
 line-store macros within 0.2 ns of their capture registers, which leaves 5.98 ns, or 5.60 ns after
 the setup uncertainty. That covers the macro's clock to output, the 2:1 select on 96 bits, the
-route and the setup of the capture flop. The flag-store read pins are over 600 um of route from
-band 1 and need about four repeaters. The estimate for that path is about 2.3 ns.
+route and the setup of the capture flop. The candidate table's and the flag store's port 1
+reads have the same half period. Their pins lie on the macros' top edges, facing the port 1
+channel, so their capture registers stand in a strip of rows at the foot of that channel right
+over the pins; the paths onwards to band 1 and band 2 then have a whole period. Captured in band
+2 instead, the table's read ran about 1.2 mm round the table and missed setup by 2.168 ns at the
+slow corner (run rel-6b).
 
 IR drop
 ~~~~~~~
@@ -614,9 +618,12 @@ three rows, and two bands of standard cells run east-west between them.
   band 1 from x = 400 um to the east strip, and in band 2 west of the candidate table, below it
   and below the flag store. The static map and candidate table stand with their tops level with
   the flag store's, so band 2 is 30 um higher below them.
-- Every macro's port 1 pins lie on its north and east faces. The line-store and static-map
-  instances tie them off, which needs strips for tie cells and taps. The flag store and the
-  candidate table use them, through the channel above the bottom row.
+- Every macro's port 1 pins lie on its north and east faces. The line-store instances tie
+  them off, clock included; the static map holds its port 1 deselected (chip select high)
+  with its clock on pclk. Tie cells need strips and taps. The flag store and the
+  candidate table use them, through the channel above the bottom row. Six rows at the foot of
+  that channel, over the table and the flag store, hold the registers that capture their port 1
+  reads, each set over its pin; a soft blockage keeps other logic out of them.
 - The west-face pins of the first column (addr0, csb0, web0, clk0) need the west channel, which also
   carries the clock trunk and the nets between the bands.
 

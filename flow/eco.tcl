@@ -1,4 +1,15 @@
-set input_db $::env(BACKEND_DIR)/[expr {$::env(ECO_STEP) eq "reroute" ? "5_3_eco_placed.odb" : "5_2_route.odb"}]
+# Rounds (ECO_ROUND): the first repairs the routed database, the second the first
+# round's result, with the parasitics that the first round extracted at its end. A
+# reroute moves wires again (rel-8a: -0.035 ns estimated after the repair, -0.406 ns
+# once rerouted), which the second round repairs.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$::env(ECO_STEP) eq "reroute"} {
+  set input_db $::env(BACKEND_DIR)/5_3_eco_placed.odb
+} elseif {$::env(ECO_STEP) eq "repair" && $eco_round > 1} {
+  set input_db $::env(BACKEND_DIR)/5_3_eco.odb
+} else {
+  set input_db $::env(BACKEND_DIR)/5_2_route.odb
+}
 source flow/load.tcl
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
@@ -55,7 +66,7 @@ if {$extract_step} {
   close $summary
   exit
 }
-read_corners _routed
+read_corners [expr {$eco_round > 1 ? "" : "_routed"}]
 
 # REPAIR ROUND (ECO_STEP=repair)
 # New and resized cells move; every other cell stays where it is. ECO_REPAIR=0 leaves
@@ -85,10 +96,17 @@ if {$step eq "repair"} {
       dict set pins_before [$net getName] [net_pins $net]
     }
   }
+  # The incremental global route runs round the repair, so that every net that the
+  # repair creates or changes gets guides, which the database keeps for the reroute
+  # session. Started there instead, on nets that this session had made, it gave none:
+  # 32 new nets of rel-8a's ECO stayed unrouted (sign-off routing: 32 opens).
+  global_route -start_incremental
   if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
     repair_design
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100
-    repair_timing -hold -hold_margin 0.03
+    # Margins: rel-8a's reroute took 0.37 ns of setup, and its sign-off missed hold by
+    # 1.3 ps at ff on an input after a margin of 0.03 ns here.
+    repair_timing -setup -setup_margin 0.15 -repair_tns 100
+    repair_timing -hold -hold_margin 0.05
   }
   set changed {}
   foreach inst [$block getInsts] {
@@ -125,6 +143,13 @@ if {$step eq "repair"} {
       dict set rip $name 1
     }
   }
+  foreach name [dict keys $rip] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
   set handle [open $spef_dir/changed_cells.txt w]
   foreach inst $changed {
     puts $handle [$inst getName]
@@ -135,7 +160,7 @@ if {$step eq "repair"} {
     puts $handle $name
   }
   close $handle
-  record "repaired, estimated"
+  record "round $eco_round repaired, estimated"
   close $summary
   write_db $::env(BACKEND_DIR)/5_3_eco_placed.odb
   exit
@@ -158,15 +183,8 @@ foreach name [read_names $spef_dir/changed_cells.txt] {
   }
   lappend changed $inst
 }
-# The incremental global route takes a net again when one of its cells moves, so
-# each new or resized cell steps one site aside and back: its nets, the new nets of
-# the repair among them, get fresh guides. Nets that only lose their wires keep theirs.
-global_route -start_incremental -allow_congestion
-foreach inst $changed {
-  lassign [$inst getLocation] x y
-  $inst setLocation [expr {$x + 460}] $y
-  $inst setLocation $x $y
-}
+# Nets that only lose their wires here keep their guides from the global route; the
+# nets of the repair got theirs in the repair session.
 set rerouted 0
 foreach file [list $spef_dir/changed_nets.txt $spef_dir/conflict_nets.txt] {
   foreach name [read_names $file] {
@@ -176,12 +194,11 @@ foreach file [list $spef_dir/changed_nets.txt $spef_dir/conflict_nets.txt] {
     }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr rerouted
     }
+    incr rerouted
   }
 }
-puts "ECO [llength $changed] new or resized cells, $rerouted nets lose their wires"
-global_route -end_incremental -allow_congestion
+puts "ECO [llength $changed] new or resized cells, $rerouted nets routed again"
 global_connect
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock met3-$::env(MAX_ROUTING_LAYER)
@@ -192,6 +209,21 @@ if {[info exists ::env(DROUTE_END_ITER)]} {
 if {[llength $changed]} {
   detailed_route {*}$route_options -output_drc $reports/eco_drc.rpt -verbose 1
 }
+# A net of two or more pins without a wire is an open that the router left: the ECO
+# stops on it rather than hand it to sign-off.
+proc check_unrouted {stage} {
+  set missing {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend missing [$net getName]
+    }
+  }
+  if {[llength $missing]} {
+    error "ECO $stage: [llength $missing] nets have no wire: [lrange $missing 0 9]"
+  }
+}
+check_unrouted "reroute"
 # Rerouted long nets can break an antenna rule again; the diode rounds below mend them.
 check_antennas -report_file $reports/antenna_eco.rpt
 
@@ -282,6 +314,7 @@ for {set round 0} {$round < 3} {incr round} {
     puts "ECO [llength $diodes] diodes on [llength $nets] nets"
     global_route -end_incremental -allow_congestion
     detailed_route {*}$route_options -output_drc $reports/eco_drc.rpt -verbose 1
+    check_unrouted "diode round $round"
     check_antennas -report_file $reports/antenna_eco.rpt
   }
 }
@@ -290,6 +323,6 @@ for {set round 0} {$round < 3} {incr round} {
 write_db $::env(BACKEND_DIR)/5_3_eco.odb.tmp
 extract_corners ""
 read_corners ""
-record "after the ECO"
+record "after round $eco_round"
 close $summary
 file rename -force $::env(BACKEND_DIR)/5_3_eco.odb.tmp $::env(BACKEND_DIR)/5_3_eco.odb

@@ -62,7 +62,9 @@ if {$step eq "global"} {
   # ahead of the repair its updates stopped the run (rel-8a: GRT-0232 in repair_design
   # at 37 overflowed tracks, then GRT-0229, an edge usage of 65,535, in repair_timing).
   repair_design
-  repair_timing -setup -repair_tns 100 -setup_margin 0.05
+  # The detailed route took 0.48 ns of setup from the global route's estimate in run
+  # rel-8a (-0.158 to -0.635 ns): the setup margin covers most of it.
+  repair_timing -setup -repair_tns 100 -setup_margin 0.3
   repair_timing -hold -hold_margin 0.05
   detailed_placement -max_displacement $::max_displacement
   check_placement -verbose

@@ -267,10 +267,7 @@ module dpc_merge (
     .addr0 (map_addr0),
     .din0  (map_din0),
     .dout0 (map_dout0),
-    // Port 1 is unused and tied off, clock included, as in the line store: clocked
-    // by pclk it was a clock sink with no capture register, which the tree fed from
-    // the nearest tap (4.142 ns on the first balance pass of run rel-8a).
-    .clk1  (1'b0),
+    .clk1  (pclk),
     .csb1  (1'b1),
     .addr1 (9'd0),
     .dout1 (map_dout1)
