@@ -123,3 +123,38 @@ Experiments stopped
 - rel-8c: commit 699f253 with BAND2_UNITS="u_merge u_confirm", which holds both units in band 2
   during global placement. The placer diverged (GPL-0307): the region's overflow stood at 1.44,
   so band 2 cannot hold both units at the placement density. The option stays in the flow, off.
+
+rel-8a from the global route on (``make signoff`` at f391fc5, eight threads): detailed route 28,204,
+13,329 and 13,158 violations after iterations 0 to 2, then down to 17 and 0. The ECO (three
+sessions, one round, repair margin 0.05 ns) started at -0.635 ns (TNS -11.6 ns) on the extracted
+route, changed 169 cells (26 buffers, 127 resized, 6 hold buffers), and flow/eco_conflicts.py
+added 381 nets, so 873 nets were routed again, to 0 violations; its diode rounds put 384 and then
+27 diodes. Setup after the ECO: -0.406 ns (its estimate after the repair: -0.035 ns).
+
+Sign-off of rel-8a (no record): lock, design, size, structure, crossings, placement, equiv,
+bench, grid, corners, coverage, power, macros, ir, exceptions, constrained, clocks, sdc, gatesim,
+rtl and mutants pass. Open or failed:
+
+- routing, parasitics and lvs: 32 nets open, all made by the ECO's repair (net2882 to net2913,
+  hold buffers among them): they had no wire and no guide. The reroute session had started the
+  incremental global route and stepped each new cell aside and back, which gave nets made in
+  the earlier session no guides. Fix 949b76a: the incremental route runs round the repair in
+  the repair session, and the reroute stops on any net of two or more pins without a wire (on
+  rel-8a's final database that test counts exactly the 32).
+- antenna: 1 net, a standard-cell input on met1 (ratio 528 against 400), down from 7 into macro
+  pins in rel-6b.
+- slack: setup -0.420 ns on 4 endpoints (u_merge/beat_index to u_merge/list_slots), hold
+  -0.0013 ns at ff on s_axis_tdata[16] into the input register.
+- electrical: 418 slew misses at ss (worst 2.86 ns on a net that the reroute lengthened, with
+  six antenna diodes), 16 capacitance misses on line-store read pins (up to 173 fF against the
+  SRAM view's 27.56 fF).
+
+Run rel-9 (stopped)
+-------------------
+
+``make signoff`` of 76f305e (the static map's port 1 clock tied off) at seven threads. The new
+netlist placed differently: after the global-route repair setup stood at -1.058 ns and after the
+antenna repair at -1.248 ns (TNS -120.8 ns), on det_valid through the old-list compare into the
+merge's list_slots, a path of 23 stages; rel-8a's placement of the frozen RTL had reached
+-0.158 ns there. The tree balanced to 3.380 to 3.800 ns. rel-9 was stopped in its detailed
+route, and 949b76a returns to the frozen RTL.

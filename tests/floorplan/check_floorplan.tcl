@@ -133,10 +133,29 @@ foreach blockage [$block getBlockages] {
 if {[llength $channels] < 9} {
   fail "[llength $channels] routing channels blocked, the floorplan has 9"
 }
+# The registers that capture a macro's port 1 read straight from its dout1 pins stand
+# in the capture strip at the foot of the port 1 channel by design (the
+# specification's floorplan section), so they do not count as logic there.
+set capture [dict create]
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$macro getITerms] {
+    if {![string match dout1* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [regexp {^sky130_fd_sc_hd__s(e)?df} [[[$load getInst] getMaster] getName]]} {
+        dict set capture [[$load getInst] getName] 1
+      }
+    }
+  }
+}
 set logic_area [lrepeat [llength $channels] 0.0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || ![$inst isPlaced]} {
+  if {[$master isBlock] || ![$inst isPlaced] || [dict exists $capture [$inst getName]]} {
     continue
   }
   if {[regexp {__(tap|buf|clkbuf|inv|clkinv|conb|fill|decap)} [$master getName]]} {
@@ -163,7 +182,7 @@ foreach channel $channels area $logic_area {
   }
 }
 if {!$crowded} {
-  pass "routing channels hold at most 2% logic"
+  pass "routing channels hold at most 2% logic, besides [dict size $capture] port 1 capture registers"
 }
 
 # UTILIZATION
