@@ -68,20 +68,22 @@ $(BE)/5_2_route.odb: $(BE)/route.stamp
 # A repair round on the extracted routed database; it reroutes only what it changed.
 # Extraction, repair and reroute run in sessions of their own (flow/eco.tcl); between
 # the last two, flow/eco_conflicts.py lists the nets whose wires lie under moved cells.
-# A second round of repair and reroute follows on the first round's result.
+# Three rounds: each further one repairs and reroutes the last round's result.
 $(BE)/eco.stamp: $(BE)/5_2_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/eco_conflicts.py $(BE_COMMON),)
+	$(call stamp,$< flow/eco.tcl flow/eco_conflicts.py $(BE_COMMON),3)
+
+define eco_round
+	$(call backend_run,5_3_eco_repair_$(1),$(BE_ENV) ECO_ROUND=$(1) ECO_STEP=repair $(OPENROAD) flow/eco.tcl)
+	$(call backend_run,5_3_eco_conflicts_$(1),$(OPENROAD) -python flow/eco_conflicts.py \
+	  $(BE)/5_3_eco_placed.odb $(BE)/eco/changed_cells.txt $(BE)/eco/conflict_nets.txt)
+	$(call backend_run,5_3_eco_reroute_$(1),$(BE_ENV) ECO_ROUND=$(1) ECO_STEP=reroute $(OPENROAD) flow/eco.tcl)
+endef
 
 $(BE)/5_3_eco.odb: $(BE)/eco.stamp
 	$(call backend_run,5_3_eco_extract,$(BE_ENV) ECO_STEP=extract $(OPENROAD) flow/eco.tcl)
-	$(call backend_run,5_3_eco_repair,$(BE_ENV) ECO_STEP=repair $(OPENROAD) flow/eco.tcl)
-	$(call backend_run,5_3_eco_conflicts,$(OPENROAD) -python flow/eco_conflicts.py \
-	  $(BE)/5_3_eco_placed.odb $(BE)/eco/changed_cells.txt $(BE)/eco/conflict_nets.txt)
-	$(call backend_run,5_3_eco,$(BE_ENV) ECO_STEP=reroute $(OPENROAD) flow/eco.tcl)
-	$(call backend_run,5_3_eco_repair_2,$(BE_ENV) ECO_ROUND=2 ECO_STEP=repair $(OPENROAD) flow/eco.tcl)
-	$(call backend_run,5_3_eco_conflicts_2,$(OPENROAD) -python flow/eco_conflicts.py \
-	  $(BE)/5_3_eco_placed.odb $(BE)/eco/changed_cells.txt $(BE)/eco/conflict_nets.txt)
-	$(call backend_run,5_3_eco_2,$(BE_ENV) ECO_ROUND=2 ECO_STEP=reroute $(OPENROAD) flow/eco.tcl)
+	$(call eco_round,1)
+	$(call eco_round,2)
+	$(call eco_round,3)
 
 # FILL, DATABASE, NETLIST AND GDS
 $(BE)/final.stamp: $(BE)/5_3_eco.odb FORCE

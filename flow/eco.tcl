@@ -103,9 +103,10 @@ if {$step eq "repair"} {
   global_route -start_incremental
   if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
     repair_design
-    # Margins: rel-8a's reroute took 0.37 ns of setup, and its sign-off missed hold by
-    # 1.3 ps at ff on an input after a margin of 0.03 ns here.
-    repair_timing -setup -setup_margin 0.15 -repair_tns 100
+    # Margins: a reroute took 0.37 to 0.54 ns of setup (rel-8a, rel-8d's first round),
+    # and rel-8a's sign-off missed hold by 1.3 ps at ff on an input after a margin of
+    # 0.03 ns here.
+    repair_timing -setup -setup_margin 0.3 -repair_tns 100
     repair_timing -hold -hold_margin 0.05
   }
   set changed {}
@@ -283,7 +284,9 @@ for {set round 0} {$round < 3} {incr round} {
       }
       set box [$iterm getBBox]
       for {set copy 0} {$copy < $count} {incr copy} {
-        set diode [odb::dbInst_create $block $diode_master eco_diode_${round}_[llength $diodes]]
+        # Names carry the ECO round: the second round's first diode took the first
+        # round's name, and dbInst_create returned NULL (rel-8d).
+        set diode [odb::dbInst_create $block $diode_master eco${eco_round}_diode_${round}_[llength $diodes]]
         $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
         $diode setPlacementStatus PLACED
         [$diode findITerm DIODE] connect $net
