@@ -327,6 +327,12 @@ proc rebuild_chain {entry chain masters} {
 set balance_tolerance 0.05
 set balance_passes 8
 foreach clock {pclk} {
+  # Gain of each tap's correction. A tap whose error changes sign between passes
+  # halves its gain: on rel-8a's and rel-9's global routes the table's port 1 feed
+  # swung between 2.0 ns early and 3.6 ns late from pass to pass, and the whole
+  # balance with it.
+  set gains [dict create]
+  set last_errors [dict create]
   for {set pass 0} {$pass <= $balance_passes} {incr pass} {
     set taps [find_taps $clock]
     set chains [dict create]
@@ -392,9 +398,19 @@ foreach clock {pclk} {
         }
         set error [expr {$wanted - $middle}]
         set worst [expr {max($worst, abs($error))}]
+        # A tap is known across passes by its own cell, since its pin changes name
+        # with its chain.
+        set own [tap_cell $entry [dict get $chains $key]]
+        set ident [expr {$own eq "" ? $key : [$own getName]}]
         if {abs($error) > max($balance_tolerance, 0.25 - 0.04 * $pass) && $pass < $balance_passes} {
-          dict set changes $key [list [expr {max(0.0, [chain_estimate [chain_masters_of [dict get $chains $key]]] + 0.7 * $error)}] $error]
+          set gain [expr {[dict exists $gains $ident] ? [dict get $gains $ident] : 0.7}]
+          if {[dict exists $last_errors $ident] && [dict get $last_errors $ident] * $error < 0} {
+            set gain [expr {$gain / 2}]
+          }
+          dict set gains $ident $gain
+          dict set changes $key [list [expr {max(0.0, [chain_estimate [chain_masters_of [dict get $chains $key]]] + $gain * $error)}] $error]
         }
+        dict set last_errors $ident $error
         puts $balance_report [format "%s pass %d %-60s sinks %4d arrival %.3f to %.3f chain %.3f error %+.3f" \
           $clock $pass $key [llength $sinks] $first $last $removable $error]
       }
