@@ -68,9 +68,11 @@ $(BE)/5_2_route.odb: $(BE)/route.stamp
 # A repair round on the extracted routed database; it reroutes only what it changed.
 # Extraction, repair and reroute run in sessions of their own (flow/eco.tcl); between
 # the last two, flow/eco_conflicts.py lists the nets whose wires lie under moved cells.
-# Three rounds: each further one repairs and reroutes the last round's result.
+# A second round repairs and reroutes the first round's result. A third stopped in its
+# repair on rel-8d (RSZ-0074: a net's global route reached 1 of its 10 pins), and the
+# second had not gained there (-0.436 ns after the first round, -0.441 ns after it).
 $(BE)/eco.stamp: $(BE)/5_2_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/eco_conflicts.py $(BE_COMMON),3)
+	$(call stamp,$< flow/eco.tcl flow/eco_conflicts.py $(BE_COMMON),2)
 
 define eco_round
 	$(call backend_run,5_3_eco_repair_$(1),$(BE_ENV) ECO_ROUND=$(1) ECO_STEP=repair $(OPENROAD) flow/eco.tcl)
@@ -83,7 +85,6 @@ $(BE)/5_3_eco.odb: $(BE)/eco.stamp
 	$(call backend_run,5_3_eco_extract,$(BE_ENV) ECO_STEP=extract $(OPENROAD) flow/eco.tcl)
 	$(call eco_round,1)
 	$(call eco_round,2)
-	$(call eco_round,3)
 
 # FILL, DATABASE, NETLIST AND GDS
 $(BE)/final.stamp: $(BE)/5_3_eco.odb FORCE
