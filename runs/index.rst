@@ -268,3 +268,73 @@ fast corner. A dash means the stage did not produce the figure.
      - 0 (router), 0 (DRC deck)
      - 482,371 final
      - rel_6
+   * - rel-6c (ECO test)
+     - de80eeb's route, ECO of 91c284d
+     - rel-6's routed database through the three-session ECO
+     - -2.676 after the ECO
+     - -288.8
+     - +0.037 (ECO estimate)
+     - -
+     - 0 (router)
+     - -
+     - rel_8
+   * - rel-8a
+     - 7601d5c to f391fc5
+     - whole sign-off
+     - -0.420
+     - -0.880
+     - -0.001 (ff, input)
+     - 37
+     - 0 (router), 0 (DRC deck); 32 opens
+     - 479,058 final
+     - rel_8
+   * - rel-8b (experiment)
+     - 7601d5c and f391fc5, GPL_TIMING_DRIVEN=1
+     - global placement, stopped (stalled)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rel_8
+   * - rel-8c (experiment)
+     - 699f253, BAND2_UNITS set
+     - global placement, diverged (GPL-0307)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rel_8
+   * - rel-8d (ECO test)
+     - rel-8a's route, ECO of 949b76a and 2363cbc
+     - two ECO rounds; the third stopped (RSZ-0074)
+     - -0.441 after round 2
+     - -0.737
+     - +0.056 (ECO estimate)
+     - -
+     - 0 (router)
+     - -
+     - rel_8
+   * - rel-9 (stopped)
+     - 76f305e
+     - detailed route, stopped
+     - -1.248 at global route
+     - -120.8
+     - -
+     - -
+     - -
+     - -
+     - rel_8
+   * - rel-10 (stopped)
+     - 949b76a (flow files of 2363cbc from its ECO)
+     - ECO round 1, stopped for rel-12
+     - -0.663 routed
+     - -2.297
+     - +0.016
+     - 37
+     - 0 (router)
+     - -
+     - rel_8
