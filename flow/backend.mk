@@ -53,7 +53,7 @@ $(BE)/4_cts.odb: $(BE)/post_cts.stamp
 
 # ROUTING
 $(BE)/grt.stamp: $(BE)/4_cts.odb FORCE
-	$(call stamp,$< flow/route.tcl flow/clock_balance.tcl $(BE_COMMON),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_REPAIR_AFTER_ANTENNA))
+	$(call stamp,$< flow/route.tcl flow/clock_balance.tcl $(BE_COMMON),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(BE)/5_1_grt.odb: $(BE)/grt.stamp
 	$(call backend_run,5_1_grt,$(BE_ENV) ROUTE_STEP=global $(OPENROAD) flow/route.tcl)

@@ -51,6 +51,4 @@ GPL_ROUTABILITY_DRIVEN ?= 0
 
 # ROUTING
 MIN_ROUTING_LAYER = met1
-# A second timing repair on the global routes after the antenna repair's diodes (flow/route.tcl)
-GRT_REPAIR_AFTER_ANTENNA ?= 0
 MAX_ROUTING_LAYER = met4

@@ -91,24 +91,6 @@ if {$step eq "global"} {
   global_connect
   estimate_parasitics -global_routing
   record $summary "antenna repair"
-
-  # REPAIR AFTER THE DIODES (GRT_REPAIR_AFTER_ANTENNA=1)
-  # The antenna repair's diodes load long nets: setup went from -0.041 to -0.373 ns on
-  # rel-11's global routes. A second repair then runs on them; a placement estimate
-  # first clears the parasitics state that stopped an earlier repair here (EST-0104).
-  if {[info exists ::env(GRT_REPAIR_AFTER_ANTENNA)] && $::env(GRT_REPAIR_AFTER_ANTENNA)} {
-    estimate_parasitics -placement
-    estimate_parasitics -global_routing
-    repair_design
-    repair_timing -setup -repair_tns 100 -setup_margin 0.3
-    repair_timing -hold -hold_margin 0.05
-    detailed_placement -max_displacement $::max_displacement
-    check_placement -verbose
-    global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/congestion_repair2.rpt
-    global_connect
-    estimate_parasitics -global_routing
-    record $summary "repair after the diodes"
-  }
   check_antennas -report_file $reports/antenna_grt.rpt
 
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
