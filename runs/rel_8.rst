@@ -158,3 +158,23 @@ antenna repair at -1.248 ns (TNS -120.8 ns), on det_valid through the old-list c
 merge's list_slots, a path of 23 stages; rel-8a's placement of the frozen RTL had reached
 -0.158 ns there. The tree balanced to 3.380 to 3.800 ns. rel-9 was stopped in its detailed
 route, and 949b76a returns to the frozen RTL.
+
+Run rel-8d (ECO test)
+---------------------
+
+rel-8a's routed database and extracted parasitics through the ECO of commits 949b76a and
+2363cbc, by hand at six threads, to try the fixes above before the release candidate reached its
+ECO. Round 1 (setup margin 0.15 ns): 185 cells changed, 386 nets added by the conflict list, 981
+nets routed again (5,657, 806, 499, 29, 7, 7 and 0 violations), then 1,512 diodes on 107 nets and
+34 on 3 in its diode rounds, each routed to 0 violations, and no net without a wire. Setup:
++0.105 ns estimated after the repair, -0.436 ns (TNS -0.748 ns) once rerouted and extracted.
+Round 2: 30 cells changed, 148 nets routed again to 0 violations; +0.114 ns estimated, -0.441 ns
+after it. Its diode round first stopped on a diode name that round 1 had used (fixed in
+2363cbc). Round 3 stopped in its repair with RSZ-0074 (a net's global route reached 1 of its 10
+pins), so the flow keeps two rounds (8482a69).
+
+The path that stays at -0.44 ns runs from the merge's beat_row through the merge's and the
+confirmation unit's logic and back into the merge's list_slots (about 35 cells). Its longest net, from
+the confirmation unit's _08028_ (a clkinv_16 driving 0.373 pF) to a buffer in the merge, takes
+1.19 ns; the repair's estimate of the nets that it changes, from their global routes, came out
+about 0.55 ns better than their extraction in both rounds.
