@@ -1,9 +1,8 @@
 Cuckoo-DPC design review
 ========================
 
-The plan was reviewed by reviewers with no part in it, who worked concrete cases through it by
-hand, and nothing was simulated in the review. Rows R1 to R14 come from that review and rows S1
-to S5 from a second review of the revised plan.
+Rows R1 to R14 come from the review findings on the plan, which work concrete cases through it
+by hand without simulation, and rows S1 to S5 from the findings on the revised plan.
 
 .. list-table::
    :header-rows: 1

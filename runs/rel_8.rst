@@ -178,3 +178,25 @@ confirmation unit's logic and back into the merge's list_slots (about 35 cells).
 the confirmation unit's _08028_ (a clkinv_16 driving 0.373 pF) to a buffer in the merge, takes
 1.19 ns; the repair's estimate of the nets that it changes, from their global routes, came out
 about 0.55 ns better than their extraction in both rounds.
+
+Run rel-10 (stopped)
+--------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` of 949b76a at eight threads, the first candidate with
+every fix above; its ECO ran the eco.tcl of 2363cbc (the worktree was moved before the ECO
+started, with make's recipe of 949b76a: two rounds). Its placement, tree and global route
+repeated rel-8a's exactly (the same netlist and flow; -1.924 ns and -1,165.2 ns on the first
+global route). The global-route repair at its 0.3 ns margin reached -0.019 ns, -0.230 ns after
+the antenna repair; the detailed route ended at 0 violations; the ECO's first round started at
+-0.663 ns (TNS -2.297 ns) and estimated +0.145 ns. It was stopped in that round's reroute to free
+its cores for rel-12, since rel-11 (below) repeats it with the balance fix.
+
+Run rel-12 (experiment, stopped)
+--------------------------------
+
+rel-11's placement and tree (copied) with GRT_REPAIR_AFTER_ANTENNA=1 (commit b5ad2c2): a second
+repair on the global routes after the antenna repair, then a second whole global route. Setup
+stood at -0.393 ns after it (-0.373 ns before), and hold fell to -0.586 ns. Its paths were not
+read; the second whole global route also routes anew the clock nets that the balance had
+measured, which is one possible cause. Stopped in its detailed route; the option was reverted
+(91d8ecc), so the flow is again that of rel-11.
