@@ -180,9 +180,11 @@ open, signoff/pending holds its row and best figure.
      - fixed, but for zero overflow
      - Channels sized for their counted nets, the rest moved into the bands (band heights, pin
        strips, keep-out stripes); met4 straps at three times the pitch; the channels between
-       macros hold no rows. Global-route overflow 10,486 on the rel-1 floorplan (probe base) to
-       87 in the flow (rel-5, rel-6), and the detailed route ends at 0 violations.
-     - probes in runs/routing_reserve.rst and runs/routing_capacity.rst; runs rel-5, rel-6, rel-6b
+       macros hold no rows but for the port 1 capture strip. Global-route overflow 10,486 on the
+       rel-1 floorplan (probe base), 87 in rel-5 and rel-6, 37 in rel-8a and rel-11; the
+       detailed route ends at 0 violations.
+     - probes in runs/routing_reserve.rst and runs/routing_capacity.rst; runs rel-5, rel-6,
+       rel-11 (runs/rel_8.rst)
    * - C2
      - u_confirm's insert-buffer store clustered below the flag store and held 43% of the
        router violations.
@@ -196,43 +198,47 @@ open, signoff/pending holds its row and best figure.
      - Routed wires inside SRAM outlines are LVS faults.
      - fixed
      - Routing obstructions over every macro on met1 to met4, windows at the pins.
-     - runs rel-5 and rel-6b: sign-off LVS with no short, open or wire inside a macro
+     - runs rel-5, rel-6b and rel-11: sign-off LVS with no short, open or wire inside a macro
    * - C4
      - Detailed routing must start from zero overflow and run uncapped to zero violations; the
        ECO repair must run on the converged route.
-     - partly fixed
-     - The routes of rel-5 and rel-6 ended at 0 violations (15 and 17.5 minutes) from 87
-       overflowed tracks, not zero; DROUTE_END_ITER is set by no make default. The ECO repair
-       ran on rel-6's converged route, but the reroute of the 974 nets it touched did not
-       converge in the session (1,928 violations after iteration 14).
-     - runs rel-5, rel-6 (runs/rel_5.rst, runs/rel_6.rst)
+     - fixed, but for zero overflow
+     - rel-11's detailed route ended at 0 violations after 8 iterations in 20 minutes, from 37
+       overflowed tracks; DROUTE_END_ITER is set by no make default. Its ECO ran its repair on
+       that route in two rounds, and each reroute ended at 0 violations: the nets whose wires lie
+       under the cells the repair moves now lose their wires too (rel-6's reroute had not
+       converged; rel-6c, the same route with the new ECO, ended at 0).
+     - runs rel-6c, rel-8d, rel-11 (runs/rel_8.rst)
    * - C5
      - The pclk tree was balanced on placement estimates and grew on routed wires.
      - partly fixed
      - Clock nets that drive clock cells route on met3 and met4; the taps are balanced again on
-       the global routes; the flag store's write-port feed stands at the tap cell nearest its
-       pin. On rel-6b: insertion 3.012 to 3.508 ns (8 ps over), skew 0.496 ns, line-store
-       macros within 0.189 ns. The non-default rule was tried and dropped (the global router
-       stripped it).
-     - tests/clock/check_clock_tree.tcl on runs rel-4, rel-5, rel-6b (runs/clock_routed.rst,
-       runs/rel_6.rst)
+       the global routes, and a tap whose error changes sign there halves its correction; a
+       macro clock pin follows the capture registers of its own port. On rel-11: skew 0.455 ns
+       (met), insertion 3.178 to 3.633 ns (missed by 0.133 ns; rel-6b 3.508 ns), and two
+       line-store macros 0.273 and 0.201 ns off their capture registers (missed). The
+       non-default rule was tried and dropped (the global router stripped it).
+     - tests/clock/check_clock_tree.tcl on runs rel-4, rel-5, rel-6b, rel-8a, rel-11
+       (runs/clock_routed.rst, runs/rel_6.rst, runs/rel_8.rst); signoff/pending
    * - C6
      - Setup and hold at ss after C1 to C5.
      - open
-     - Hold is met in both modes (+0.036 ns). Setup misses by 2.168 ns (rel-6b, ECO repair off)
-       on the candidate table's port 1 read, a half-cycle path whose capture registers sit in
-       band 2 since the port 1 channel lost its rows; rel-5's 84 misses, which passed repair
-       buffers in the channels, are gone. No register was added.
-     - runs rel-5, rel-6, rel-6b, rel-7 (experiment)
+     - Hold is met in both modes (+0.010 ns, rel-11). rel-6b's misses are gone: the table's port
+       1 read is captured beside its pins, and det_valid stands by the logic it feeds. Setup
+       misses by 0.555 ns on 7 endpoints into the merge's list_slots (rel-11), a path through
+       the merge's and the confirmation unit's logic and back, of which each ECO reroute gave
+       back 0.4 to 0.55 ns of its repair's estimate. No register was added.
+     - runs rel-6b, rel-8a, rel-8d, rel-11; signoff/pending
    * - C7
      - Antenna, electrical, DRC and LVS shorts followed the unfinished route.
      - partly fixed
-     - On rel-6b's converged route: DRC clean, LVS clean, 7 antenna nets into line-store macro
-       pins (rel-4: 115), and 1,296 slew and 54 capacitance misses with the ECO repair off.
-       Fixes along the way: the ECO writes its database before extracting (m3.6), stripes of
-       one row merge and leave two sites (nwell.2a), the ECO extracts in a session of its own
-       (DRT-1010), and its own diode rounds replace repair_antennas.
-     - runs/rel_5.rst, runs/rel_6.rst
+     - On rel-11: DRC clean, LVS clean, no antenna net (rel-6b: 7), and 436 slew and 16
+       capacitance misses at ss with the ECO repair on. Fixes along the way: the ECO writes its
+       database before extracting (m3.6), stripes of one row merge and leave two sites
+       (nwell.2a), the ECO extracts in a session of its own (DRT-1010), its own diode rounds
+       replace repair_antennas and size each pin's diodes from its ratio, and the repair's new
+       nets get guides (rel-8a's 32 opens).
+     - runs/rel_5.rst, runs/rel_6.rst, runs/rel_8.rst; signoff/pending
    * - C8
      - Surviving mutants and three untested races.
      - fixed in part

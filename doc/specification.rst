@@ -8,7 +8,7 @@ with the median of its unflagged neighbours. New outliers are detected against t
 neighbourhood in every frame and become candidates, which are promoted after N frames in a row.
 
 The block is hardened flat as ``cuckoo_dpc`` on sky130 hd cells. It holds 36,397 cells after
-synthesis and about 48,000 placed at the end (runs rel-5 and rel-6), with nine SRAM macros, all of
+synthesis and about 48,000 placed at the end (47,626 in run rel-11), with nine SRAM macros, all of
 them shapes of the installed sky130 SRAM release. The plan's 35,000 placed cells was an estimate
 made before the first synthesis; the count above is measured with the insert buffer at 32
 entries, the bottom of its range, and with every register that has a load enable on the kit's
@@ -705,7 +705,8 @@ placeable area is the core less the macros, their halos and the routing channels
 between macros, and between a macro and the core edge, are kept for routing, tie cells, taps and
 clock repeaters. The bands run the full width.
 
-As built (run rel-6, floorplan; rows counted by their centre line):
+As built (runs rel-6 and rel-11, floorplan; rows counted by their centre line; the capture strip's
+rows lie under the port 1 channel's blockage and count as channel):
 
 ======================================================  ==========  ==========  ==========
 Region                                                  Rows (mm2)  Channels    Placeable
@@ -754,9 +755,14 @@ gate cost 0.3 to 0.45 ns apiece at the slow corner and spanned the die.
   (flow/clock_balance.tcl), where the tree's own nets run on met3 and met4.
 - The pclk root is a clkinv_8, which drives the two trunk heads about 0.1 ns sooner than a
   clkbuf_16 behind the port's driver.
-- A macro clock pin hangs beside the tap of its capture registers; one with none (the flag
-  store's write port) hangs at the tap cell nearest the pin. As built (run rel-6b), insertion is
-  3.012 to 3.508 ns and skew 0.496 ns on extracted wires, against 3.5 ns and 0.6 ns.
+- A macro clock pin hangs beside the tap of the capture registers of its own port's read data;
+  one with none (the flag store's write port, the static map's unused port 1) hangs at the tap
+  cell nearest the pin. The port 1 capture registers of the table and the flag store get taps of
+  their own in the capture strip.
+- On the global routes a tap whose error changes sign between passes halves its correction.
+  As built (run rel-11), insertion is 3.178 to 3.633 ns and skew 0.455 ns on extracted wires,
+  against 3.5 ns and 0.6 ns, and two line-store macros are 0.273 and 0.201 ns off their capture
+  registers: the insertion and macro targets are missed (Status).
 
 Power grid
 ~~~~~~~~~~
@@ -803,3 +809,12 @@ the last busy cycle of a frame-end step, and ``dpc_frame`` started a second, sho
 (Verification, section Known misses). ``dpc_frame`` now ignores a short-frame event registered in
 that cycle. It adds one flop and does not change the pixel path, the latency or the insert-buffer
 drain.
+
+A later change tied off the static map's unused port 1 clock (76f305e), with the
+floorplan section as its reason; its netlist placed worse (run rel-9, setup -1.058 ns on the
+global routes against -0.105 ns), and it was reverted at 949b76a. The release keeps the frozen
+RTL, and the static map's port 1 stays deselected with its clock on pclk.
+
+Release 1.0 (run rel-11) is not signed off. Open after three attempts each: setup at the slow
+corner (-0.555 ns on 7 endpoints into the merge's list_slots), 436 slew and 16 capacitance misses,
+and the clock targets above (insertion 3.633 ns, two line-store macros off by more than 0.2 ns).

@@ -338,3 +338,33 @@ fast corner. A dash means the stage did not produce the figure.
      - 0 (router)
      - -
      - rel_8
+   * - rel-11 (release 1.0)
+     - 8482a69 (flow files of release-1.0)
+     - whole sign-off
+     - -0.555
+     - -2.199
+     - +0.010 (ff)
+     - 37
+     - 0 (router), 0 (DRC deck)
+     - 482,032 final
+     - rel_8
+   * - rel-11-record
+     - rel-11's files, pending rows of 719ddbc
+     - sign-off only, on rel-11's files, with --record
+     - -0.555
+     - -2.199
+     - +0.010 (ff)
+     - -
+     - 0 (router), 0 (DRC deck)
+     - 482,032 final
+     - rel_8
+   * - rel-12 (experiment)
+     - b5ad2c2, GRT_REPAIR_AFTER_ANTENNA=1 (reverted)
+     - global route, stopped in the detailed route
+     - -0.393 at global route
+     - -0.951
+     - -0.586 (global route)
+     - 37
+     - -
+     - -
+     - rel_8

@@ -1,7 +1,7 @@
-Runs rel-6c and rel-8: the port 1 capture strip, anchored registers and the ECO's reroute
-=======================================================================================
+Runs rel-6c to rel-12: the port 1 capture strip, anchored registers, the ECO's reroute and release 1.0
+======================================================================================================
 
-This record covers the runs of the fifth session. Slack is at ss_100C_1v60 unless stated;
+This record covers the runs after rel-7. Slack is at ss_100C_1v60 unless stated;
 thread counts are pinned per run (rel-8a 8, rel-8b, rel-8c and rel-6c 7).
 
 What rel-6b left
@@ -200,3 +200,69 @@ stood at -0.393 ns after it (-0.373 ns before), and hold fell to -0.586 ns. Its 
 read; the second whole global route also routes anew the clock nets that the balance had
 measured, which is one possible cause. Stopped in its detailed route; the option was reverted
 (91d8ecc), so the flow is again that of rel-11.
+
+Run rel-11: the release run
+---------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` of commit 8482a69 at seven threads, in a checkout whose
+build folder held rel-10's synthesis, floorplan and placement (the same content for those
+stages, by their stamps); the clock tree and every later stage ran anew. Its flow files are
+those of every later commit up to the release (b5ad2c2 was reverted by 91d8ecc).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Note
+   * - first global route
+     - -1.924
+     - -1,165.2
+     - overflow 37 tracks
+   * - clock balance
+     - -1.852
+     - -1,267.9
+     - pass 3 of 8 kept: pclk 3.058 to 3.589 ns, skew 0.531 ns
+   * - global-route repair (margin 0.3 ns)
+     - -0.041
+     - -0.041
+     -
+   * - antenna repair
+     - -0.373
+     - -0.918
+     - hold +0.013 ns
+   * - detailed route, extracted
+     - -0.555
+     - -4.297
+     - 28,434, 13,684, 12,939, 2,445, 325, 48, 1, 1 and 0 violations in 20 minutes
+   * - ECO round 1
+     - -0.453
+     - -0.941
+     - 217 cells (35 buffers, 115 resized, 11 hold buffers), 1,087 nets routed again to 0
+       violations; 1,121 diodes on 96 nets, then 56 on 8; +0.176 ns estimated
+   * - ECO round 2
+     - -0.551
+     - -2.197
+     - 21 cells, 117 nets routed again to 0 violations; 6 diodes on 2 nets; +0.308 ns
+       estimated
+
+Sign-off of rel-11: SIGNOFF FAIL with 26 checks passing, among them routing (no open), DRC,
+LVS, parasitics, antenna's every net, power (152.0 mW) and IR drop (0.344%). antenna failed
+only on its pending row, under which nothing failed any more; slack and electrical are open on
+theirs:
+
+- setup -0.555 ns at ss in functional mode on 7 of 19,539 endpoints (TNS -2.199 ns), from
+  u_merge's list entries and beat registers into u_merge/list_slots; shift mode +1.912 ns, tt
+  +3.511 ns, ff +4.263 ns; hold +0.010 ns (ff, both modes);
+- 436 slew and 16 capacitance misses at ss (70 and 7 at tt).
+
+Our own checks on rel-11: floorplan and scan targets pass (45.1%; chains of 1,070 to 1,073 pclk
+flops and 529 apb_clk flops, the scan shift through all eight passes); the clock check fails:
+insertion 3.178 to 3.633 ns (3.5 ns allowed), skew 0.455 ns (met), and two line-store macros
+off their capture registers by more than 0.2 ns (bank0_m2 +0.273 ns, bank1_m0 -0.201 ns).
+
+Figures: 47,626 placed cells, 482,032 um2 of cells, 3.20 m of wire, 373,242 vias; 4.0000 pixels
+per clock and latency 16 on the RTL and on the final netlist (sign-off's gate-level run
+test=workload, seed1: FIGURE pixels_per_clock 4.0000, FIGURE latency_clocks 16); every
+gate-level run of the synthesized and the final netlist passes.
