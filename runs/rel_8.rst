@@ -266,3 +266,9 @@ Figures: 47,626 placed cells, 482,032 um2 of cells, 3.20 m of wire, 373,242 vias
 per clock and latency 16 on the RTL and on the final netlist (sign-off's gate-level run
 test=workload, seed1: FIGURE pixels_per_clock 4.0000, FIGURE latency_clocks 16); every
 gate-level run of the synthesized and the final netlist passes.
+
+With the pending rows renewed from rel-11 (719ddbc: the antenna row removed),
+``signoff run signoff/cuckoo_dpc.toml -j 8 --record`` on rel-11's files (run rel-11-record, in
+the same worktree) ended SIGNOFF OPEN: 27 checks pass, and slack and electrical are open on
+their pending rows. It wrote runs/signoff.csv from rel-11's figures. ``make views`` then wrote
+the twelve views from rel-11's final database, and the LEF's pins matched the layout's.

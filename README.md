@@ -32,7 +32,8 @@ equivalence, the bench, the gate-level runs, mutants and coverage.
   anew. The flow files of the release commit are those of 8482a69: the commits after it change
   documents, records and pending rows, and one flow option that was tried (rel-12) and reverted.
 - `rel-11-record` is `signoff run --record` on rel-11's files with the pending rows renewed from
-  rel-11 (RECORD_VERDICT); it renewed runs/signoff.csv.
+  rel-11; it ended SIGNOFF OPEN, with 27 checks passing and slack and electrical open on their
+  pending rows, and renewed runs/signoff.csv.
 - runs/rel_8.rst holds the runs after rel-7: what rel-6b left, the fixes, and rel-6c, rel-8a to
   rel-8d, rel-9, rel-10, rel-11 and rel-12.
 
