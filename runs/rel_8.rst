@@ -272,3 +272,15 @@ With the pending rows renewed from rel-11 (719ddbc: the antenna row removed),
 the same worktree) ended SIGNOFF OPEN: 27 checks pass, and slack and electrical are open on
 their pending rows. It wrote runs/signoff.csv from rel-11's figures. ``make views`` then wrote
 the twelve views from rel-11's final database, and the LEF's pins matched the layout's.
+
+Run rel-13 (experiment, stopped)
+--------------------------------
+
+rel-11's route (copied with its stamps) through the ECO of c7b2a53, which raised the repair's
+margins: setup 0.8 ns, slew and capacitance 30%. The first round found 1,852 slew and 59
+capacitance misses at those margins and 626 setup endpoints, resized 1,579 cells and added 242
+buffers and 11 hold buffers: 1,903 cells, and with the 2,486 nets under them 7,493 nets lost
+their wires. Its estimate after the repair was +0.106 ns. The reroute stood at 34,237, 10,019,
+8,651, 4,435, 3,251, 2,855, 2,700, 2,427, 2,380, 2,291 and 1,986 violations after iterations 0
+to 10, at about two minutes an iteration, and was stopped so that the release could land; the
+margins went back to rel-11's (0.3 ns setup, none on slew and capacitance).
