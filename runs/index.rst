@@ -368,3 +368,13 @@ fast corner. A dash means the stage did not produce the figure.
      - -
      - -
      - rel_8
+   * - rel-13 (experiment)
+     - c7b2a53 (ECO margins, reverted), rel-11's route
+     - ECO round 1 reroute, stopped at 1,986 violations
+     - +0.106 (ECO estimate)
+     - -
+     - -
+     - -
+     - 1,986 (router, iteration 10)
+     - -
+     - rel_8

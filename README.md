@@ -30,12 +30,13 @@ equivalence, the bench, the gate-level runs, mutants and coverage.
   synthesis, floorplan and placement (the same commit content for those stages, by their
   stamps; rel-10 was a clean checkout of 949b76a), and every stage from the clock tree on ran
   anew. The flow files of the release commit are those of 8482a69: the commits after it change
-  documents, records and pending rows, and one flow option that was tried (rel-12) and reverted.
+  documents, records and pending rows, and two flow changes that were tried and reverted (a
+  second repair after the antenna diodes, rel-12; larger ECO margins, rel-13).
 - `rel-11-record` is `signoff run --record` on rel-11's files with the pending rows renewed from
   rel-11; it ended SIGNOFF OPEN, with 27 checks passing and slack and electrical open on their
   pending rows, and renewed runs/signoff.csv.
 - runs/rel_8.rst holds the runs after rel-7: what rel-6b left, the fixes, and rel-6c, rel-8a to
-  rel-8d, rel-9, rel-10, rel-11 and rel-12.
+  rel-8d, rel-9, rel-10, rel-11, rel-12 and rel-13.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
