@@ -227,7 +227,7 @@ open, signoff/pending holds its row and best figure.
        1 read is captured beside its pins, and det_valid stands by the logic it feeds. Setup
        misses by 0.555 ns on 7 endpoints into the merge's list_slots (rel-11), a path through
        the merge's and the confirmation unit's logic and back, of which each ECO reroute gave
-       back 0.4 to 0.55 ns of its repair's estimate. No register was added.
+       back 0.37 to 0.86 ns of its repair's estimate. No register was added.
      - runs rel-6b, rel-8a, rel-8d, rel-11; signoff/pending
    * - C7
      - Antenna, electrical, DRC and LVS shorts followed the unfinished route.

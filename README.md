@@ -137,7 +137,7 @@ Closed, with their runs:
 Open, each in signoff/pending with its figure, after three attempts:
 
 - Setup: -0.555 ns on 7 endpoints, all into the merge's list_slots through the merge's and the
-  confirmation unit's logic and back. Each ECO reroute gave back 0.4 to 0.55 ns of what its
+  confirmation unit's logic and back. Each ECO reroute gave back 0.37 to 0.86 ns of what its
   repair had estimated on that path (rel-8a, rel-8d, rel-11); attempts: rel-6, rel-8a, rel-11.
 - Electrical: 436 slew and 16 capacitance misses at ss. The ECO's repair runs before its
   reroute and its diode rounds, which add wire and load again; on rel-8a the worst misses were
