@@ -42,9 +42,11 @@ PLACE_DENSITY ?= 0.50
 PAD_UNITS ?= u_input
 PAD_SITES ?= 2
 # Registers placed by rule before the second global placement (flow/global_place.tcl):
-# the port 1 capture registers of these macros, and registers pulled to their loads
-# in a unit (pattern, unit): det_valid feeds the old-list compare in band 2.
+# the port 1 capture registers of these macros, the registers that drive these
+# macros' inputs (LAUNCH_MACROS), and registers pulled to their loads in a unit
+# (pattern, unit): det_valid feeds the old-list compare in band 2.
 CAPTURE_MACROS ?= *u_confirm/u_table* *u_linestore/u_flags*
+LAUNCH_MACROS ?= *u_confirm/u_table* *u_merge/u_map*
 PULL_REGISTERS ?= u_output/det_valid* u_confirm
 GPL_TIMING_DRIVEN ?= 0
 GPL_ROUTABILITY_DRIVEN ?= 0

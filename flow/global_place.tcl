@@ -102,6 +102,62 @@ foreach pattern [expr {[info exists ::env(CAPTURE_MACROS)] ? $::env(CAPTURE_MACR
   }
   puts "ANCHOR $count capture registers over the port 1 pins of [$macro getName]"
 }
+# LAUNCH_MACROS: the registers that drive a macro's input pins straight (address,
+# data, select and write enable) stand beside those pins, below the macro for a pin
+# on its lower half and above it for one on its upper half. In run rel-11 the
+# table's and the map's address and data registers sat in the east strip with the
+# APB registers and the pointers that feed them, 0.6 to 2.1 mm from the pins, and
+# those nets made most of sign-off's slew misses at the SRAM pins (table addr0[3] at
+# 1.60 ns against the 1.0 ns limit) and the last setup misses' loop through the
+# table's read arbiter.
+foreach pattern [expr {[info exists ::env(LAUNCH_MACROS)] ? $::env(LAUNCH_MACROS) : ""}] {
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend macros $inst
+    }
+  }
+  if {![llength $macros]} {
+    error "LAUNCH_MACROS: $pattern matches no macro"
+  }
+  foreach macro $macros {
+    set box [$macro getBBox]
+    set count 0
+    set skipped 0
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [string match clk* [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set driver "NULL"
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq "NULL" || ![is_register $driver]} {
+        incr skipped
+        continue
+      }
+      if {[lsearch -exact $anchored $driver] >= 0} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set x [expr {min(max($pin_x, [$box xMin] + 5 * $dbu), [$box xMax] - 5 * $dbu)}]
+      if {$pin_y < ([$box yMin] + [$box yMax]) / 2} {
+        set y [expr {[$box yMin] - 12 * $dbu}]
+      } else {
+        set y [expr {[$box yMax] + 12 * $dbu}]
+      }
+      anchor_at $driver $x $y
+      lappend anchored $driver
+      incr count
+    }
+    puts "ANCHOR $count registers at the input pins of [$macro getName] ($skipped pins driven by logic)"
+  }
+}
 # Registers reached from a net through at most eight levels of logic: {inst ...}.
 proc registers_reached {net} {
   set found {}
