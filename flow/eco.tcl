@@ -66,6 +66,13 @@ if {$extract_step} {
   close $summary
   exit
 }
+# The repair's own estimate of the nets that it creates or changes: placement
+# estimates (Steiner trees at the layer RC of flow/setup.tcl), read first and then
+# overwritten by the extraction for every net that the SPEF holds. Without them the
+# resizer judged changed nets by the Liberty's wire-load model (EST-0027) and could
+# not buffer (RSZ-0075, makeBufferedNet failed 375 times on 43 drivers in run rel-11's first
+# round): it estimated +0.176 ns there, and the rerouted round came to -0.453 ns.
+estimate_parasitics -placement
 read_corners [expr {$eco_round > 1 ? "" : "_routed"}]
 
 # REPAIR ROUND (ECO_STEP=repair)
