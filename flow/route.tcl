@@ -61,12 +61,7 @@ if {$step eq "global"} {
   # violations over the table after iteration 3 of the detailed route), and started
   # ahead of the repair its updates stopped the run (rel-8a: GRT-0232 in repair_design
   # at 37 overflowed tracks, then GRT-0229, an edge usage of 65,535, in repair_timing).
-  # Margins on slew and capacitance: the detailed routes run longer than the global
-  # ones. rel-11's routed database had 1,128 pins over their slew limit (many of them
-  # antenna diodes) and 29 over capacitance before its ECO rounds, and the ECO's
-  # repair left nets such as u_window/w_exclude[2] (375 fF against 341.5 fF, 2.14 ns
-  # at its far end) in both its versions (rel-11, probe ecot).
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design
   # The detailed route took 0.48 ns of setup from the global route's estimate in run
   # rel-8a (-0.158 to -0.635 ns): the setup margin covers most of it.
   repair_timing -setup -repair_tns 100 -setup_margin 0.3
