@@ -1,7 +1,8 @@
 # Rounds (ECO_ROUND): the first repairs the routed database, the second the first
 # round's result, with the parasitics that the first round extracted at its end. A
 # reroute moves wires again (rel-8a: -0.035 ns estimated after the repair, -0.406 ns
-# once rerouted), which the second round repairs.
+# once rerouted), which the second round repairs. The third and fourth put repeaters
+# on the routes of the nets that are still over a slew or capacitance limit.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 if {$::env(ECO_STEP) eq "reroute"} {
   set input_db $::env(BACKEND_DIR)/5_3_eco_placed.odb
@@ -18,6 +19,7 @@ read_constraints $::env(FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set reports $::env(BACKEND_DIR)/reports
 # Steps (ECO_STEP): extract, repair (writes 5_3_eco_placed.odb and the lists of cells
 # and nets it changed), then reroute; flow/eco_conflicts.py runs between the last two.
@@ -108,7 +110,56 @@ if {$step eq "repair"} {
   # session. Started there instead, on nets that this session had made, it gave none:
   # 32 new nets of rel-8a's ECO stayed unrouted (sign-off routing: 32 opens).
   global_route -start_incremental
-  if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
+  if {$eco_round >= 3} {
+    # REPEATERS (rounds 3 and 4): the nets still over a slew or capacitance limit get
+    # repeaters on their routes, planned by flow/eco_repeaters.py from the timer's list
+    # of violators on the extracted parasitics; no resizer runs in this round.
+    report_check_types -max_slew -max_capacitance -violators -corner slow > $spef_dir/violations.rpt
+    exec openroad -no_init -no_splash -exit -python flow/eco_repeaters.py $input_db \
+      $spef_dir/violations.rpt $spef_dir/repeaters.txt >@ stdout 2>@ stderr
+    set handle [open $spef_dir/repeaters.txt]
+    set count 0
+    set previous ""
+    set previous_net ""
+    while {[gets $handle line] >= 0} {
+      set fields [split [string trim $line]]
+      lassign $fields net_name cell x y
+      set net [$block findNet $net_name]
+      set master [[ord::get_db] findMaster $cell]
+      if {$net eq "NULL" || $master eq "NULL"} {
+        error "ECO repeater plan names $net_name or $cell, which the database lacks"
+      }
+      set buffer [odb::dbInst_create $block $master eco${eco_round}_repeater_$count]
+      set output [odb::dbNet_create $block eco${eco_round}_repeater_net_$count]
+      $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      foreach pin [lrange $fields 4 end] {
+        if {$pin eq "@previous"} {
+          if {$previous_net ne $net_name} {
+            error "ECO repeater plan: @previous on $net_name follows no repeater of that net"
+          }
+          set iterm [$previous findITerm A]
+        } else {
+          set split [string last / $pin]
+          set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+          if {$inst eq "NULL"} {
+            error "ECO repeater plan names $pin, which the database lacks"
+          }
+          set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+        }
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$buffer findITerm X] connect $output
+      set previous $buffer
+      set previous_net $net_name
+      incr count
+    }
+    close $handle
+    global_connect
+    puts "ECO $count repeaters and isolation buffers from the plan"
+  } elseif {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
     repair_design
     # Margins: a reroute took 0.37 to 0.54 ns of setup (rel-8a, rel-8d's first round),
     # and rel-8a's sign-off missed hold by 1.3 ps at ff on an input after a margin of
