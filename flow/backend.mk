@@ -71,11 +71,12 @@ $(BE)/5_2_route.odb: $(BE)/route.stamp
 # A second round repairs and reroutes the first round's result. A third stopped in its
 # repair on rel-8d (RSZ-0074: a net's global route reached 1 of its 10 pins), and the
 # second had not gained there (-0.436 ns after the first round, -0.441 ns after it).
-# The third round runs no resizer: it puts repeaters on the routes of the nets still
-# over a slew or capacitance limit (flow/eco_repeaters.py), since the resizer sizes a
-# net by its Steiner tree and leaves a long detour as it is.
+# The third and fourth rounds run no resizer: they put repeaters on the routes of the
+# nets still over a slew or capacitance limit (flow/eco_repeaters.py), since the
+# resizer sizes a net by its Steiner tree and leaves a long detour as it is. In run
+# rel-17 the third round alone left 19 slew misses at ss, the worst at 1.09 ns.
 $(BE)/eco.stamp: $(BE)/5_2_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/eco_conflicts.py flow/eco_repeaters.py $(BE_COMMON),3)
+	$(call stamp,$< flow/eco.tcl flow/eco_conflicts.py flow/eco_repeaters.py $(BE_COMMON),4)
 
 define eco_round
 	$(call backend_run,5_3_eco_repair_$(1),$(BE_ENV) ECO_ROUND=$(1) ECO_STEP=repair $(OPENROAD) flow/eco.tcl)
@@ -89,6 +90,7 @@ $(BE)/5_3_eco.odb: $(BE)/eco.stamp
 	$(call eco_round,1)
 	$(call eco_round,2)
 	$(call eco_round,3)
+	$(call eco_round,4)
 
 # FILL, DATABASE, NETLIST AND GDS
 $(BE)/final.stamp: $(BE)/5_3_eco.odb FORCE
