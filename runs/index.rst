@@ -378,3 +378,73 @@ fast corner. A dash means the stage did not produce the figure.
      - 1,986 (router, iteration 10)
      - -
      - rel_8
+   * - grt-ra10, grt-ra30 (probes)
+     - 1d3897e with GRT_ARGS (not kept), rel-11's placement and tree
+     - global route, antenna repair
+     - -0.935 and -0.899 after the antenna repair
+     - -3.794, -5.788
+     - +0.035, +0.027 (global route)
+     - 41 (rel-11), 9
+     - -
+     - -
+     - rel_14
+   * - eco-est (probe)
+     - 19e764a's eco.tcl on rel-11's routed database
+     - one ECO round
+     - -0.188 (rel-11's round: -0.453)
+     - -0.272
+     - +0.052
+     - -
+     - 0 (router)
+     - -
+     - rel_14
+   * - rel-14 (experiment)
+     - 2aa798f with 19e764a's eco.tcl
+     - whole sign-off
+     - +0.227
+     - 0
+     - +0.047 (ff)
+     - 34
+     - 0 (router), 0 (DRC deck)
+     - 478,763 final
+     - rel_14
+   * - rel-15 (experiment)
+     - 19e764a (route margins, reverted), rel-14's placement and tree
+     - ECO round 2, stopped (RSZ-0074)
+     - -0.783 after ECO round 1
+     - -0.821
+     - +0.052
+     - 34
+     - 0 (router)
+     - -
+     - rel_14
+   * - rel-16
+     - 3b1c4fd
+     - whole sign-off, with --record
+     - +0.227
+     - 0
+     - +0.047 (ff)
+     - 34
+     - 0 (router), 0 (DRC deck)
+     - 478,763 final
+     - rel_14
+   * - rel-17
+     - 8704180
+     - whole sign-off, with --record
+     - +0.225
+     - 0
+     - +0.047 (ff)
+     - 34
+     - 0 (router), 0 (DRC deck)
+     - 479,963 final
+     - rel_14
+   * - detour, r3test, r4test (probes)
+     - rel-14's and rel-17's final ECO databases
+     - reroute alone; repeater rounds
+     - +0.229, +0.235, +0.241
+     - 0
+     - +0.061
+     - -
+     - 0 (router)
+     - -
+     - rel_14
