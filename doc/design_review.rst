@@ -181,10 +181,10 @@ open, signoff/pending holds its row and best figure.
      - Channels sized for their counted nets, the rest moved into the bands (band heights, pin
        strips, keep-out stripes); met4 straps at three times the pitch; the channels between
        macros hold no rows but for the port 1 capture strip. Global-route overflow 10,486 on the
-       rel-1 floorplan (probe base), 87 in rel-5 and rel-6, 37 in rel-8a and rel-11; the
-       detailed route ends at 0 violations.
+       rel-1 floorplan (probe base), 87 in rel-5 and rel-6, 37 in rel-8a and rel-11, 34 in
+       rel-14 to rel-18; the detailed route ends at 0 violations.
      - probes in runs/routing_reserve.rst and runs/routing_capacity.rst; runs rel-5, rel-6,
-       rel-11 (runs/rel_8.rst)
+       rel-11 (runs/rel_8.rst), rel-18 (runs/rel_14.rst)
    * - C2
      - u_confirm's insert-buffer store clustered below the flag store and held 43% of the
        router violations.
@@ -203,42 +203,55 @@ open, signoff/pending holds its row and best figure.
      - Detailed routing must start from zero overflow and run uncapped to zero violations; the
        ECO repair must run on the converged route.
      - fixed, but for zero overflow
-     - rel-11's detailed route ended at 0 violations after 8 iterations in 20 minutes, from 37
-       overflowed tracks; DROUTE_END_ITER is set by no make default. Its ECO ran its repair on
-       that route in two rounds, and each reroute ended at 0 violations: the nets whose wires lie
-       under the cells the repair moves now lose their wires too (rel-6's reroute had not
-       converged; rel-6c, the same route with the new ECO, ended at 0).
-     - runs rel-6c, rel-8d, rel-11 (runs/rel_8.rst)
+     - rel-18's detailed route ended at 0 violations after 9 iterations in about 20 minutes,
+       from 34 overflowed tracks (rel-11: 8 iterations from 37); DROUTE_END_ITER is set by no
+       make default. Its ECO ran on that route in four rounds, two repairs and two repeater
+       rounds, and each reroute ended at 0 violations: the nets whose wires lie under the cells
+       a round moves lose their wires too (rel-6's reroute had not converged; rel-6c, the same
+       route with that ECO, ended at 0).
+     - runs rel-6c, rel-8d, rel-11 (runs/rel_8.rst), rel-18 (runs/rel_14.rst)
    * - C5
      - The pclk tree was balanced on placement estimates and grew on routed wires.
      - partly fixed
      - Clock nets that drive clock cells route on met3 and met4; the taps are balanced again on
        the global routes, and a tap whose error changes sign there halves its correction; a
-       macro clock pin follows the capture registers of its own port. On rel-11: skew 0.455 ns
-       (met), insertion 3.178 to 3.633 ns (missed by 0.133 ns; rel-6b 3.508 ns), and two
-       line-store macros 0.273 and 0.201 ns off their capture registers (missed). The
-       non-default rule was tried and dropped (the global router stripped it).
-     - tests/clock/check_clock_tree.tcl on runs rel-4, rel-5, rel-6b, rel-8a, rel-11
-       (runs/clock_routed.rst, runs/rel_6.rst, runs/rel_8.rst); signoff/pending
+       macro clock pin follows the capture registers of its own port. Every line-store macro is
+       within 0.2 ns of its capture registers on rel-14 to rel-18 (rel-18: 0.159 ns at worst;
+       rel-11 missed on two). Insertion and skew are missed: rel-11 3.178 to 3.633 ns and
+       0.455 ns; rel-18 2.882 to 3.830 ns and 0.947 ns. Since the launch registers moved, the
+       confirmation store's gate copies, which carry no chain, set the balance target at 3.436
+       ns (rel-11: 3.325 ns); the strip's own tap (tap18), fed along the crowded port 1 channel,
+       swung between 2.29 and 6.09 ns from pass to pass on the global routes, and the routed tree
+       came out up to 0.23 ns later than the pass kept. The non-default rule was tried and
+       dropped (the global router stripped it).
+     - tests/clock/check_clock_tree.tcl on runs rel-4, rel-5, rel-6b, rel-8a, rel-11, rel-14,
+       rel-18 (runs/clock_routed.rst, runs/rel_6.rst, runs/rel_8.rst, runs/rel_14.rst);
+       signoff/pending
    * - C6
      - Setup and hold at ss after C1 to C5.
-     - open
-     - Hold is met in both modes (+0.010 ns, rel-11). rel-6b's misses are gone: the table's port
-       1 read is captured beside its pins, and det_valid stands by the logic it feeds. Setup
-       misses by 0.555 ns on 7 endpoints into the merge's list_slots (rel-11), a path through
-       the merge's and the confirmation unit's logic and back, of which each ECO reroute gave
-       back 0.37 to 0.86 ns of its repair's estimate. No register was added.
-     - runs rel-6b, rel-8a, rel-8d, rel-11; signoff/pending
+     - fixed
+     - Met at ss, tt and ff in both modes on rel-14, rel-16, rel-17 and rel-18 (rel-18: setup
+       +0.234 ns in functional mode at ss, hold +0.047 ns). rel-6b's misses went with the
+       port 1 capture strip and det_valid's place; rel-11's last misses (-0.555 ns into the
+       merge's list_slots) ran round the table's read arbiter, whose registers stood in the east
+       strip with the table's and the static map's launch registers. Those registers now stand
+       at the macros' pins (global route -1.051 ns against -1.924 ns), and the ECO's repair
+       estimates what it changes from placement instead of the wire-load model, so a rerouted
+       round keeps its gain (rel-14: -0.185, +0.015, +0.234 ns). No register was added.
+     - runs rel-6b, rel-8a, rel-8d, rel-11 (runs/rel_8.rst); probes eco-est, grt-ra10,
+       grt-ra30; runs rel-14, rel-16, rel-18 (runs/rel_14.rst)
    * - C7
      - Antenna, electrical, DRC and LVS shorts followed the unfinished route.
-     - partly fixed
-     - On rel-11: DRC clean, LVS clean, no antenna net (rel-6b: 7), and 436 slew and 16
-       capacitance misses at ss with the ECO repair on. Fixes along the way: the ECO writes its
-       database before extracting (m3.6), stripes of one row merge and leave two sites
+     - fixed but for one capacitance pin
+     - On rel-18: DRC clean, LVS clean, no antenna net, no slew miss at any corner, and one capacitance miss at ss: u_bank1_m2 dout0[15] at 28.1 fF against 27.56 fF, which the flow's timer reads but does not list. Fixes along the way: the ECO writes
+       its database before extracting (m3.6), stripes of one row merge and leave two sites
        (nwell.2a), the ECO extracts in a session of its own (DRT-1010), its own diode rounds
-       replace repair_antennas and size each pin's diodes from its ratio, and the repair's new
-       nets get guides (rel-8a's 32 opens).
-     - runs/rel_5.rst, runs/rel_6.rst, runs/rel_8.rst; signoff/pending
+       replace repair_antennas and size each pin's diodes from its ratio, the repair's new nets
+       get guides (rel-8a's 32 opens), the launch registers stand at the SRAM pins, the repair
+       can buffer, and two rounds put repeaters on the routes that the resizer judged by their
+       Steiner trees (rel-14: 205 slew and 6 capacitance misses; rel-17, one such round: 19
+       and 1).
+     - runs/rel_5.rst, runs/rel_6.rst, runs/rel_8.rst, runs/rel_14.rst; signoff/pending
    * - C8
      - Surviving mutants and three untested races.
      - fixed in part

@@ -264,10 +264,10 @@ the final database. The receiver abuts the west edge, the downstream
 stage lies across the die to the east, and the APB bus and the tester reach the south edge. The
 north edge has no pins.
 
-Measured figures in this section come from run rel-11, the release run, and from the views
-written from its layout (runs/rel_8.rst). rel-11 misses setup at the slow corner by 0.555 ns on 7
-internal endpoints and some slew and capacitance limits, so the block is not signed off; none of
-its misses is on a port path.
+Measured figures in this section come from run rel-18, the release run of release 1.1, and from
+the views written from its layout (runs/rel_14.rst). rel-18 meets setup and hold at every corner
+in both modes; it misses one capacitance limit at a line-store read pin and our own clock
+targets, so the block is not signed off; none of its misses is on a port path.
 
 Pin order
 ~~~~~~~~~
@@ -552,27 +552,28 @@ on each ``m_axis_*`` output and 10 fF on the APB and scan outputs, with a transi
 1.0 ns.
 
 ========================================  ==============  ==============  ==============
-Clock figure (run rel-11)                 ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
+Clock figure (run rel-18)                 ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
 ========================================  ==============  ==============  ==============
-pclk mean arrival at registers            3.235 ns        1.836 ns        1.225 ns
-apb_clk mean arrival at registers         1.833 ns        1.021 ns        0.682 ns
-pclk arrival, earliest to latest sink     3.178 to        not measured    not measured
-                                          3.633 ns
-pclk skew                                 0.455 ns        not measured    not measured
+pclk mean arrival at registers            3.353 ns        1.909 ns        1.273 ns
+apb_clk mean arrival at registers         1.941 ns        1.076 ns        0.716 ns
+pclk arrival, earliest to latest sink     2.882 to        not measured    not measured
+                                          3.830 ns
+pclk skew                                 0.947 ns        not measured    not measured
 ========================================  ==============  ==============  ==============
 
 The mean arrivals are sign-off's. The range and skew come from our own clock-tree check on the
 extracted routed wires, over 7,515 sinks with the macro clock pins, and sign-off reads a skew of
-0.426 ns. Run rel-11 meets the skew limit and misses the insertion limit by 0.133 ns (3.633 ns
-against 3.5 ns).
+0.911 ns. Run rel-18 misses both limits: insertion by 0.330 ns and skew by 0.347 ns
+(rel-11: 3.633 ns and 0.455 ns). The registers on port paths stay within sign-off's band round
+the mean arrival (port skew 0.216 ns at ss), so the port budgets above hold as stated.
 
 Seen from the clock ports, the Liberty views carry that insertion delay in every arc. In the views
-of rel-11 (``make views``, read by flow/liberty_ranges.py) the ``s_axis_*`` inputs need at most
-2.37 ns of setup and 2.57 ns of hold at ss_100C_1v60 (1.10 ns and 1.48 ns at tt, 0.59 ns and
-1.00 ns at ff), and ``m_axis_*`` switch 4.14 to 4.62 ns after the pclk edge at the smallest load
-of the table (2.32 to 2.56 ns at tt, 1.54 to 1.69 ns at ff). rel-6b's views asked 1.78 ns of
-hold at ss. rel-11's ECO repaired hold with a margin of 0.05 ns, after rel-8a had missed hold at
-ff by 1.3 ps on ``s_axis_tdata[16]``; the input paths behind the larger figure were not read.
+of rel-18 (``make views``, read by flow/liberty_ranges.py) the ``s_axis_*`` inputs need at most
+2.42 ns of setup and 1.74 ns of hold at ss_100C_1v60 (1.14 ns and 1.03 ns at tt, 0.59 ns and
+0.67 ns at ff), and ``m_axis_*`` switch 4.31 to 4.81 ns after the pclk edge at the smallest load
+of the table (2.43 to 2.64 ns at tt, 1.61 to 1.75 ns at ff). rel-11's views asked 2.37 ns of
+setup and 2.57 ns of hold at ss. rel-18's ECO repaired hold with a margin of 0.05 ns; the input
+paths behind the figures were not read.
 
 Power
 ~~~~~
@@ -586,13 +587,13 @@ of the LEF, and the chip grid joins them at their ends on the west edge (x = 0) 
 whole die.
 
 ====================================================  ===================
-Figure (run rel-11)                                   Value
+Figure (run rel-18)                                   Value
 ====================================================  ===================
-power, functional mode, tt_025C_1v80                  152.0 mW
-of which the nine SRAM macros                         97.7 mW
-of which the clock network                            18.0 mW
-static IR drop, VDD                                   0.344% (6.20 mV)
-static IR drop, VSS                                   0.343% (6.17 mV)
+power, functional mode, tt_025C_1v80                  150.9 mW
+of which the nine SRAM macros                         97.6 mW
+of which the clock network                            17.4 mW
+static IR drop, VDD                                   0.343% (6.17 mV)
+static IR drop, VSS                                   0.339% (6.10 mV)
 ====================================================  ===================
 
 The activity comes from the testbench's sustained workload (run ``test=workload``), which streams
@@ -628,18 +629,18 @@ port only while the clocks are stopped.
 Every flop is a mux-D scan flop in one of eight chains, stitched by placement. No chain mixes
 clocks or has a lockup latch, and none ends on the first stage of a synchronizer. The chain
 lengths follow the placement, so they change with every layout. Those below were counted in the
-final netlist of run rel-11, where the scan shift simulation passed through all eight chains.
+final netlist of run rel-18, where the scan shift simulation passed through all eight chains.
 
 =====  =========  ===============  ================  ================
-Chain  Clock      Input            Output            Flops (rel-11)
+Chain  Clock      Input            Output            Flops (rel-18)
 =====  =========  ===============  ================  ================
-0      pclk       ``scan_in[0]``   ``scan_out[0]``   1,072
+0      pclk       ``scan_in[0]``   ``scan_out[0]``   1,079
 1      pclk       ``scan_in[1]``   ``scan_out[1]``   1,072
 2      pclk       ``scan_in[2]``   ``scan_out[2]``   1,072
 3      pclk       ``scan_in[3]``   ``scan_out[3]``   1,072
-4      pclk       ``scan_in[4]``   ``scan_out[4]``   1,073
-5      pclk       ``scan_in[5]``   ``scan_out[5]``   1,072
-6      pclk       ``scan_in[6]``   ``scan_out[6]``   1,070
+4      pclk       ``scan_in[4]``   ``scan_out[4]``   1,072
+5      pclk       ``scan_in[5]``   ``scan_out[5]``   1,073
+6      pclk       ``scan_in[6]``   ``scan_out[6]``   1,063
 7      apb_clk    ``scan_in[7]``   ``scan_out[7]``   529
 =====  =========  ===============  ================  ================
 
@@ -695,8 +696,8 @@ the fast view would get the slow clock-to-output and hide hold misses at the chi
 written from the functional constraints without ``set_driving_cell``, since the driver on the
 clock port would otherwise be counted into every arc, and the chip adds its own. The arcs carry
 no OCV derate, so the chip's derates apply to them as to any cell. The SRAMs have a typical view
-only, so every view that times through them is an estimate. ``make views`` took 2 min 18 s on
-six threads for rel-11, beside a sign-off run.
+only, so every view that times through them is an estimate. ``make views`` took 2 min 16 s on
+seven threads for rel-18.
 
 Changing the configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

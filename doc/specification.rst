@@ -8,7 +8,7 @@ with the median of its unflagged neighbours. New outliers are detected against t
 neighbourhood in every frame and become candidates, which are promoted after N frames in a row.
 
 The block is hardened flat as ``cuckoo_dpc`` on sky130 hd cells. It holds 36,397 cells after
-synthesis and about 48,000 placed at the end (47,626 in run rel-11), with nine SRAM macros, all of
+synthesis and about 48,000 placed at the end (47,530 in run rel-18), with nine SRAM macros, all of
 them shapes of the installed sky130 SRAM release. The plan's 35,000 placed cells was an estimate
 made before the first synthesis; the count above is measured with the insert buffer at 32
 entries, the bottom of its range, and with every register that has a load enable on the kit's
@@ -624,6 +624,11 @@ three rows, and two bands of standard cells run east-west between them.
   candidate table use them, through the channel above the bottom row. Six rows at the foot of
   that channel, over the table and the flag store, hold the registers that capture their port 1
   reads, each set over its pin; a soft blockage keeps other logic out of them.
+- The registers that drive the candidate table's and the static map's inputs straight (address,
+  data, chip select, write enable) stand beside those pins: below the macro for a pin on its
+  lower half, in the capture strip for one on its upper half. They would otherwise follow the
+  APB registers and the pointers that feed them into the east strip, up to 2.1 mm from the pins
+  (run rel-11), which cost the table's read arbiter its timing and the SRAM pins their slew.
 - The west-face pins of the first column (addr0, csb0, web0, clk0) need the west channel, which also
   carries the clock trunk and the nets between the bands.
 
@@ -760,9 +765,13 @@ gate cost 0.3 to 0.45 ns apiece at the slow corner and spanned the die.
   cell nearest the pin. The port 1 capture registers of the table and the flag store get taps of
   their own in the capture strip.
 - On the global routes a tap whose error changes sign between passes halves its correction.
-  As built (run rel-11), insertion is 3.178 to 3.633 ns and skew 0.455 ns on extracted wires,
-  against 3.5 ns and 0.6 ns, and two line-store macros are 0.273 and 0.201 ns off their capture
-  registers: the insertion and macro targets are missed (Status).
+  As built (run rel-18), insertion is 2.882 to 3.830 ns and skew 0.947 ns on extracted wires,
+  against 3.5 ns and 0.6 ns, and every line-store macro is within 0.2 ns of its capture
+  registers (worst 0.159 ns): the insertion and skew targets are missed (Status). The
+  balance's target is set by the taps that no chain delays, since rel-14 the confirmation
+  store's gate copies at 3.436 ns; the capture strip's tap, fed along the port 1 channel, swung
+  by up to 3.8 ns between passes on the global routes; and the routed tree came out up to
+  0.23 ns later than the pass kept.
 
 Power grid
 ~~~~~~~~~~
@@ -815,6 +824,13 @@ floorplan section as its reason; its netlist placed worse (run rel-9, setup -1.0
 global routes against -0.105 ns), and it was reverted at 949b76a. The release keeps the frozen
 RTL, and the static map's port 1 stays deselected with its clock on pclk.
 
-Release 1.0 (run rel-11) is not signed off. Open after three attempts each: setup at the slow
-corner (-0.555 ns on 7 endpoints into the merge's list_slots), 436 slew and 16 capacitance misses,
-and the clock targets above (insertion 3.633 ns, two line-store macros off by more than 0.2 ns).
+Release 1.0 (run rel-11) was not signed off: setup at the slow corner (-0.555 ns on 7
+endpoints into the merge's list_slots), 436 slew and 16 capacitance misses, and the clock
+targets above (insertion 3.633 ns, two line-store macros off by more than 0.2 ns) were open.
+
+Release 1.1 (run rel-18) meets setup and hold at every corner in both modes with the frozen RTL:
+the registers that drive the candidate table's and the static map's inputs stand at those pins
+(section Floorplan), and the ECO's repair and repeater rounds mended the rest. It is not signed
+off: sign-off ends SIGNOFF OPEN with one capacitance pin over its limit (u_bank1_m2 dout0[15],
+28.1 fF against 27.56 fF at ss), and the clock tree misses its insertion and skew targets
+(Clock tree).

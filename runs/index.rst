@@ -448,3 +448,13 @@ fast corner. A dash means the stage did not produce the figure.
      - 0 (router)
      - -
      - rel_14
+   * - rel-18 (release 1.1)
+     - b64912f (flow files of release-1.1)
+     - whole sign-off, with --record
+     - +0.234
+     - 0
+     - +0.047 (ff)
+     - 34
+     - 0 (router), 0 (DRC deck)
+     - 480,098 final
+     - rel_14

@@ -55,6 +55,13 @@ Probes
   205 to 36 pins (29 on cells, 7 SRAM pins over 1.0 ns), capacitance misses 6 to 0; setup
   +0.234 to +0.235 ns. That version joined wire points only at path ends, so nets whose wire
   branched off the middle of a segment were skipped; 8704180 joins them.
+- r4test: rel-17's final ECO database through a fourth round with the repeater code of
+  8704180, at seven threads, while rel-18 ran. The flow's timer listed 5 nets, and 6 buffers
+  went in; 27 nets were routed again and one diode round put 6 diodes on 2 nets, after which the
+  flow's antenna check found no violation (rel-17's two nets among them). Afterwards the flow's
+  timer listed no slew or capacitance miss, and setup stood at +0.241 ns. It reads 28.1 fF on
+  the net of ``u_bank1_m2`` ``dout0[15]`` too, as sign-off does for rel-17, but does not list
+  the pin, so no round buffers it.
 
 Flow changes
 ------------
@@ -205,3 +212,41 @@ functional mode at ss, +0.720 ns in shift mode; hold +0.047 ns). Failed or open:
 
 Our own checks on rel-17 as on rel-16 but the clock figures: 2.875 to 3.830 ns, skew 0.954 ns.
 Sign-off's clock figures: mean pclk arrival 3.352 ns, skew 0.917 ns, clock-pin slew 131.9 ps.
+
+Run rel-18: the release run of release 1.1
+------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` of commit b64912f from an empty build folder, seven
+threads, 13:59 to 15:47 UTC: the flow of rel-17 with make calling the fourth ECO round. Every
+stage up to the third ECO round repeated rel-17's figures; the detailed route again ended at 0
+violations after 9 iterations (28,949, 15,389, 13,403, 2,914, 389, 108, 21, 9, 9, 0). The fourth
+round, as in probe r4test: 5 nets over a limit, 6 buffers, 16 nets added by the conflict list, 27
+nets routed again to 0 violations, one diode round of 6 diodes on 2 nets, and no antenna
+violation left in the flow's check. Setup +0.241 ns after it (flow's extraction).
+
+Sign-off of rel-18: SIGNOFF OPEN, 28 checks passing, electrical open on its pending row. record
+wrote runs/signoff.csv. Figures:
+
+- setup +0.234 ns in functional mode at ss, +0.714 ns in shift mode, +3.398 ns at tt, +4.163 ns
+  at ff; hold +0.047 ns (ff, both modes);
+- electrical: one capacitance miss at ss in both modes, ``u_bank1_m2`` ``dout0[15]`` at 28.1 fF
+  against 27.56 fF; no slew miss at any corner; nothing at tt or ff;
+- antenna, routing, DRC and LVS clean; 47,530 placed cells, 480,098 um2; power 150.9 mW (97.6 mW
+  in the macros, 17.4 mW in the clock network); static IR drop 0.343% (6.17 mV) on VDD and
+  0.339% (6.10 mV) on VSS;
+- sign-off's clock figures: mean pclk arrival 3.353 ns at ss, skew 0.911 ns, clock-pin slew
+  131.9 ps at tt, port skew 0.216 ns.
+
+Our own checks on rel-18: floorplan and scan targets pass (45.1%); the scan shift passes through
+all eight chains (1,079, 1,072, 1,072, 1,072, 1,072, 1,073 and 1,063 pclk flops, 529 apb_clk
+flops); the clock check fails on insertion (2.882 to 3.830 ns) and skew (0.947 ns), with every
+line-store macro within 0.2 ns of its capture registers (worst 0.159 ns).
+
+``make views`` in rel-18's checkout wrote the twelve views in 2 min 16 s; the LEF's pins match
+the layout's. flow/liberty_ranges.py on its Liberty views: ``s_axis_*`` setup at most 2.42 ns and
+hold at most 1.74 ns at ss, ``m_axis_*`` clock to output 4.31 to 4.81 ns at the smallest load.
+The layout picture doc/layout.png is rel-18's final database.
+
+The last capacitance miss is a read pin whose net the flow's own timer reads at 28.1 fF but does
+not list as over the limit; the ECO's repeater rounds plan from that list only. Listing macro
+outputs within a margin of their limit would give that pin its buffer; it was not tried.
