@@ -458,3 +458,13 @@ fast corner. A dash means the stage did not produce the figure.
      - 0 (router), 0 (DRC deck)
      - 480,098 final
      - rel_14
+   * - rel-18-record
+     - rel-18's files, pending rows of the release commit
+     - sign-off only, on rel-18's files
+     - +0.234
+     - 0
+     - +0.047 (ff)
+     - -
+     - 0 (router), 0 (DRC deck)
+     - 480,098 final
+     - rel_14

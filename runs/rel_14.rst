@@ -250,3 +250,7 @@ The layout picture doc/layout.png is rel-18's final database.
 The last capacitance miss is a read pin whose net the flow's own timer reads at 28.1 fF but does
 not list as over the limit; the ECO's repeater rounds plan from that list only. Listing macro
 outputs within a margin of their limit would give that pin its buffer; it was not tried.
+
+rel-18-record: ``signoff run`` (no --record, six threads) on rel-18's files with the pending rows
+of the release commit and rel-18's runs/signoff.csv: SIGNOFF OPEN, 29 checks passing (record
+among them), electrical open on its row.

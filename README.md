@@ -36,6 +36,8 @@ clock check misses its insertion and skew targets (signoff/pending, check_clock_
   two ECO rounds put repeaters on the routes of the nets still over a limit (runs/rel_14.rst).
 - runs/rel_14.rst holds the runs after release 1.0: what rel-11 left, the probes, rel-14 to
   rel-18. runs/rel_8.rst holds the runs up to release 1.0. runs/signoff.csv is rel-18's record.
+- `rel-18-record` is `signoff run` on rel-18's files with the release commit's pending rows: it
+  ended SIGNOFF OPEN, with 29 checks passing and electrical open on its row.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
