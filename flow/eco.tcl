@@ -3,6 +3,9 @@
 # reroute moves wires again (rel-8a: -0.035 ns estimated after the repair, -0.406 ns
 # once rerouted), which the second round repairs. The third and fourth put repeaters
 # on the routes of the nets that are still over a slew or capacitance limit.
+# The share of a macro output's capacitance limit that the repeater rounds keep free
+# (see MACRO OUTPUT MARGIN below).
+set ::macro_cap_margin 0.10
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 if {$::env(ECO_STEP) eq "reroute"} {
   set input_db $::env(BACKEND_DIR)/5_3_eco_placed.odb
@@ -115,6 +118,53 @@ if {$step eq "repair"} {
     # repeaters on their routes, planned by flow/eco_repeaters.py from the timer's list
     # of violators on the extracted parasitics; no resizer runs in this round.
     report_check_types -max_slew -max_capacitance -violators -corner slow > $spef_dir/violations.rpt
+    # MACRO OUTPUT MARGIN: the timer's list of violators counts a capacitance slack
+    # within 1 fF of zero as met. On rel-18's final database it left out
+    # u_bank1_m2 dout0[15] at 28.10 fF against the SRAM view's 27.56 fF (slack
+    # -0.54 fF), which its report of the worst pin marks VIOLATED and sign-off failed;
+    # that net's wire had grown from 23.78 to 24.67 fF between the routed extraction
+    # and the last reroute. So every macro output whose load exceeds its view's limit
+    # less MACRO_CAP_MARGIN is listed too, and gets an isolation buffer at its pin.
+    set macro_cap_limits {}
+    dict for {macro view} [dict get $macro_libs slow] {
+      set handle [open $view]
+      set text [read $handle]
+      close $handle
+      foreach {- limit} [regexp -all -inline -line {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)\s*;} $text] {
+        if {![dict exists $macro_cap_limits $macro] || $limit < [dict get $macro_cap_limits $macro]} {
+          dict set macro_cap_limits $macro $limit
+        }
+      }
+    }
+    set margin_limit_scale [expr {1.0 - $::macro_cap_margin}]
+    set scene [sta::find_scene slow]
+    set handle [open $spef_dir/violations.rpt a]
+    puts $handle "\nmax capacitance (macro outputs above [format %.0f [expr {100 * $margin_limit_scale}]]% of the view's limit)\n"
+    set listed 0
+    foreach inst [$block getInsts] {
+      set macro [[$inst getMaster] getName]
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {![dict exists $macro_cap_limits $macro]} {
+        error "ECO: no output capacitance limit in the slow view of $macro"
+      }
+      set limit [expr {$margin_limit_scale * [dict get $macro_cap_limits $macro]}]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+        set net [get_nets -of_objects [sta::find_pin $pin_name]]
+        set load [expr {1e12 * [$net capacitance $scene max]}]
+        if {$load > $limit} {
+          puts $handle [format "%-40s %.5f %.5f %.5f (VIOLATED)" $pin_name $limit $load [expr {$limit - $load}]]
+          incr listed
+        }
+      }
+    }
+    close $handle
+    puts "ECO $listed macro outputs above [format %.0f [expr {100 * $margin_limit_scale}]]% of their capacitance limit"
     exec openroad -no_init -no_splash -exit -python flow/eco_repeaters.py $input_db \
       $spef_dir/violations.rpt $spef_dir/repeaters.txt >@ stdout 2>@ stderr
     set handle [open $spef_dir/repeaters.txt]
