@@ -69,7 +69,8 @@
       "+test=reset_sweep",
       "+test=frame_end",
       "+test=gap",
-      "+test=insert"
+      "+test=insert",
+      "+test=idle_frame_end"
     ]
   },
   "spec": "doc/specification.rst",

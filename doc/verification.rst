@@ -11,36 +11,41 @@ the bench with Verilator and runs it, and draws the mutants and measures coverag
 Runs
 ----
 
-=============  ===============================================================================
-Run            What it covers
-=============  ===============================================================================
-workload       five frames of six full 4,096-pixel rows at a 1,080-cycle line, N = 2, a static
-               map of 50 words, random and clustered defects, promotions and drops; prints the
-               throughput and latency figures
-limits_map     512 map words, bursts at 8 + k including the 4, 4, 3 case, one beyond and well
-               beyond, 3x3 and corner 2x2 static blocks, an unlisted hot 3x3 block
-limits_table   candidate table full with the room rule, the confirmed list at 8 + floor(k/2),
-               one beyond and well beyond, a promoted candidate under its own flag
-insert         insert buffer full and its drain in horizontal blanking, the buffer one place
-               short of a beat after a beat of three (four free counts), and the last three
-               frames with ``test_mode`` high and ``scan_en`` low
-borders        1-beat and 2-beat lines, a 1-row frame, corners, hot pairs at the top row
-config         configuration before frame 0, refused map load, stale words beyond MAP_COUNT,
-               loads at and away from the frame boundary, short and long frames
-resets         each reset alone and both in mid-traffic, accesses in the first cycle after
-               release, pclk resets during map reads, the last row and the refill
-reset_sweep    26 offsets of each reset and both across a map-load transfer, and a pclk reset
-               0 to 75 ns after the first of two back-to-back MAP_DATA writes
-frame_end      configuration writes and APB resets swept around frame ends, then starts of frame
-               inside the frame-end step (5 and 45 cycles after the last virtual beat, in the
-               last refill cycle of a timed-out step and in the first cycle after it), a lost
-               acknowledge, a skipped copy and a late acknowledge after the time-out
-gap            TVALID gaps of 5, 1 and 3 cycles
-=============  ===============================================================================
+================  ============================================================================
+Run               What it covers
+================  ============================================================================
+workload          five frames of six full 4,096-pixel rows at a 1,080-cycle line, N = 2, a static
+                  map of 50 words, random and clustered defects, promotions and drops; prints the
+                  throughput and latency figures
+limits_map        512 map words, bursts at 8 + k including the 4, 4, 3 case, one beyond and well
+                  beyond, 3x3 and corner 2x2 static blocks, an unlisted hot 3x3 block
+limits_table      candidate table full with the room rule, the confirmed list at 8 + floor(k/2),
+                  one beyond and well beyond, a promoted candidate under its own flag
+insert            insert buffer full and its drain in horizontal blanking, the buffer one place
+                  short of a beat after a beat of three (four free counts), and the last three
+                  frames with ``test_mode`` high and ``scan_en`` low
+borders           1-beat and 2-beat lines, a 1-row frame, corners, hot pairs at the top row
+config            configuration before frame 0, refused map load, stale words beyond MAP_COUNT,
+                  loads at and away from the frame boundary, short and long frames
+resets            each reset alone and both in mid-traffic, accesses in the first cycle after
+                  release, pclk resets during map reads, the last row and the refill
+reset_sweep       26 offsets of each reset and both across a map-load transfer, and a pclk reset
+                  0 to 75 ns after the first of two back-to-back MAP_DATA writes
+frame_end         configuration writes and APB resets swept around frame ends, then starts of frame
+                  inside the frame-end step (5 and 45 cycles after the last virtual beat, in the
+                  last refill cycle of a timed-out step and in the first cycle after it), a lost
+                  acknowledge, a skipped copy and a late acknowledge after the time-out
+gap               TVALID gaps of 5, 1 and 3 cycles
+idle_frame_end    before the first start of frame, an idle transfer stretched to its time-out by an
+                  APB reset, with a frame of two 1-beat rows at an 8-cycle line that ends inside it,
+                  and after a pclk reset one that a start of frame cuts short inside it; then frames
+                  on the kept and on the rewritten configuration
+================  ============================================================================
 
-The ten runs simulate in 6.6 s together (run ``measure`` below). The four-state reset check
-(``tests/fourstate/run.sh``, Icarus) holds every control output known after reset; it was seen
-to fail on a copy of the RTL with the reset of ``m_axis_tvalid`` removed.
+The eleven runs simulate in 6.6 s together (run ``idle1`` below), of which idle_frame_end takes
+0.03 s for 5,245 pclk cycles. The four-state reset check (``tests/fourstate/run.sh``, Icarus) holds
+every control output known after reset; it was seen to fail on a copy of the RTL with the reset of
+``m_axis_tvalid`` removed.
 
 Figures
 -------
@@ -51,24 +56,29 @@ failing check of the frame_end run (the FRAME_COUNT check after the blanking fra
 misses) switched off, since a failing run stops the mutant and coverage checks. Run ``baseline``
 is the same command before the tests of this round.
 
-================================  ==========  ===============  ===============  ===============
-Figure                            Bar         baseline         measure          fix1
-================================  ==========  ===============  ===============  ===============
-Pixels per clock                  at least 4  4.0000           4.0000           4.0000
-Latency beyond one line period    16          16               16               16
-Mutants, all modules              26 of 30    26 of 30         28 of 30         28 of 30
-Mutants, control logic            14 of 20    17 of 20         18 of 20         18 of 20
-Line coverage                     90%         98.9%            99.3%            99.3%
-Branch coverage                   90%         98.2%            98.4%            98.4%
-Simulation of the ten runs                    6.5 s            6.6 s
-Wall time of the group, 4 jobs                7 min 5 s        6 min 54 s       7 min 7 s
-================================  ==========  ===============  ===============  ===============
+================================  ==========  ===========  ===========  ===========  ===========
+Figure                            Bar         baseline     measure      fix1         idle1
+================================  ==========  ===========  ===========  ===========  ===========
+Pixels per clock                  at least 4  4.0000       4.0000       4.0000       4.0000
+Latency beyond one line period    16          16           16           16           16
+Mutants, all modules              26 of 30    26 of 30     28 of 30     28 of 30     28 of 30
+Mutants, control logic            14 of 20    17 of 20     18 of 20     18 of 20     18 of 20
+Line coverage                     90%         98.9%        99.3%        99.3%        99.7%
+Branch coverage                   90%         98.2%        98.4%        98.4%        98.9%
+Simulation of all runs                        6.5 s        6.6 s                     6.6 s
+Wall time of the group                        7 min 5 s    6 min 54 s   7 min 7 s    11 min 37 s
+================================  ==========  ===========  ===========  ===========  ===========
 
 Run ``fix1`` is the same command on the RTL with the fix described under Known misses and every
-check switched on.
+check switched on. Run ``idle1`` is the same command with 3 jobs in place of 4, with the
+idle_frame_end run added, on a machine shared with other work (load average about 15). It ended
+SIGNOFF PARTIAL with lock, design, bench, coverage and mutants passing, and the same four
+survivors as run ``fix1``. Runs ``baseline``, ``measure`` and ``fix1`` had ten bench runs and 4
+jobs.
 
 Most of the wall time is the Verilator build of the bench and of the mutated design. The bench
-check took 263 s and 318 s, the mutant check 424 s and 413 s, in the two runs.
+check took 263 s and 318 s, the mutant check 424 s and 413 s, in the two runs. In run ``idle1`` the
+bench check took 552 s, coverage 553 s and mutants 696 s, which run side by side.
 
 Proofs
 ------
@@ -191,17 +201,11 @@ cycles, and the start of frame in the last refill cycle catches it. The configur
 1 takes the shadow's height at every count capture, which shows only when the shadow holds a copy
 that was never loaded, and the frame after two steps that kept the configuration catches it.
 
-Uncovered code, not excluded (run ``fix1``):
+Uncovered code, not excluded (run ``idle1``):
 
 - the ``default`` branches of the frame-end state machine and of the register write decode, which
   no input reaches, and the APB respond state without PSEL and PENABLE, which an APB3 master never
   produces;
-- a frame end or a short start of frame latched during an idle transfer (``rtl/dpc_frame.sv``,
-  lines 201 and 204). An idle transfer lasts at most 102 cycles, including a time-out stretched by
-  an APB reset, and it runs only before the first start of frame after ``prst_n``, when the line
-  period is 1,080 or is measured from the frame itself. The shortest frame that starts in the
-  transfer and ends before it, two 1-beat rows 57 cycles apart, needs 116 cycles, so only traffic
-  that breaks the blanking rules reaches these lines. No test was written for it;
 - a transfer that finds the previous acknowledge still high (``rtl/dpc_frame.sv``, line 275). An
   acknowledge falls within about eight pclk cycles of its request, and the next transfer starts
   at least a frame later, or after a pclk reset of at least 100 ns, which the acknowledge does not
@@ -211,3 +215,46 @@ Uncovered code, not excluded (run ``fix1``):
 The pclk reset between two back-to-back map writes (``rtl/dpc_regs.sv``, line 212) is now reached
 by the reset_sweep run. A start of frame after the last virtual beat and before the frame-end step
 completes is tested in the frame_end run.
+
+Frame ends during an idle transfer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``dpc_frame`` holds a frame end or a short start of frame that arrives during an idle transfer
+until the transfer ends (``rtl/dpc_frame.sv``, lines 202 and 205). An idle transfer lasts at most
+102 cycles, including a time-out stretched by an APB reset, and it runs only before the first start
+of frame after ``prst_n``. The shortest legal frame that starts in the transfer and ends in it, two
+1-beat rows 57 cycles apart, needs 116 cycles, so only traffic that breaks the blanking rules
+reaches these lines. Run ``fix1`` left both uncovered.
+
+The idle_frame_end run breaks the rules on purpose. It starts an APB reset three cycles into an
+idle transfer, which keeps the acknowledge away until the time-out, and drives two 1-beat rows at
+an 8-cycle line from cycle 20 of the transfer. After a pclk reset it does the same with a start of
+frame that cuts the frame short 12 cycles after its first beat. The APB reset lasts 197 cycles. The
+run checks these points.
+
+- The step is not lost. FRAME_COUNT reads 1 once the APB reset has ended, with the frame's counts,
+  LINE_PERIOD of 8 and CANDIDATES of 1.
+- The step finds the APB side in reset and skips its transfer. The APB registers read their reset
+  values, STATUS.MAP_IN_USE stays set, and the next frame runs on exactly the configuration in use
+  before, with the candidate that the swap confirmed corrected.
+- The frame after that runs on the configuration written after the APB reset, and every frame
+  matches the reference model.
+
+The step waits for the transfer's time-out. The Cuckoo-DPC specification says that a normal step
+starts when the last virtual beat leaves the input register, and a short step 24 cycles after the
+start of frame, and does not cover a step that meets an idle transfer. A copy of the bench with a
+probe on the state of ``dpc_frame`` showed the normal step starting 27 cycles and the short step 32
+cycles later than they would have outside a transfer. The counts show it. An extra row 70 cycles
+into the transfer counts in the frame that ended there, and a gap 73 cycles into it in the frame
+that was cut short. A step started at once would have captured the counts about 59 cycles into the
+transfer, before either, and the steps that waited captured them 86 and 91 cycles into it. No
+traffic within the blanking rules can tell the two apart.
+
+The run relies on the phase of the idle transfers, which start two cycles after ``prst_n`` is
+released and then every 256 cycles. The specification gives the period, not the phase. With the
+phase set to 60 in a copy of the bench the transfers are not stretched, the steps run at once, and
+the run fails on the marked counts. It also fails on two copies of the RTL, each with one latch
+disabled. Without the frame-end latch FRAME_COUNT stays 0 and the frame's counts move into the next
+frame, and without the short-frame latch the cut frame has no step of its own. The coverage data of
+run ``idle1`` for this run alone, annotated with ``verilator_coverage``, counts each latch once,
+and the data of the other ten runs count neither.

@@ -121,11 +121,14 @@ module cuckoo_dpc_tb;
   longint prst_cycles[$];
   int apb_reset_events = 0;
   longint apb_reset_cycles[$];
+  longint prst_release_cycle = 0;
 
   always @(negedge prst_n) begin
     prst_events++;
     prst_cycles.push_back(cycle);
   end
+
+  always @(posedge prst_n) prst_release_cycle = cycle;
 
   // REGISTER AND MAP MODEL
   int reg_ctrl = 0;
@@ -314,6 +317,7 @@ module cuckoo_dpc_tb;
     int row_shift[int];   // cycles added to a row's start
     bit keep_config;      // the step before this frame kept the configuration in use
     int short_counted;    // SHORT_FRAMES counted here for a start of frame inside a frame-end step
+    int framing_moved;    // FRAMING_ERRORS that a late frame-end step moves into this frame's counts
     string label;
     function new();
       frame = new();
@@ -670,6 +674,7 @@ module cuckoo_dpc_tb;
         int mismatches = 0;
         res = states[k].predict(tf.frame, candidates[c]);
         res.counts[SHORT_FRAMES] += tf.short_counted;
+        res.counts[FRAMING_ERRORS] += tf.framing_moved;
         if (first == null) first = res;
         mismatches = compare_beats(res, tf, 0);
         if (available) mismatches += compare_counts(res, got, tf, 0);
@@ -888,6 +893,7 @@ module cuckoo_dpc_tb;
       "frame_end": test_frame_end();
       "gap": test_gap();
       "insert": test_insert();
+      "idle_frame_end": test_idle_frame_end();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     wait_checker();

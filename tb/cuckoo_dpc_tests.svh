@@ -1112,6 +1112,131 @@ task automatic frame_end_in_blanking(ref longint start);
   end
 endtask
 
+// FRAME ENDS INSIDE AN IDLE TRANSFER
+// Until the first start of frame after prst_n, an idle transfer starts IDLE_PHASE cycles after the release
+// and every 256 cycles after that. An APB reset from its third cycle, after the request is raised and before
+// the APB side can copy the registers, keeps the acknowledge away, so the transfer runs to its time-out,
+// 64 cycles after it started.
+localparam int IDLE_PHASE = 2;
+
+function automatic longint idle_transfer_after(longint earliest);
+  longint transfer = prst_release_cycle + IDLE_PHASE;
+  while (transfer < earliest) transfer += 256;
+  return transfer;
+endfunction
+
+task automatic write_idle_config(int threshold);
+  write_ok(REG_FRAME_HEIGHT, 2);
+  write_ok(REG_THRESH, (threshold << 16) | threshold);
+  write_ok(REG_CONFIRM_N, 1);
+  write_ok(REG_MAP_COUNT, 2);
+  write_ok(REG_CTRL, CTRL_ALL);
+endtask
+
+// The APB reset lasts until the frame-end step that follows the transfer has skipped its own transfer.
+// A threshold of 0 or more writes the configuration again once it ends.
+task automatic stretch_idle_transfer(longint transfer, int threshold);
+  fork
+    begin
+      while (cycle < transfer + 3) @(negedge pclk);
+      apb_rst_n = 0;
+      while (cycle < transfer + 200) @(negedge pclk);
+      apb_rst_n = 1;
+      if (threshold >= 0) write_idle_config(threshold);
+    end
+  join_none
+endtask
+
+task automatic expect_frame_count(int expected, string what);
+  logic [31:0] data;
+  bit slverr;
+  bit aborted;
+  longint deadline = cycle + 400;
+  do begin
+    read_reg(REG_FRAME_COUNT, data, slverr, aborted);
+    if (!aborted && !slverr && data[15:0] == expected) return;
+  end while (cycle < deadline);
+  error($sformatf("%s: FRAME_COUNT %0d, expected %0d", what, data[15:0], expected));
+endtask
+
+// Two rows with the static-map pixels (0, 2) and (1, 20) and a hot pixel at (1, 1)
+function automatic tb_frame idle_frame(int beats, int hot);
+  tb_frame tf = new_frame(2, beats);
+  set_pixel(tf, 0, 2, 3000);
+  set_pixel(tf, 1, 1, hot);
+  set_pixel(tf, 1, 20, 300);
+  return tf;
+endfunction
+
+// Frames of two 1-beat rows at an 8-cycle line start 20 cycles into a stretched idle transfer, which breaks
+// both blanking rules. A frame end or a short start of frame in the transfer waits for its time-out, and
+// the step then finds the APB side still in reset and keeps the configuration. An extra row 70 cycles into
+// the transfer, or a gap 73 cycles into it, comes after the count capture of a step started at once and
+// before that of a step that waited, so the counts show the wait.
+task automatic test_idle_frame_end();
+  int words[$];
+  longint transfer;
+  longint start;
+  tb_frame tf;
+
+  words.push_back(map_entry(0, 2));
+  words.push_back(map_entry(1, 20));
+  load_map(0, words);
+  write_idle_config(128);
+
+  // whole frame inside the transfer
+  transfer = idle_transfer_after(cycle + 1100);
+  stretch_idle_transfer(transfer, -1);
+  start = transfer + 20;
+  tf = idle_frame(1, 2600);
+  tf.frame.rows.push_back(new_frame(1, 1).frame.rows[0]);
+  tf.row_shift[2] = 34;
+  run_frame(tf, start, 8, "whole frame inside an idle transfer");
+  read_expect(REG_CTRL, 0, "CTRL after the APB reset");
+  read_expect(REG_THRESH, 'h0080_0080, "THRESH after the APB reset");
+  read_expect(REG_CONFIRM_N, 3, "CONFIRM_N after the APB reset");
+  read_expect(REG_FRAME_HEIGHT, 'hc00, "FRAME_HEIGHT after the APB reset");
+  read_expect(REG_MAP_COUNT, 0, "MAP_COUNT after the APB reset");
+  read_expect(REG_STATUS, 1, "STATUS after the APB reset, map in use kept");
+  expect_frame_count(1, "frame end inside an idle transfer");
+  read_expect(REG_LINE_PERIOD, 8, "LINE_PERIOD of the frame inside the transfer");
+  read_expect(REG_CANDIDATES, 1, "CANDIDATES after the frame inside the transfer");
+  read_expect(REG_COUNTS + 4 * EXTRA_ROWS, 1, "EXTRA_ROWS before the step that waited for the time-out");
+  write_idle_config(1000);
+
+  // candidate (1, 1) confirmed, configuration kept
+  start = next_start(8);
+  tf = idle_frame(8, 2400);
+  tf.keep_config = 1;
+  run_frame(tf, start, 80, "after the frame inside the transfer");
+  start = next_start(80);
+  tf = idle_frame(8, 2400);
+  run_frame(tf, start, 80, "configuration written after the APB reset");
+  wait_checker();
+  expect_frame_count(states[0].frame_count, "after the frame inside the transfer");
+
+  // frame cut short inside the transfer
+  pclk_reset_pulse(100.0);
+  @(negedge pclk);
+  transfer = idle_transfer_after(cycle + 1100);
+  stretch_idle_transfer(transfer, 128);
+  start = transfer + 20;
+  tf = idle_frame(1, 2600);
+  tf.frame.cut_cycle = start + 12;
+  tf.framing_moved = 1;
+  run_frame(tf, start, 8, "frame cut short inside an idle transfer");
+  start = tf.frame.cut_cycle;
+  tf = idle_frame(64, 2600);
+  tf.keep_config = 1;
+  tf.framing_moved = -1;
+  run_frame(tf, start, 200, "start of frame inside an idle transfer", 0, 40, 2);
+  start = next_start(200);
+  tf = idle_frame(8, 2600);
+  run_frame(tf, start, 80, "after the start of frame inside the transfer");
+  wait_checker();
+  expect_frame_count(states[0].frame_count, "after the start of frame inside the transfer");
+endtask
+
 // TVALID GAPS INSIDE A LINE
 task automatic test_gap();
   int height = 5;
