@@ -528,6 +528,11 @@ We require 1,024 pclk cycles between the last configuration write and the first 
 That leaves almost three times the need, and the idle transfers that the start of frame can meet
 then carry an unchanged configuration.
 
+Traffic that breaks the blanking rules can end a frame, or cut it short with a start of frame,
+while an idle transfer runs. The frame end is then held, and its frame-end step starts in the
+cycle after the transfer ends, time-out included. The step follows the rules above, so it skips
+its own transfer while the APB side is in reset.
+
 Port budgets
 ~~~~~~~~~~~~
 

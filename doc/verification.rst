@@ -240,9 +240,8 @@ run checks these points.
 - The frame after that runs on the configuration written after the APB reset, and every frame
   matches the reference model.
 
-The step waits for the transfer's time-out. The Cuckoo-DPC specification says that a normal step
-starts when the last virtual beat leaves the input register, and a short step 24 cycles after the
-start of frame, and does not cover a step that meets an idle transfer. A copy of the bench with a
+The step waits for the transfer's time-out, as the specification's rule for frames that end
+during an idle transfer requires (Configuration before the first frame). A copy of the bench with a
 probe on the state of ``dpc_frame`` showed the normal step starting 27 cycles and the short step 32
 cycles later than they would have outside a transfer. The counts show it. An extra row 70 cycles
 into the transfer counts in the frame that ended there, and a gap 73 cycles into it in the frame
@@ -258,3 +257,8 @@ disabled. Without the frame-end latch FRAME_COUNT stays 0 and the frame's counts
 frame, and without the short-frame latch the cut frame has no step of its own. The coverage data of
 run ``idle1`` for this run alone, annotated with ``verilator_coverage``, counts each latch once,
 and the data of the other ten runs count neither.
+
+Not tested: a frame end and a short start of frame held in the same transfer. Reading
+``dpc_frame``, the step taken for the frame end also clears the held short frame, so that frame
+gets no step of its own. It needs traffic that breaks the blanking rules twice within about 100
+cycles.
