@@ -529,8 +529,8 @@ That leaves almost three times the need, and the idle transfers that the start o
 then carry an unchanged configuration.
 
 Traffic that breaks the blanking rules can end a frame, or cut it short with a start of frame,
-while an idle transfer runs. The frame end is then held, and its frame-end step starts in the
-cycle after the transfer ends, time-out included. The step follows the rules above, so it skips
+while an idle transfer runs. The frame end is then held, and its frame-end step starts once the
+transfer has ended, time-out included. The step follows the rules above, so it skips
 its own transfer while the APB side is in reset.
 
 Port budgets
