@@ -68,8 +68,8 @@ $(BE)/5_2_route.odb: $(BE)/route.stamp
 # A repair round on the extracted routed database; it reroutes only what it changed.
 # Extraction, repair and reroute run in sessions of their own (flow/eco.tcl); between
 # the last two, flow/eco_conflicts.py lists the nets whose wires lie under moved cells.
-# A second round repairs and reroutes the first round's result. Each of the two first
-# balances pclk again on the extraction (flow/clock_eco.tcl). A third stopped in its
+# A second round repairs and reroutes the first round's result. The first balances
+# pclk again on the extraction (flow/clock_eco.tcl). A third stopped in its
 # repair on rel-8d (RSZ-0074: a net's global route reached 1 of its 10 pins), and the
 # second had not gained there (-0.436 ns after the first round, -0.441 ns after it).
 # The third and fourth rounds run no resizer: they put repeaters on the routes of the

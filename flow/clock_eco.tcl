@@ -2,10 +2,12 @@
 # The tree step balances pclk on global-route estimates. Routed and extracted, the
 # tree of rel-18 spread from 2.88 to 3.84 ns: the capture strip's tap came out
 # 0.22 ns earlier than its kept pass and the late lane gates up to 0.23 ns later.
-# The first two ECO rounds measure every tap again on the extracted parasitics and
-# rebuild the chains of the taps that are off the target by more than the
-# tolerance, ahead of the round's timing repair, which then repairs the setup and
-# hold paths that the moved clocks change.
+# The first ECO round measures every tap again on the extracted parasitics and
+# rebuilds the chains of the taps that are off the target by more than the
+# tolerance, ahead of its timing repair. The second round then repairs setup and
+# hold on the routed chains. A second balance pass there (rel-20) left the hold
+# repair estimates for the new chain nets, and hold fell from +0.053 ns estimated
+# to +0.018 ns once rerouted, on a removal check into the capture strip's tap.
 set db [ord::get_db]
 set balance_report [open $reports/clock_eco_$eco_round.rpt w]
 source flow/clock_procs.tcl
