@@ -254,8 +254,12 @@ open, signoff/pending holds its row and best figure.
      - runs/rel_5.rst, runs/rel_6.rst, runs/rel_8.rst, runs/rel_14.rst; signoff/pending
    * - C8
      - Surviving mutants and three untested races.
-     - fixed in part
+     - fixed but for one mutant allowed by the interface
      - Three survivors proved equivalent (tests/formal, in CI), one allowed by the interface;
-       races (a) and (b) and the blanking case have directed tests; race (c) is argued
-       unreachable under the blanking rules and has no test.
-     - bench runs reset_sweep, frame_end and insert; tests/formal; Verification, Known misses
+       races (a) and (b) and the blanking case have directed tests. Race (c) is reachable only
+       by traffic that breaks the blanking rules; the idle_frame_end run drives such traffic,
+       reaches both latches of the frame sequencer and checks the rule that the specification
+       now gives for it. A frame end and a short start of frame held in one transfer are not
+       tested.
+     - bench runs reset_sweep, frame_end, insert and idle_frame_end (run idle1); tests/formal;
+       Verification, Known misses
