@@ -1,9 +1,8 @@
 # Rounds (ECO_ROUND): the first repairs the routed database, the second the first
 # round's result, with the parasitics that the first round extracted at its end. A
 # reroute moves wires again (rel-8a: -0.035 ns estimated after the repair, -0.406 ns
-# once rerouted), which the second round repairs. The first balances pclk again on
-# the extraction (flow/clock_eco.tcl). The third and fourth put repeaters on the
-# routes of the nets that are still over a slew or capacitance limit.
+# once rerouted), which the second round repairs. The third and fourth put repeaters
+# on the routes of the nets that are still over a slew or capacitance limit.
 # The share of a macro output's capacitance limit that the repeater rounds keep free
 # (see MACRO OUTPUT MARGIN below).
 set ::macro_cap_margin 0.10
@@ -211,9 +210,6 @@ if {$step eq "repair"} {
     global_connect
     puts "ECO $count repeaters and isolation buffers from the plan"
   } elseif {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
-    if {$eco_round == 1} {
-      source flow/clock_eco.tcl
-    }
     repair_design
     # Margins: a reroute took 0.37 to 0.54 ns of setup (rel-8a, rel-8d's first round),
     # and rel-8a's sign-off missed hold by 1.3 ps at ff on an input after a margin of
