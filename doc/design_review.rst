@@ -223,15 +223,21 @@ open, signoff/pending holds its row and best figure.
        ns (rel-11: 3.325 ns); the strip's own tap (tap18), fed along the crowded port 1 channel,
        swung between 2.29 and 6.09 ns from pass to pass on the global routes, and the routed tree
        came out up to 0.23 ns later than the pass kept. The non-default rule was tried and
-       dropped (the global router stripped it).
+       dropped (the global router stripped it). rel-19 as rel-18 (2.880 to 3.830 ns, 0.950 ns).
+       On the routed wires the latest taps without a chain sit at about 3.6 ns behind four
+       clkinv_16 trunk stages, so chains alone cannot meet 3.5 ns. A balance pass on the
+       routed wires in the ECO met the skew (rel-20: 3.433 to 3.759 ns, 0.326 ns, two macros
+       0.212 and 0.202 ns off; rel-21, first round only: 3.398 to 3.787 ns, 0.390 ns, macros
+       within 0.125 ns), but the repeater rounds of both runs then left an antenna net and a
+       slew pin at repeater inputs, so the release does not carry it.
      - tests/clock/check_clock_tree.tcl on runs rel-4, rel-5, rel-6b, rel-8a, rel-11, rel-14,
-       rel-18 (runs/clock_routed.rst, runs/rel_6.rst, runs/rel_8.rst, runs/rel_14.rst);
-       signoff/pending
+       rel-18 to rel-21 (runs/clock_routed.rst, runs/rel_6.rst, runs/rel_8.rst,
+       runs/rel_14.rst, runs/rel_19.rst); signoff/pending
    * - C6
      - Setup and hold at ss after C1 to C5.
      - fixed
-     - Met at ss, tt and ff in both modes on rel-14, rel-16, rel-17 and rel-18 (rel-18: setup
-       +0.234 ns in functional mode at ss, hold +0.047 ns). rel-6b's misses went with the
+     - Met at ss, tt and ff in both modes on rel-14 and rel-16 to rel-21 (rel-19, the release
+       run: setup +0.243 ns in functional mode at ss, hold +0.047 ns). rel-6b's misses went with the
        port 1 capture strip and det_valid's place; rel-11's last misses (-0.555 ns into the
        merge's list_slots) ran round the table's read arbiter, whose registers stood in the east
        strip with the table's and the static map's launch registers. Those registers now stand
@@ -239,11 +245,15 @@ open, signoff/pending holds its row and best figure.
        estimates what it changes from placement instead of the wire-load model, so a rerouted
        round keeps its gain (rel-14: -0.185, +0.015, +0.234 ns). No register was added.
      - runs rel-6b, rel-8a, rel-8d, rel-11 (runs/rel_8.rst); probes eco-est, grt-ra10,
-       grt-ra30; runs rel-14, rel-16, rel-18 (runs/rel_14.rst)
+       grt-ra30; runs rel-14, rel-16, rel-18 (runs/rel_14.rst); rel-19 (runs/rel_19.rst)
    * - C7
      - Antenna, electrical, DRC and LVS shorts followed the unfinished route.
-     - fixed but for one capacitance pin
-     - On rel-18: DRC clean, LVS clean, no antenna net, no slew miss at any corner, and one capacitance miss at ss: u_bank1_m2 dout0[15] at 28.1 fF against 27.56 fF, which the flow's timer reads but does not list. Fixes along the way: the ECO writes
+     - fixed
+     - On rel-19: DRC clean, LVS clean, no antenna net, no slew or capacitance miss at any
+       corner. rel-18's last miss (u_bank1_m2 dout0[15], 28.1 fF against 27.56 fF) was left out
+       of the flow's list of violators, which does not count a capacitance miss under 1 fF;
+       the repeater rounds now also buffer every macro output loaded above 90% of its limit.
+       Fixes along the way: the ECO writes
        its database before extracting (m3.6), stripes of one row merge and leave two sites
        (nwell.2a), the ECO extracts in a session of its own (DRT-1010), its own diode rounds
        replace repair_antennas and size each pin's diodes from its ratio, the repair's new nets
@@ -251,7 +261,8 @@ open, signoff/pending holds its row and best figure.
        can buffer, and two rounds put repeaters on the routes that the resizer judged by their
        Steiner trees (rel-14: 205 slew and 6 capacitance misses; rel-17, one such round: 19
        and 1).
-     - runs/rel_5.rst, runs/rel_6.rst, runs/rel_8.rst, runs/rel_14.rst; signoff/pending
+     - runs/rel_5.rst, runs/rel_6.rst, runs/rel_8.rst, runs/rel_14.rst, runs/rel_19.rst
+       (probes capprobe and captest, rel-19i, rel-19, rel-19-record)
    * - C8
      - Surviving mutants and three untested races.
      - fixed but for one mutant allowed by the interface

@@ -468,3 +468,73 @@ fast corner. A dash means the stage did not produce the figure.
      - 0 (router), 0 (DRC deck)
      - 480,098 final
      - rel_14
+   * - capprobe, captest (probes)
+     - rel-18's final ECO database; e3959fc's repeater round
+     - timer reports; one repair round
+     - +0.241 (captest, estimated)
+     - 0
+     - +0.061
+     - -
+     - -
+     - -
+     - rel_19
+   * - rel-19i
+     - e3959fc, from rel-18's routed database
+     - whole sign-off, with --record
+     - +0.243
+     - 0
+     - +0.047 (ff)
+     - 34
+     - 0 (router), 0 (DRC deck)
+     - 479,938 final
+     - rel_19
+   * - rel-19 (release 1.2)
+     - e3959fc (flow files of release-1.2)
+     - whole sign-off, with --record
+     - +0.243
+     - 0
+     - +0.047 (ff)
+     - 34
+     - 0 (router), 0 (DRC deck)
+     - 479,938 final
+     - rel_19
+   * - rel-19-record
+     - rel-19's files, configuration of 45a94a9
+     - sign-off only, with --record
+     - +0.243
+     - 0
+     - +0.047 (ff)
+     - -
+     - 0 (router), 0 (DRC deck)
+     - 479,938 final
+     - rel_19
+   * - clktest (probe)
+     - rel-18's routed database; 076b4f0's first ECO round
+     - one ECO round with its reroute
+     - +0.277
+     - 0
+     - +0.036
+     - -
+     - 0 (router)
+     - -
+     - rel_19
+   * - rel-20
+     - 076b4f0
+     - whole sign-off, with --record
+     - +0.165
+     - 0
+     - +0.015 (ff)
+     - 34
+     - 0 (router), 0 (DRC deck)
+     - 480,690 final
+     - rel_19
+   * - rel-21
+     - b118aff (flow files of 86a3c8d)
+     - whole sign-off, with --record
+     - +0.307
+     - 0
+     - +0.046 (ff)
+     - 34
+     - 0 (router), 0 (DRC deck)
+     - 480,447 final
+     - rel_19
