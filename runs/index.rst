@@ -538,3 +538,13 @@ fast corner. A dash means the stage did not produce the figure.
      - 0 (router), 0 (DRC deck)
      - 480,447 final
      - rel_19
+   * - rel-19-final
+     - rel-19's files, configuration of 8346a1f
+     - sign-off only, with --record
+     - +0.243
+     - 0
+     - +0.047 (ff)
+     - -
+     - 0 (router), 0 (DRC deck)
+     - 479,938 final
+     - rel_19

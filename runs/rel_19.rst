@@ -176,5 +176,16 @@ the idle_frame_end run, and pending rows without the electrical row. ``make view
 checkout wrote the twelve views in about two minutes on four threads, and the LEF's pins match
 the layout's. flow/liberty_ranges.py on its Liberty views: ``s_axis_*`` setup at most 2.41 ns and
 hold at most 1.74 ns at ss, ``m_axis_*`` clock to output 4.31 to 4.81 ns at the smallest load.
-The layout picture doc/layout.png is rel-19's final database. rel-19-final, the sign-off of the
-release commit on rel-19's files, is recorded below.
+The layout picture doc/layout.png is rel-19's final database.
+
+rel-19-final is ``signoff run --record`` (eight threads) on rel-19's files from a checkout of
+8346a1f, the release documents commit, whose sign-off configuration is the release commit's. It
+wrote runs/signoff.csv::
+
+    PASS  antenna      1 of 1 items passed, 238 s
+    PASS  electrical   19 of 19 items passed, 487 s
+    PASS  slack        45 of 45 items passed, 487 s
+    SIGNOFF PASS cuckoo_dpc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+A clean clone of 8346a1f passed ``.ci/run`` with an empty HOME and reduced cores (ci: 6 passed,
+0 failed, about 11 minutes).

@@ -20,10 +20,10 @@ candidate table and the flag store, where their port 1 capture registers stand.
 
 Release 1.2 is the commit tagged `release-1.2`, and its figures come from run `rel-19`, `make
 signoff SIGNOFF_FLAGS=--record` of commit e3959fc from an empty build folder, uncapped, with the
-ECO's two repair rounds and two repeater rounds, at seven threads, and from `rel-19-record`,
-`signoff run --record` on rel-19's files from the release commit. The flow files of the release
-commit are those of e3959fc. **Sign-off passes**: rel-19-record ends `SIGNOFF PASS cuckoo_dpc: 29
-passed`, with setup and hold met at ss, tt and ff in both modes, no slew or capacitance miss,
+ECO's two repair rounds and two repeater rounds, at seven threads, and from `rel-19-final`,
+`signoff run --record` on rel-19's files with the release's sign-off configuration. The flow
+files of the release commit are those of e3959fc. **Sign-off passes**: rel-19-final ends
+`SIGNOFF PASS cuckoo_dpc: 29 passed`, with setup and hold met at ss, tt and ff in both modes, no slew or capacitance miss,
 and routing, DRC, LVS, antenna, parasitics, power, IR drop, structure, crossings, equivalence,
 the bench, the gate-level runs, mutants and coverage passing. rel-19's own sign-off, from
 e3959fc, failed only on a pending row that no longer had a miss under it. Our own clock check
@@ -37,7 +37,8 @@ still misses its insertion and skew targets (signoff/pending, check_clock_tree).
 - A balance of pclk on the routed wires in the ECO met our skew target in runs rel-20 and
   rel-21 (0.326 and 0.390 ns), but the repeater rounds that followed left an antenna and a slew
   miss in both, and the release does not carry it (runs/rel_19.rst).
-- runs/signoff.csv is rel-19-record's record.
+- runs/signoff.csv is rel-19-final's record; rel-19-record, the same on 45a94a9's configuration,
+  also ended SIGNOFF PASS.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -57,8 +58,8 @@ still misses its insertion and skew targets (signoff/pending, check_clock_tree).
 | Routing, DRC, LVS | clean | clean: 0 router violations, 0 DRC markers, LVS without shorts, opens or wires inside macros | rel-19 |
 | Antenna | clean | clean | rel-19 |
 | Slew and capacitance | sign-off's limits | met: no slew or capacitance miss at any corner | rel-19 |
-| Mutants, all and control | 85% and 70% | 28 of 30, 18 of 20; three survivors proved equivalent, one allowed by the interface | rel-19-record, formal1 |
-| Coverage, lines and branches | 90% each | 99.7%, 98.9% | rel-19-record |
+| Mutants, all and control | 85% and 70% | 28 of 30, 18 of 20; three survivors proved equivalent, one allowed by the interface | rel-19-final, formal1 |
+| Coverage, lines and branches | 90% each | 99.7%, 98.9% | rel-19-final |
 
 The first synthesis, at the planned 40 insert-buffer entries, gave 50,263 cells with nine
 macros. At 32 entries, the smallest accepted depth, with the insert-buffer store split into four
@@ -96,7 +97,8 @@ after 9 iterations in about 20 minutes). The ECO then runs four rounds. The firs
 repair timing and electrical limits on the extracted parasitics, list the nets whose wires lie
 under the cells they moved (flow/eco_conflicts.py), route those nets and the ones they changed
 again, and add diodes where the antenna check asks. The last two put repeaters on the routes of
-the nets still over a slew or capacitance limit (flow/eco_repeaters.py) and route them again.
+the nets still over a slew or capacitance limit, and a buffer at every macro output loaded above
+90% of its limit (flow/eco_repeaters.py), and route them again.
 `DROUTE_END_ITER` caps the routers and `ECO_REPAIR=0` leaves the ECO's timing and electrical
 repair out; both are for debugging and are not part of a sign-off run.
 `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
@@ -112,7 +114,8 @@ repair out; both are for debugging and are not part of a sign-off run.
 ## Status
 
 Release 1.2 is named (tag `release-1.2`) on run rel-19, and the block is **signed off**: on
-rel-19's files and the release commit, sign-off ends SIGNOFF PASS with 29 checks passing. Our
+rel-19's files with the release's configuration (rel-19-final), sign-off ends SIGNOFF PASS with
+29 checks passing. Our
 own clock check still misses its insertion and skew targets; its row stays in signoff/pending.
 
 The RTL was frozen at commit cf34491 and changed once since, at f24c36e, for a fault that a new
