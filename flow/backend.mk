@@ -53,7 +53,7 @@ $(BE)/4_cts.odb: $(BE)/post_cts.stamp
 
 # ROUTING
 $(BE)/grt.stamp: $(BE)/4_cts.odb FORCE
-	$(call stamp,$< flow/route.tcl flow/clock_balance.tcl $(BE_COMMON),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	$(call stamp,$< flow/route.tcl flow/clock_balance.tcl flow/clock_procs.tcl $(BE_COMMON),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(BE)/5_1_grt.odb: $(BE)/grt.stamp
 	$(call backend_run,5_1_grt,$(BE_ENV) ROUTE_STEP=global $(OPENROAD) flow/route.tcl)
@@ -68,15 +68,20 @@ $(BE)/5_2_route.odb: $(BE)/route.stamp
 # A repair round on the extracted routed database; it reroutes only what it changed.
 # Extraction, repair and reroute run in sessions of their own (flow/eco.tcl); between
 # the last two, flow/eco_conflicts.py lists the nets whose wires lie under moved cells.
-# A second round repairs and reroutes the first round's result. A third stopped in its
+# A second round repairs and reroutes the first round's result. The first balances
+# pclk again on the extraction (flow/clock_eco.tcl). A third stopped in its
 # repair on rel-8d (RSZ-0074: a net's global route reached 1 of its 10 pins), and the
 # second had not gained there (-0.436 ns after the first round, -0.441 ns after it).
-# The third and fourth rounds run no resizer: they put repeaters on the routes of the
+# The third to sixth rounds run no resizer: they put repeaters on the routes of the
 # nets still over a slew or capacitance limit (flow/eco_repeaters.py), since the
 # resizer sizes a net by its Steiner tree and leaves a long detour as it is. In run
 # rel-17 the third round alone left 19 slew misses at ss, the worst at 1.09 ns.
+# Each plans from the state that the last reroute left, so a fifth and a sixth
+# round mend what the fourth's reroute breaks: in rel-21 a repeater input at the
+# end of 1.8 mm of route (1.15 ns slew) and one over the met1 antenna ratio. A
+# round with nothing to mend costs its extraction and checks, about three minutes.
 $(BE)/eco.stamp: $(BE)/5_2_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/eco_conflicts.py flow/eco_repeaters.py $(BE_COMMON),4)
+	$(call stamp,$< flow/eco.tcl flow/eco_conflicts.py flow/eco_repeaters.py flow/clock_eco.tcl flow/clock_procs.tcl $(BE_COMMON),6)
 
 define eco_round
 	$(call backend_run,5_3_eco_repair_$(1),$(BE_ENV) ECO_ROUND=$(1) ECO_STEP=repair $(OPENROAD) flow/eco.tcl)
@@ -91,6 +96,8 @@ $(BE)/5_3_eco.odb: $(BE)/eco.stamp
 	$(call eco_round,2)
 	$(call eco_round,3)
 	$(call eco_round,4)
+	$(call eco_round,5)
+	$(call eco_round,6)
 
 # FILL, DATABASE, NETLIST AND GDS
 $(BE)/final.stamp: $(BE)/5_3_eco.odb FORCE

@@ -1,8 +1,10 @@
 # Rounds (ECO_ROUND): the first repairs the routed database, the second the first
 # round's result, with the parasitics that the first round extracted at its end. A
 # reroute moves wires again (rel-8a: -0.035 ns estimated after the repair, -0.406 ns
-# once rerouted), which the second round repairs. The third and fourth put repeaters
-# on the routes of the nets that are still over a slew or capacitance limit.
+# once rerouted), which the second round repairs. The first balances pclk again on
+# the extraction (flow/clock_eco.tcl). The third to sixth put repeaters on the
+# routes of the nets that are still over a slew or capacitance limit, or over an
+# antenna ratio after the diode rounds; a round that finds none changes nothing.
 # The share of a macro output's capacitance limit that the repeater rounds keep free
 # (see MACRO OUTPUT MARGIN below).
 set ::macro_cap_margin 0.10
@@ -114,7 +116,7 @@ if {$step eq "repair"} {
   # 32 new nets of rel-8a's ECO stayed unrouted (sign-off routing: 32 opens).
   global_route -start_incremental
   if {$eco_round >= 3} {
-    # REPEATERS (rounds 3 and 4): the nets still over a slew or capacitance limit get
+    # REPEATERS (rounds 3 to 6): the nets still over a slew or capacitance limit get
     # repeaters on their routes, planned by flow/eco_repeaters.py from the timer's list
     # of violators on the extracted parasitics; no resizer runs in this round.
     report_check_types -max_slew -max_capacitance -violators -corner slow > $spef_dir/violations.rpt
@@ -165,6 +167,39 @@ if {$step eq "repair"} {
     }
     close $handle
     puts "ECO $listed macro outputs above [format %.0f [expr {100 * $margin_limit_scale}]]% of their capacitance limit"
+    # ANTENNA PINS: the gate pins that the last reroute's diode rounds left over a
+    # ratio (its antenna check ran on this round's input database). In rel-20 and
+    # rel-21 the router joined every diode of a repeater input to the net on met2,
+    # so the 718 um met1 piece before the pin kept a side-area ratio of 492.66
+    # against 400 after two diode rounds. The plan cuts such a net's route instead.
+    set antenna_report $reports/antenna_eco.rpt
+    if {![file exists $antenna_report]} {
+      error "ECO round $eco_round: no antenna report of the last reroute ($antenna_report)"
+    }
+    set handle [open $antenna_report]
+    set out [open $spef_dir/violations.rpt a]
+    puts $out "\nantenna (gate pins over a ratio after the diode rounds)\n"
+    set pin ""
+    set ratio 0.0
+    set antenna_listed [dict create]
+    while {[gets $handle line] >= 0} {
+      if {[regexp {^Net: } $line]} {
+        set pin ""
+      } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+      } elseif {[regexp {Partial area ratio:\s+([0-9.]+)} $line -> ratio]} {
+      } elseif {[string match *VIOLATED* $line]} {
+        if {$pin eq "" || ![regexp {Required ratio:\s+([0-9.]+)} $line -> required]} {
+          error "ECO round $eco_round: unparsed antenna line '$line' in $antenna_report"
+        }
+        if {![dict exists $antenna_listed $pin]} {
+          puts $out [format "%-40s %.2f %.2f %.2f (VIOLATED)" $pin $required $ratio [expr {$required - $ratio}]]
+          dict set antenna_listed $pin 1
+        }
+      }
+    }
+    close $handle
+    close $out
+    puts "ECO [dict size $antenna_listed] gate pins over an antenna ratio after the last diode rounds"
     exec openroad -no_init -no_splash -exit -python flow/eco_repeaters.py $input_db \
       $spef_dir/violations.rpt $spef_dir/repeaters.txt >@ stdout 2>@ stderr
     set handle [open $spef_dir/repeaters.txt]
@@ -210,6 +245,9 @@ if {$step eq "repair"} {
     global_connect
     puts "ECO $count repeaters and isolation buffers from the plan"
   } elseif {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
+    if {$eco_round == 1} {
+      source flow/clock_eco.tcl
+    }
     repair_design
     # Margins: a reroute took 0.37 to 0.54 ns of setup (rel-8a, rel-8d's first round),
     # and rel-8a's sign-off missed hold by 1.3 ps at ff on an input after a margin of

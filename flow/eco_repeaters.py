@@ -1,6 +1,6 @@
 """Repeaters on the routed wires of the nets that break a slew or capacitance limit.
 
-Run by the ECO's repeater rounds (flow/eco.tcl, rounds 3 and 4) as
+Run by the ECO's repeater rounds (flow/eco.tcl, rounds 3 to 6) as
 `openroad -python flow/eco_repeaters.py DB REPORT OUT`. DB is the routed database, REPORT the
 timer's list of slew and capacitance violators on its extracted parasitics
 (report_check_types -violators), and OUT the plan to write.
@@ -14,6 +14,12 @@ parts of at most MAX_PART_UM, with a repeater at each cut, and each repeater tak
 beyond it. A macro output over its capacitance limit gets a small buffer at its pin, which
 takes all its loads; a net whose furthest load is nearer than MIN_ROUTE_UM has too weak a
 driver, and gets a buffer beside the driver, which takes all its loads too.
+
+An antenna section in the report (pin, required ratio, ratio, difference) names gate pins
+that the diode rounds did not mend. In rel-20 and rel-21 that was a repeater input at the
+end of 718 um of met1: the router had joined the diodes to the net on met2, so they did not
+count for the met1 piece. Such a net is planned like a slew violator, but its route is cut
+in ANTENNA_PARTS at least, so that each piece is a third as long or less.
 
 Each plan line reads: net, buffer cell, x and y in um, then the load pins (instance/pin).
 The token @previous stands for the input of the repeater on the line before, on the same net.
@@ -31,6 +37,9 @@ import odb
 MAX_PART_UM = 900.0  # longest stretch of route that one driver takes
 STEP_UM = 5.0  # spacing of the candidate cut points along a route
 MIN_ROUTE_UM = 200.0  # below this a buffer beside the driver takes the loads
+NEAR_UM = 10.0  # furthest that a repeater stands off its route as a rule
+SNAP_UM = 150.0  # furthest that it stands off a route that has no row nearer
+ANTENNA_PARTS = 3  # least number of parts of a route over an antenna ratio
 REPEATER = "sky130_fd_sc_hd__buf_12"
 ISOLATION = "sky130_fd_sc_hd__buf_2"
 DRIVER = "sky130_fd_sc_hd__buf_6"
@@ -53,6 +62,9 @@ def violating_nets(block, report):
             if line.startswith("max fanout"):
                 section = None
                 continue
+            if line.startswith("antenna"):
+                section = "antenna"
+                continue
             match = pattern.match(line)
             if not match or section is None:
                 continue
@@ -72,8 +84,10 @@ def violating_nets(block, report):
             net = iterm.getNet()
             if net.isSpecial() or net.getSigType() in ("CLOCK", "POWER", "GROUND"):
                 continue
+            if section == "antenna" and net.getName() in nets:
+                continue
             entry = nets.get(net.getName())
-            kind = "isolate" if section == "cap" and master.isBlock() else "route"
+            kind = "isolate" if section == "cap" and master.isBlock() else section if section == "antenna" else "route"
             if entry is None or value > entry[2]:
                 nets[net.getName()] = (net, kind if entry is None else entry[1], value)
             if kind == "isolate":
@@ -187,7 +201,23 @@ def on_rows(x, y):
     return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in ROWS)
 
 
-def plan_route(net, dbu):
+def nearest_row_point(x, y, reach):
+    """The point on a row, outside every hard placement blockage, nearest to (x, y) and
+    within reach (database units, Manhattan), with its distance; None if there is none."""
+    best = None
+    for x0, y0, x1, y1 in ROWS:
+        px = min(max(x, x0), x1)
+        py = min(max(y, y0), y1)
+        distance = abs(px - x) + abs(py - y)
+        if distance > reach or (best is not None and distance >= best[2]):
+            continue
+        if not on_rows(px, py):
+            continue
+        best = (px, py, distance)
+    return best
+
+
+def plan_route(net, dbu, least_parts=2):
     """Lines for repeaters along the route to the furthest load, nearest the end first."""
     points, edges, iterms = wire_graph(net)
     drivers = [node for node, terms in iterms.items() for t in terms if t.isOutputSignal()]
@@ -206,9 +236,7 @@ def plan_route(net, dbu):
         x, y = points[drivers[0]]
         names = [pin_name(t) for terms in loads.values() for t in terms]
         return [(net.getName(), DRIVER, x / dbu, y / dbu, names)]
-    parts = int(length // MAX_PART_UM) + 1
-    if parts < 2:
-        parts = 2
+    parts = max(least_parts, int(length // MAX_PART_UM) + 1)
     children = {}
     for node, up in parent.items():
         if up is not None:
@@ -244,18 +272,32 @@ def plan_route(net, dbu):
     previous = False
     for cut in range(parts - 1, 0, -1):
         target = distance[far] * cut / parts
-        # The cut goes to the sample nearest the target that stands on a row, within
-        # half a part either way: a repeater in a channel without rows, or under a
-        # placement blockage, would be legalized far from its wire.
+        # The cut goes to the sample nearest the target that has a row point within
+        # NEAR_UM, within half a part either way: a repeater in a channel without rows,
+        # or under a placement blockage, would be legalized far from its wire. Failing
+        # that, the sample nearest the target away from the route's ends; failing that,
+        # a row point within SNAP_UM of the route near the target. A route may run wholly
+        # beside the rows: in rel-21, 1.8 mm of a repeater's input along a channel (slew
+        # 1.17 ns, left unplanned by a plan that wanted the sample itself on a row), and
+        # 700 um of met1 along the edge of a cut row, 1.2 um from the next one.
         reach = distance[far] / parts / 2
-        legal = [smp for smp in samples if abs(smp[0] - target) <= reach and on_rows(smp[1], smp[2])]
-        if not legal:
-            # Failing that, the row point nearest the target away from the route's ends.
-            legal = [smp for smp in samples if 0.05 * distance[far] <= smp[0] <= 0.95 * distance[far]
-                     and on_rows(smp[1], smp[2])]
-        if not legal:
+        snapped = None
+        for lower, upper, snap in ((target - reach, target + reach, NEAR_UM),
+                                   (0.05 * distance[far], 0.95 * distance[far], NEAR_UM),
+                                   (target - reach, target + reach, SNAP_UM)):
+            for smp in sorted((smp for smp in samples if lower <= smp[0] <= upper),
+                              key=lambda smp: abs(smp[0] - target)):
+                point = nearest_row_point(smp[1], smp[2], snap * dbu)
+                if point is not None:
+                    snapped = (point[0], point[1], smp[3])
+                    break
+            if snapped is not None:
+                break
+        if snapped is None:
+            print(f"eco_repeaters: no row within {SNAP_UM:.0f} um of {net.getName()}'s route "
+                  f"near {target / dbu:.0f} um from its driver")
             continue
-        _, x, y, down = min(legal, key=lambda smp: abs(smp[0] - target))
+        x, y, down = snapped
         beyond = [t for n in subtree(down) for t in loads.get(n, ()) if pin_name(t) not in taken]
         for term in beyond:
             taken.add(pin_name(term))
@@ -301,6 +343,8 @@ def main():
         net, kind, _ = nets[name]
         if kind == "isolate":
             lines.extend(plan_isolation(net, dbu))
+        elif kind == "antenna":
+            lines.extend(plan_route(net, dbu, ANTENNA_PARTS))
         else:
             lines.extend(plan_route(net, dbu))
     with open(out_path, "w") as handle:
