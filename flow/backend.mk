@@ -55,11 +55,8 @@ $(BE)/4_cts.odb: $(BE)/post_cts.stamp
 $(BE)/grt.stamp: $(BE)/4_cts.odb FORCE
 	$(call stamp,$< flow/route.tcl flow/clock_balance.tcl flow/clock_procs.tcl $(BE_COMMON),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
-# The final global route runs in a session of its own, where the router keeps the
-# clock nets' layer range (flow/route.tcl).
 $(BE)/5_1_grt.odb: $(BE)/grt.stamp
 	$(call backend_run,5_1_grt,$(BE_ENV) ROUTE_STEP=global $(OPENROAD) flow/route.tcl)
-	$(call backend_run,5_1_grt_guides,$(BE_ENV) ROUTE_STEP=guides $(OPENROAD) flow/route.tcl)
 
 $(BE)/route.stamp: $(BE)/5_1_grt.odb FORCE
 	$(call stamp,$< flow/route.tcl $(BE_COMMON),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))

@@ -1,9 +1,10 @@
-# Steps (ROUTE_STEP): global (global route, clock balance and timing repair, written
-# as 5_1_repaired.odb), guides (the final global route and the antenna repair, in a
-# session of its own, written as 5_1_grt.odb) and detail.
 set step $::env(ROUTE_STEP)
 set reports $::env(BACKEND_DIR)/reports
-set input_db $::env(BACKEND_DIR)/[dict get {global 4_cts.odb guides 5_1_repaired.odb detail 5_1_grt.odb} $step]
+if {$step eq "global"} {
+  set input_db $::env(BACKEND_DIR)/4_cts.odb
+} else {
+  set input_db $::env(BACKEND_DIR)/5_1_grt.odb
+}
 source flow/load.tcl
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
@@ -30,20 +31,19 @@ proc record {file stage} {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock met3-$::env(MAX_ROUTING_LAYER)
 
-# GLOBAL ROUTE
-# Less capacity on the lower layers, where pin access and the rails crowd the
-# tracks. At 0.2 on met1 and met2 the global route of run rel-1 showed 974
-# overflowed tracks, and detailed routing still had 9,260 violations after ten
-# iterations: these figures let the global route see what the router can finish.
-if {$step ne "detail"} {
+if {$step eq "global"} {
+  set summary $reports/route_summary.rpt
+  file delete $summary
+
+  # GLOBAL ROUTE
+  # Less capacity on the lower layers, where pin access and the rails crowd the
+  # tracks. At 0.2 on met1 and met2 the global route of run rel-1 showed 974
+  # overflowed tracks, and detailed routing still had 9,260 violations after ten
+  # iterations: these figures let the global route see what the router can finish.
   set_global_routing_layer_adjustment met1 0.45
   set_global_routing_layer_adjustment met2 0.35
   set_global_routing_layer_adjustment met3 0.10
   set_global_routing_layer_adjustment met4 0.10
-}
-if {$step eq "global"} {
-  set summary $reports/route_summary.rpt
-  file delete $summary
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   # Thirty congestion iterations: on the enable-flop netlist's placement five left
   # 1,147 overflowed tracks and thirty left 348, in 2.4 minutes at four threads.
@@ -68,20 +68,6 @@ if {$step eq "global"} {
   repair_timing -hold -hold_margin 0.05
   detailed_placement -max_displacement $::max_displacement
   check_placement -verbose
-  write_db $::env(BACKEND_DIR)/5_1_repaired.odb.tmp
-  file rename -force $::env(BACKEND_DIR)/5_1_repaired.odb.tmp $::env(BACKEND_DIR)/5_1_repaired.odb
-} elseif {$step eq "guides"} {
-  # FINAL GLOBAL ROUTE
-  # The global router gives clock nets their own layer range only on its first full
-  # route in a session. On rel-21's tree a second full route in one session put
-  # 940 um of pclk_trunk_west_3's guides on met2 and 208 um on met1 (the first route:
-  # 1,320 um on met4, 656 um on met3), and pclk_trunk_west_4 and pclk_trunk_band1_5
-  # got 638 and 554 um of met1. The detailed router followed: rel-21's routed trunk
-  # net held 909 um of met2, whose wire took 0.195 ns at ss to the next trunk
-  # inverter, against about 0.03 ns on met4. Setting the ranges again before the
-  # second route changed nothing, so the final route runs in a session of its own.
-  set summary $reports/route_summary.rpt
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/congestion_repair.rpt
   global_connect
   estimate_parasitics -global_routing
@@ -97,8 +83,6 @@ if {$step eq "global"} {
   # may not reach a band from a pin in a channel between macros. Should it stop so,
   # the diodes are legalized at the flow's reach and the design is routed globally
   # again; what the diodes then leave is the routed database's to repair (flow/eco.tcl).
-  # That second full route in this session would lose the clock range (see above);
-  # none of the kept logs of rel-3 to rel-21 shows this branch taken.
   if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion} message]} {
     puts "ROUTE antenna repair stopped ($message): legalizing at the flow's reach and routing again"
     detailed_placement -max_displacement $::max_displacement
