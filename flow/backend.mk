@@ -52,11 +52,14 @@ $(BE)/4_cts.odb: $(BE)/post_cts.stamp
 	$(call backend_run,4_2_post_cts,$(BE_ENV) $(OPENROAD) flow/post_cts.tcl)
 
 # ROUTING
+# The inner clock nets' guides go up to met3 and met4 after the global route
+# (flow/clock_guides.py), since the global router leaves some of them on met1 and met2.
 $(BE)/grt.stamp: $(BE)/4_cts.odb FORCE
-	$(call stamp,$< flow/route.tcl flow/clock_balance.tcl flow/clock_procs.tcl $(BE_COMMON),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	$(call stamp,$< flow/route.tcl flow/clock_balance.tcl flow/clock_procs.tcl flow/clock_guides.py $(BE_COMMON),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(BE)/5_1_grt.odb: $(BE)/grt.stamp
 	$(call backend_run,5_1_grt,$(BE_ENV) ROUTE_STEP=global $(OPENROAD) flow/route.tcl)
+	$(call backend_run,5_1_clock_guides,$(OPENROAD) -python flow/clock_guides.py $(BE)/5_1_global.odb $(BE)/5_1_grt.odb)
 
 $(BE)/route.stamp: $(BE)/5_1_grt.odb FORCE
 	$(call stamp,$< flow/route.tcl $(BE_COMMON),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))

@@ -24,7 +24,9 @@ proc record {file stage} {
 # LAYERS
 # Signals on met1 to met4; met5 carries power only. The global router gives the
 # clock range to clock nets that drive other clock cells (trunk, branches, taps,
-# gate outputs), and keeps nets into register clock pins on the signal range. The
+# gate outputs), and keeps nets into register clock pins on the signal range. It
+# keeps that range only where its first pass fits (flow/clock_guides.py), so the
+# inner clock nets' guides are lifted after this step. The
 # tree step balances with met3 for every clock wire. On met1 and met2, with 5.7
 # times the resistance, the routed tree of run rel-1 came out 0.07 ns later than
 # that estimate at the west edge and 0.35 ns later in the east third.
@@ -96,8 +98,10 @@ if {$step eq "global"} {
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew capacitance fanout} -digits 3 > $reports/grt_setup.rpt
   report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/grt_hold.rpt
-  write_db $::env(BACKEND_DIR)/5_1_grt.odb.tmp
-  file rename -force $::env(BACKEND_DIR)/5_1_grt.odb.tmp $::env(BACKEND_DIR)/5_1_grt.odb
+  # flow/clock_guides.py lifts the inner clock nets' guides from this database and
+  # writes 5_1_grt.odb, which the detailed route reads.
+  write_db $::env(BACKEND_DIR)/5_1_global.odb.tmp
+  file rename -force $::env(BACKEND_DIR)/5_1_global.odb.tmp $::env(BACKEND_DIR)/5_1_global.odb
 } else {
   # DETAILED ROUTE
   set route_options {}
