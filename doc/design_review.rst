@@ -182,7 +182,8 @@ open, signoff/pending holds its row and best figure.
        strips, keep-out stripes); met4 straps at three times the pitch; the channels between
        macros hold no rows but for the port 1 capture strip. Global-route overflow 10,486 on the
        rel-1 floorplan (probe base), 87 in rel-5 and rel-6, 37 in rel-8a and rel-11, 34 in
-       rel-14 to rel-18; the detailed route ends at 0 violations.
+       rel-14 to rel-23 (one gcell edge over bank 1 after the repair); the detailed route ends
+       at 0 violations.
      - probes in runs/routing_reserve.rst and runs/routing_capacity.rst; runs rel-5, rel-6,
        rel-11 (runs/rel_8.rst), rel-18 (runs/rel_14.rst)
    * - C2
@@ -208,36 +209,37 @@ open, signoff/pending holds its row and best figure.
        make default. Its ECO ran on that route in four rounds, two repairs and two repeater
        rounds, and each reroute ended at 0 violations: the nets whose wires lie under the cells
        a round moves lose their wires too (rel-6's reroute had not converged; rel-6c, the same
-       route with that ECO, ended at 0).
-     - runs rel-6c, rel-8d, rel-11 (runs/rel_8.rst), rel-18 (runs/rel_14.rst)
+       route with that ECO, ended at 0). rel-23's detailed route, with the clock guides lifted,
+       ended at 0 violations after nine iterations, and every ECO reroute at 0 (the sixth round
+       had nothing to reroute).
+     - runs rel-6c, rel-8d, rel-11 (runs/rel_8.rst), rel-18 (runs/rel_14.rst), rel-23
+       (runs/rel_22.rst)
    * - C5
      - The pclk tree was balanced on placement estimates and grew on routed wires.
      - partly fixed
      - Clock nets that drive clock cells route on met3 and met4; the taps are balanced again on
        the global routes, and a tap whose error changes sign there halves its correction; a
-       macro clock pin follows the capture registers of its own port. Every line-store macro is
-       within 0.2 ns of its capture registers on rel-14 to rel-18 (rel-18: 0.159 ns at worst;
-       rel-11 missed on two). Insertion and skew are missed: rel-11 3.178 to 3.633 ns and
-       0.455 ns; rel-18 2.882 to 3.830 ns and 0.947 ns. Since the launch registers moved, the
-       confirmation store's gate copies, which carry no chain, set the balance target at 3.436
-       ns (rel-11: 3.325 ns); the strip's own tap (tap18), fed along the crowded port 1 channel,
-       swung between 2.29 and 6.09 ns from pass to pass on the global routes, and the routed tree
-       came out up to 0.23 ns later than the pass kept. The non-default rule was tried and
-       dropped (the global router stripped it). rel-19 as rel-18 (2.880 to 3.830 ns, 0.950 ns).
-       On the routed wires the latest taps without a chain sit at about 3.6 ns behind four
-       clkinv_16 trunk stages, so chains alone cannot meet 3.5 ns. A balance pass on the
-       routed wires in the ECO met the skew (rel-20: 3.433 to 3.759 ns, 0.326 ns, two macros
-       0.212 and 0.202 ns off; rel-21, first round only: 3.398 to 3.787 ns, 0.390 ns, macros
-       within 0.125 ns), but the repeater rounds of both runs then left an antenna net and a
-       slew pin at repeater inputs, so the release does not carry it.
+       macro clock pin follows the capture registers of its own port. The global router left
+       959 um of a trunk net on met2 after the repair (0.195 ns of wire at ss on rel-21), so the
+       inner clock nets' guides are now lifted to met3 and met4 before the detailed route; the
+       trunk wires then took 0.049 to 0.077 ns. The first ECO round balances the taps again on
+       the routed extraction, and the repeater rounds after it left no antenna or slew miss in
+       rel-22i and rel-23. Skew and the macro offsets are met: rel-23 0.325 ns, every line-store
+       macro within 0.101 ns (rel-19: 0.950 ns, 0.159 ns). Insertion is missed: rel-23 3.311 to
+       3.636 ns against 3.5 ns. The balance aims at the latest taps without a chain (3.42 to
+       3.54 ns routed), behind four clkinv_16 stages that each drive 0.3 to 0.44 pF, a gate copy
+       and a leaf; gate copies with two leaves (probe ctsA) and buffered branches (probe ctsB)
+       made that target later. The non-default rule was tried and dropped (the global router
+       stripped it).
      - tests/clock/check_clock_tree.tcl on runs rel-4, rel-5, rel-6b, rel-8a, rel-11, rel-14,
-       rel-18 to rel-21 (runs/clock_routed.rst, runs/rel_6.rst, runs/rel_8.rst,
-       runs/rel_14.rst, runs/rel_19.rst); signoff/pending
+       rel-18 to rel-21, rel-22i and rel-23 (runs/clock_routed.rst, runs/rel_6.rst,
+       runs/rel_8.rst, runs/rel_14.rst, runs/rel_19.rst, runs/rel_22.rst); signoff/pending
    * - C6
      - Setup and hold at ss after C1 to C5.
      - fixed
-     - Met at ss, tt and ff in both modes on rel-14 and rel-16 to rel-21 (rel-19, the release
-       run: setup +0.243 ns in functional mode at ss, hold +0.047 ns). rel-6b's misses went with the
+     - Met at ss, tt and ff in both modes on rel-14, rel-16 to rel-21, rel-22i and rel-23
+       (rel-23, the release run of release 1.3: setup +0.252 ns in functional mode at ss, hold
+       +0.045 ns). rel-6b's misses went with the
        port 1 capture strip and det_valid's place; rel-11's last misses (-0.555 ns into the
        merge's list_slots) ran round the table's read arbiter, whose registers stood in the east
        strip with the table's and the static map's launch registers. Those registers now stand
@@ -245,12 +247,17 @@ open, signoff/pending holds its row and best figure.
        estimates what it changes from placement instead of the wire-load model, so a rerouted
        round keeps its gain (rel-14: -0.185, +0.015, +0.234 ns). No register was added.
      - runs rel-6b, rel-8a, rel-8d, rel-11 (runs/rel_8.rst); probes eco-est, grt-ra10,
-       grt-ra30; runs rel-14, rel-16, rel-18 (runs/rel_14.rst); rel-19 (runs/rel_19.rst)
+       grt-ra30; runs rel-14, rel-16, rel-18 (runs/rel_14.rst); rel-19 (runs/rel_19.rst);
+       rel-22i, rel-23 (runs/rel_22.rst)
    * - C7
      - Antenna, electrical, DRC and LVS shorts followed the unfinished route.
      - fixed
-     - On rel-19: DRC clean, LVS clean, no antenna net, no slew or capacitance miss at any
-       corner. rel-18's last miss (u_bank1_m2 dout0[15], 28.1 fF against 27.56 fF) was left out
+     - On rel-19, rel-22i and rel-23: DRC clean, LVS clean, no antenna net, no slew or
+       capacitance miss at any corner. After the routed balance (rel-20, rel-21) the repeater
+       rounds had left a met1 antenna pin whose diodes the router joined on met2, and a
+       repeater input on a route through a channel without rows that the plan had skipped
+       (1.15 ns slew); the rounds now place a repeater on the nearest row point, cut the routes
+       of pins that the diodes leave over a ratio, and run to a sixth round. rel-18's last miss (u_bank1_m2 dout0[15], 28.1 fF against 27.56 fF) was left out
        of the flow's list of violators, which does not count a capacitance miss under 1 fF;
        the repeater rounds now also buffer every macro output loaded above 90% of its limit.
        Fixes along the way: the ECO writes
@@ -262,7 +269,8 @@ open, signoff/pending holds its row and best figure.
        Steiner trees (rel-14: 205 slew and 6 capacitance misses; rel-17, one such round: 19
        and 1).
      - runs/rel_5.rst, runs/rel_6.rst, runs/rel_8.rst, runs/rel_14.rst, runs/rel_19.rst
-       (probes capprobe and captest, rel-19i, rel-19, rel-19-record)
+       (probes capprobe and captest, rel-19i, rel-19, rel-19-record), runs/rel_22.rst
+       (rel-22i, rel-23)
    * - C8
      - Surviving mutants and three untested races.
      - fixed but for one mutant allowed by the interface

@@ -264,9 +264,9 @@ the final database. The receiver abuts the west edge, the downstream
 stage lies across the die to the east, and the APB bus and the tester reach the south edge. The
 north edge has no pins.
 
-Measured figures in this section come from run rel-19, the release run of release 1.2, and from
-the views written from its layout (runs/rel_19.rst). Sign-off passes on rel-19. It misses only
-our own clock targets for insertion and skew, and none of those misses is on a port path.
+Measured figures in this section come from run rel-23, the release run of release 1.3, and from
+the views written from its layout (runs/rel_22.rst). Sign-off passes on rel-23. It misses only
+our own clock target for insertion, and that miss is not on a port path.
 
 Pin order
 ~~~~~~~~~
@@ -551,27 +551,27 @@ on each ``m_axis_*`` output and 10 fF on the APB and scan outputs, with a transi
 1.0 ns.
 
 ========================================  ==============  ==============  ==============
-Clock figure (run rel-19)                 ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
+Clock figure (run rel-23)                 ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
 ========================================  ==============  ==============  ==============
-pclk mean arrival at registers            3.353 ns        1.909 ns        1.273 ns
-apb_clk mean arrival at registers         1.941 ns        1.076 ns        0.716 ns
-pclk arrival, earliest to latest sink     2.880 to        not measured    not measured
-                                          3.830 ns
-pclk skew                                 0.950 ns        not measured    not measured
+pclk mean arrival at registers            3.309 ns        1.879 ns        1.251 ns
+apb_clk mean arrival at registers         1.948 ns        1.082 ns        0.721 ns
+pclk arrival, earliest to latest sink     3.311 to        not measured    not measured
+                                          3.636 ns
+pclk skew                                 0.325 ns        not measured    not measured
 ========================================  ==============  ==============  ==============
 
 The mean arrivals are sign-off's. The range and skew come from our own clock-tree check on the
 extracted routed wires, over 7,515 sinks with the macro clock pins, and sign-off reads a skew of
-0.913 ns. Run rel-19 misses both limits: insertion by 0.330 ns and skew by 0.350 ns
-(rel-11: 3.633 ns and 0.455 ns). The registers on port paths stay within sign-off's band round
-the mean arrival (port skew 0.216 ns at ss), so the port budgets above hold as stated.
+0.318 ns. Run rel-23 meets the skew limit and misses insertion by 0.136 ns (rel-19: 3.830 ns
+and 0.950 ns). The registers on port paths stay within sign-off's band round the mean arrival
+(port skew 0.155 ns at ss), so the port budgets above hold as stated.
 
 Seen from the clock ports, the Liberty views carry that insertion delay in every arc. In the views
-of rel-19 (``make views``, read by flow/liberty_ranges.py) the ``s_axis_*`` inputs need at most
-2.41 ns of setup and 1.74 ns of hold at ss_100C_1v60 (1.14 ns and 1.03 ns at tt, 0.59 ns and
-0.67 ns at ff), and ``m_axis_*`` switch 4.31 to 4.81 ns after the pclk edge at the smallest load
-of the table (2.43 to 2.64 ns at tt, 1.61 to 1.75 ns at ff). rel-11's views asked 2.37 ns of
-setup and 2.57 ns of hold at ss. rel-19's ECO repaired hold with a margin of 0.05 ns; the input
+of rel-23 (``make views``, read by flow/liberty_ranges.py) the ``s_axis_*`` inputs need at most
+2.41 ns of setup and 1.79 ns of hold at ss_100C_1v60 (1.15 ns and 1.06 ns at tt, 0.61 ns and
+0.69 ns at ff), and ``m_axis_*`` switch 4.20 to 4.79 ns after the pclk edge at the smallest load
+of the table (2.38 to 2.63 ns at tt, 1.58 to 1.72 ns at ff). rel-19's views asked 2.41 ns of
+setup and 1.74 ns of hold at ss. rel-23's ECO repaired hold with a margin of 0.05 ns; the input
 paths behind the figures were not read.
 
 Power
@@ -586,13 +586,13 @@ of the LEF, and the chip grid joins them at their ends on the west edge (x = 0) 
 whole die.
 
 ====================================================  ===================
-Figure (run rel-19)                                   Value
+Figure (run rel-23)                                   Value
 ====================================================  ===================
-power, functional mode, tt_025C_1v80                  150.9 mW
+power, functional mode, tt_025C_1v80                  151.1 mW
 of which the nine SRAM macros                         97.6 mW
-of which the clock network                            17.4 mW
-static IR drop, VDD                                   0.343% (6.17 mV)
-static IR drop, VSS                                   0.339% (6.10 mV)
+of which the clock network                            17.6 mW
+static IR drop, VDD                                   0.344% (6.19 mV)
+static IR drop, VSS                                   0.340% (6.12 mV)
 ====================================================  ===================
 
 The activity comes from the testbench's sustained workload (run ``test=workload``), which streams
@@ -628,10 +628,10 @@ port only while the clocks are stopped.
 Every flop is a mux-D scan flop in one of eight chains, stitched by placement. No chain mixes
 clocks or has a lockup latch, and none ends on the first stage of a synchronizer. The chain
 lengths follow the placement, so they change with every layout. Those below were counted in the
-final netlist of run rel-19, where the scan shift simulation passed through all eight chains.
+final netlist of run rel-23, where the scan shift simulation passed through all eight chains.
 
 =====  =========  ===============  ================  ================
-Chain  Clock      Input            Output            Flops (rel-19)
+Chain  Clock      Input            Output            Flops (rel-23)
 =====  =========  ===============  ================  ================
 0      pclk       ``scan_in[0]``   ``scan_out[0]``   1,079
 1      pclk       ``scan_in[1]``   ``scan_out[1]``   1,072
@@ -696,7 +696,7 @@ written from the functional constraints without ``set_driving_cell``, since the 
 clock port would otherwise be counted into every arc, and the chip adds its own. The arcs carry
 no OCV derate, so the chip's derates apply to them as to any cell. The SRAMs have a typical view
 only, so every view that times through them is an estimate. ``make views`` took about 2 min on
-four threads for rel-19.
+four threads for rel-23.
 
 Changing the configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -8,7 +8,7 @@ with the median of its unflagged neighbours. New outliers are detected against t
 neighbourhood in every frame and become candidates, which are promoted after N frames in a row.
 
 The block is hardened flat as ``cuckoo_dpc`` on sky130 hd cells. It holds 36,397 cells after
-synthesis and about 48,000 placed at the end (47,465 in run rel-19), with nine SRAM macros, all of
+synthesis and about 48,000 placed at the end (47,453 in run rel-23), with nine SRAM macros, all of
 them shapes of the installed sky130 SRAM release. The plan's 35,000 placed cells was an estimate
 made before the first synthesis; the count above is measured with the insert buffer at 32
 entries, the bottom of its range, and with every register that has a load enable on the kit's
@@ -770,13 +770,17 @@ gate cost 0.3 to 0.45 ns apiece at the slow corner and spanned the die.
   cell nearest the pin. The port 1 capture registers of the table and the flag store get taps of
   their own in the capture strip.
 - On the global routes a tap whose error changes sign between passes halves its correction.
-  As built (run rel-19), insertion is 2.880 to 3.830 ns and skew 0.950 ns on extracted wires,
-  against 3.5 ns and 0.6 ns, and every line-store macro is within 0.2 ns of its capture
-  registers (worst 0.159 ns): the insertion and skew targets are missed (Status). The
-  balance's target is set by the taps that no chain delays, since rel-14 the confirmation
-  store's gate copies at 3.436 ns; the capture strip's tap, fed along the port 1 channel, swung
-  by up to 3.8 ns between passes on the global routes; and the routed tree came out up to
-  0.23 ns later than the pass kept.
+- The global router leaves some of the tree's inner nets on met1 and met2 after the repair, so
+  their guides are lifted to met3 and met4 before the detailed route (flow/clock_guides.py).
+- The first ECO round measures every tap again on the routed extraction and rebuilds the
+  chains, or resizes the tap cells, of the taps off the target by more than 0.08 ns
+  (flow/clock_eco.tcl).
+
+As built (run rel-23), insertion is 3.311 to 3.636 ns and skew 0.325 ns on extracted wires,
+against 3.5 ns and 0.6 ns, and every line-store macro is within 0.2 ns of its capture registers
+(worst 0.101 ns): the insertion target is missed (Status). The balance's target is set by the
+taps that no chain delays (3.42 to 3.54 ns on rel-23's routed wires), behind four clkinv_16
+stages that each drive 0.3 to 0.44 pF, a gate copy and a leaf.
 
 Power grid
 ~~~~~~~~~~
@@ -843,8 +847,10 @@ off: sign-off ends SIGNOFF OPEN with one capacitance pin over its limit (u_bank1
 Release 1.2 (run rel-19) is signed off: sign-off passes on its layout with the release's
 configuration. The flow's list of violators had left out that read pin, 0.54 fF over its limit,
 and the ECO's repeater rounds now also buffer every macro output loaded above 90% of its limit.
-The clock tree still misses its insertion and skew targets. On the routed wires the latest taps
-without a chain sit at about 3.6 ns, so chains alone cannot meet 3.5 ns there. A balance pass on
-the routed wires met the skew target (runs rel-20 and rel-21, 0.326 and 0.390 ns), but the
-repeater rounds after it left an antenna net and a slew pin in both runs, and the release does
-not carry it.
+Its clock tree missed the insertion and skew targets (3.830 ns, 0.950 ns).
+
+Release 1.3 (run rel-23) is signed off too. Its first ECO round balances the taps on the routed
+wires, the repeater rounds also cut routes that the diodes leave over an antenna ratio and run
+up to a sixth round, and the global-route guides of the tree's inner nets are lifted to met3 and
+met4. The skew
+target is met (0.325 ns) and insertion is missed by 0.136 ns (3.636 ns) (Clock tree).

@@ -548,3 +548,53 @@ fast corner. A dash means the stage did not produce the figure.
      - 0 (router), 0 (DRC deck)
      - 479,938 final
      - rel_19
+   * - rel-22i
+     - c4e6e07, restarted at the ECO in a copy of rel-21's build folder
+     - whole sign-off, with --record
+     - +0.291
+     - 0
+     - +0.046 (ff)
+     - 34
+     - 0 (router), 0 (DRC deck)
+     - 480,482 final
+     - rel_22
+   * - guides, grtp, g1, g4 (probes)
+     - rel-21's and rel-22's tree and repaired databases
+     - global route alone
+     - -
+     - -
+     - -
+     - 34
+     - -
+     - -
+     - rel_22
+   * - rel-22 (stopped)
+     - fb5adcb
+     - global route; stopped in the detailed route
+     - +0.087
+     - 0
+     - +0.041
+     - 34
+     - -
+     - -
+     - rel_22
+   * - rel-23
+     - 1ed1079
+     - whole sign-off, with --record
+     - +0.252
+     - 0
+     - +0.045 (ff)
+     - 34
+     - 0 (router), 0 (DRC deck)
+     - 479,930 final
+     - rel_22
+   * - ctsA, ctsB (probes)
+     - 1ed1079 with a changed tree step
+     - global route with the clock balance
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rel_22
