@@ -598,3 +598,13 @@ fast corner. A dash means the stage did not produce the figure.
      - -
      - -
      - rel_22
+   * - rel-23-final
+     - rel-23's files, configuration of f00006c
+     - sign-off only, with --record
+     - +0.252
+     - 0
+     - +0.045 (ff)
+     - -
+     - 0 (router), 0 (DRC deck)
+     - 479,930 final
+     - rel_22

@@ -133,6 +133,24 @@ gate copies instead of 189, and the balance target on the global routes rose fro
 3.491 to 3.515 ns, since the branches carry the extra copies. It was stopped at the global
 route and is not carried.
 
+Release 1.3
+-----------
+
+Release 1.3 is named on rel-23. Its release commit has 1ed1079's flow files. ``make views`` in
+rel-23's checkout wrote the twelve views in about two minutes on four threads, and the LEF's
+pins match the layout's. flow/liberty_ranges.py on its Liberty views: ``s_axis_*`` setup at most
+2.41 ns and hold at most 1.79 ns at ss, ``m_axis_*`` clock to output 4.20 to 4.79 ns at the
+smallest load. The layout picture doc/layout.png is rel-23's final database.
+
+rel-23-final is ``signoff run --record`` (eight threads) on rel-23's files from a checkout of
+f00006c, the release documents commit, whose sign-off configuration is the release commit's. It
+wrote runs/signoff.csv::
+
+    PASS  antenna      1 of 1 items passed, 318 s
+    PASS  electrical   19 of 19 items passed, 845 s
+    PASS  slack        45 of 45 items passed, 846 s
+    SIGNOFF PASS cuckoo_dpc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
 Branch buffers for the gate copies (probe ctsB)
 -----------------------------------------------
 
