@@ -30,6 +30,9 @@ import sys
 import odb
 
 MIN_LIFT_GCELLS = 3  # shorter guides are pin access and local jogs
+NDR_NAME = "clock_spacing"
+SPACED_LAYERS = ("met3", "met4")
+SPACING_FACTOR = 2
 LOW_LAYERS = ("met1", "met2")
 UP = {"across": "met3", "up": "met4"}
 ORDER = ["li1", "met1", "met2", "met3", "met4", "met5"]
@@ -132,6 +135,29 @@ def main():
             for low, high in zip(ORDER[ORDER.index(layer):ORDER.index(new)],
                                  ORDER[ORDER.index(layer) + 1:ORDER.index(new) + 1]):
                 odb.dbGuide_create(net, layers[low], layers[high], cell, False)
+    # SPACING: the same nets get twice the minimum spacing on met3 and met4, where their
+    # long runs lie. On rel-23's routed extraction, coupling to neighbours made 40 to 65%
+    # of the trunk and branch wires' capacitance (pclk_trunk_west_3: 0.221 of 0.354 pF),
+    # and each trunk stage's delay follows its load. Other layers keep the default rule,
+    # so pin access is as before. The rule is set after the global route, which judged
+    # such a rule before (it stripped it and overflow rose).
+    rule = odb.dbTechNonDefaultRule_create(block, NDR_NAME)
+    if rule is None:
+        sys.exit(f"clock_guides: the database already has a rule named {NDR_NAME}")
+    for layer in tech.getLayers():
+        if layer.getType() != "ROUTING":
+            continue
+        layer_rule = odb.dbTechLayerRule_create(rule, layer)
+        layer_rule.setWidth(layer.getWidth())
+        spacing = layer.getSpacing()
+        layer_rule.setSpacing(SPACING_FACTOR * spacing if layer.getName() in SPACED_LAYERS else spacing)
+    spaced = 0
+    for net in block.getNets():
+        if inner_clock_net(net):
+            net.setNonDefaultRule(rule)
+            spaced += 1
+    print(f"clock_guides: {spaced} inner clock nets get {SPACING_FACTOR} times the spacing on "
+          f"{' and '.join(SPACED_LAYERS)}")
     odb.write_db(db, sys.argv[2] + ".tmp")
     os.replace(sys.argv[2] + ".tmp", sys.argv[2])
     print(f"clock_guides: {lifted} guides of {nets} inner clock nets lifted, "
