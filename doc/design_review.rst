@@ -182,7 +182,7 @@ open, signoff/pending holds its row and best figure.
        strips, keep-out stripes); met4 straps at three times the pitch; the channels between
        macros hold no rows but for the port 1 capture strip. Global-route overflow 10,486 on the
        rel-1 floorplan (probe base), 87 in rel-5 and rel-6, 37 in rel-8a and rel-11, 34 in
-       rel-14 to rel-23 (one gcell edge over bank 1 after the repair); the detailed route ends
+       rel-14 to rel-24 (one gcell edge over bank 1 after the repair); the detailed route ends
        at 0 violations.
      - probes in runs/routing_reserve.rst and runs/routing_capacity.rst; runs rel-5, rel-6,
        rel-11 (runs/rel_8.rst), rel-18 (runs/rel_14.rst)
@@ -216,7 +216,7 @@ open, signoff/pending holds its row and best figure.
        (runs/rel_22.rst)
    * - C5
      - The pclk tree was balanced on placement estimates and grew on routed wires.
-     - partly fixed
+     - fixed
      - Clock nets that drive clock cells route on met3 and met4; the taps are balanced again on
        the global routes, and a tap whose error changes sign there halves its correction; a
        macro clock pin follows the capture registers of its own port. The global router left
@@ -229,17 +229,19 @@ open, signoff/pending holds its row and best figure.
        3.636 ns against 3.5 ns. The balance aims at the latest taps without a chain (3.42 to
        3.54 ns routed), behind four clkinv_16 stages that each drive 0.3 to 0.44 pF, a gate copy
        and a leaf; gate copies with two leaves (probe ctsA) and buffered branches (probe ctsB)
-       made that target later. The non-default rule was tried and dropped (the global router
-       stripped it).
+       made that target later. Coupling made 40 to 65% of the trunk and branch wires'
+       capacitance, so from rel-24 the inner clock nets get twice the minimum spacing on met3
+       and met4, set after the global route (which had stripped such a rule): rel-24 3.210 to
+       3.475 ns, skew 0.265 ns, macros within 0.133 ns, all three met (insertion by 0.025 ns).
      - tests/clock/check_clock_tree.tcl on runs rel-4, rel-5, rel-6b, rel-8a, rel-11, rel-14,
-       rel-18 to rel-21, rel-22i and rel-23 (runs/clock_routed.rst, runs/rel_6.rst,
-       runs/rel_8.rst, runs/rel_14.rst, runs/rel_19.rst, runs/rel_22.rst); signoff/pending
+       rel-18 to rel-21, rel-22i, rel-23 and rel-24 (runs/clock_routed.rst, runs/rel_6.rst,
+       runs/rel_8.rst, runs/rel_14.rst, runs/rel_19.rst, runs/rel_22.rst)
    * - C6
      - Setup and hold at ss after C1 to C5.
      - fixed
-     - Met at ss, tt and ff in both modes on rel-14, rel-16 to rel-21, rel-22i and rel-23
-       (rel-23, the release run of release 1.3: setup +0.252 ns in functional mode at ss, hold
-       +0.045 ns). rel-6b's misses went with the
+     - Met at ss, tt and ff in both modes on rel-14, rel-16 to rel-21, rel-22i, rel-23 and
+       rel-24 (rel-24, the release run of release 1.4: setup +0.324 ns in functional mode at
+       ss, hold +0.045 ns). rel-6b's misses went with the
        port 1 capture strip and det_valid's place; rel-11's last misses (-0.555 ns into the
        merge's list_slots) ran round the table's read arbiter, whose registers stood in the east
        strip with the table's and the static map's launch registers. Those registers now stand
@@ -248,11 +250,11 @@ open, signoff/pending holds its row and best figure.
        round keeps its gain (rel-14: -0.185, +0.015, +0.234 ns). No register was added.
      - runs rel-6b, rel-8a, rel-8d, rel-11 (runs/rel_8.rst); probes eco-est, grt-ra10,
        grt-ra30; runs rel-14, rel-16, rel-18 (runs/rel_14.rst); rel-19 (runs/rel_19.rst);
-       rel-22i, rel-23 (runs/rel_22.rst)
+       rel-22i, rel-23, rel-24 (runs/rel_22.rst)
    * - C7
      - Antenna, electrical, DRC and LVS shorts followed the unfinished route.
      - fixed
-     - On rel-19, rel-22i and rel-23: DRC clean, LVS clean, no antenna net, no slew or
+     - On rel-19, rel-22i, rel-23 and rel-24: DRC clean, LVS clean, no antenna net, no slew or
        capacitance miss at any corner. After the routed balance (rel-20, rel-21) the repeater
        rounds had left a met1 antenna pin whose diodes the router joined on met2, and a
        repeater input on a route through a channel without rows that the plan had skipped
@@ -270,7 +272,7 @@ open, signoff/pending holds its row and best figure.
        and 1).
      - runs/rel_5.rst, runs/rel_6.rst, runs/rel_8.rst, runs/rel_14.rst, runs/rel_19.rst
        (probes capprobe and captest, rel-19i, rel-19, rel-19-record), runs/rel_22.rst
-       (rel-22i, rel-23)
+       (rel-22i, rel-23, rel-24)
    * - C8
      - Surviving mutants and three untested races.
      - fixed but for one mutant allowed by the interface

@@ -8,7 +8,7 @@ with the median of its unflagged neighbours. New outliers are detected against t
 neighbourhood in every frame and become candidates, which are promoted after N frames in a row.
 
 The block is hardened flat as ``cuckoo_dpc`` on sky130 hd cells. It holds 36,397 cells after
-synthesis and about 48,000 placed at the end (47,453 in run rel-23), with nine SRAM macros, all of
+synthesis and about 48,000 placed at the end (47,427 in run rel-24), with nine SRAM macros, all of
 them shapes of the installed sky130 SRAM release. The plan's 35,000 placed cells was an estimate
 made before the first synthesis; the count above is measured with the insert buffer at 32
 entries, the bottom of its range, and with every register that has a load enable on the kit's
@@ -771,16 +771,18 @@ gate cost 0.3 to 0.45 ns apiece at the slow corner and spanned the die.
   their own in the capture strip.
 - On the global routes a tap whose error changes sign between passes halves its correction.
 - The global router leaves some of the tree's inner nets on met1 and met2 after the repair, so
-  their guides are lifted to met3 and met4 before the detailed route (flow/clock_guides.py).
+  their guides are lifted to met3 and met4 before the detailed route, and those nets get twice
+  the minimum spacing on met3 and met4 (flow/clock_guides.py): coupling made 40 to 65% of their
+  wires' capacitance.
 - The first ECO round measures every tap again on the routed extraction and rebuilds the
   chains, or resizes the tap cells, of the taps off the target by more than 0.08 ns
   (flow/clock_eco.tcl).
 
-As built (run rel-23), insertion is 3.311 to 3.636 ns and skew 0.325 ns on extracted wires,
+As built (run rel-24), insertion is 3.210 to 3.475 ns and skew 0.265 ns on extracted wires,
 against 3.5 ns and 0.6 ns, and every line-store macro is within 0.2 ns of its capture registers
-(worst 0.101 ns): the insertion target is missed (Status). The balance's target is set by the
-taps that no chain delays (3.42 to 3.54 ns on rel-23's routed wires), behind four clkinv_16
-stages that each drive 0.3 to 0.44 pF, a gate copy and a leaf.
+(worst 0.133 ns): the targets are met, insertion by 0.025 ns. The balance's target is set by
+the taps that no chain delays (3.37 ns at the latest on rel-24's routed wires), behind four
+clkinv_16 stages, a gate copy and a leaf; rel-23, without the spacing rule, reached 3.636 ns.
 
 Power grid
 ~~~~~~~~~~
@@ -854,3 +856,6 @@ wires, the repeater rounds also cut routes that the diodes leave over an antenna
 up to a sixth round, and the global-route guides of the tree's inner nets are lifted to met3 and
 met4. The skew
 target is met (0.325 ns) and insertion is missed by 0.136 ns (3.636 ns) (Clock tree).
+
+Release 1.4 (run rel-24) is signed off, and its clock tree meets the insertion and skew targets
+(3.475 ns, 0.265 ns): the tree's inner nets get twice the minimum spacing on met3 and met4.

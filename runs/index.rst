@@ -608,3 +608,13 @@ fast corner. A dash means the stage did not produce the figure.
      - 0 (router), 0 (DRC deck)
      - 479,930 final
      - rel_22
+   * - rel-24
+     - 0c33367 (flow files of 7b36c37)
+     - whole sign-off, with --record
+     - +0.324
+     - 0
+     - +0.045 (ff)
+     - 34
+     - 0 (router), 0 (DRC deck)
+     - 480,142 final
+     - rel_22

@@ -1,5 +1,5 @@
-Runs rel-22i to rel-23: the routed clock balance carried, and the clock trunk off met1 and met2
-===============================================================================================
+Runs rel-22i to rel-24: the routed clock balance carried, and the clock tree's wires
+===================================================================================
 
 This record covers the runs after release 1.2 (rel-19). Slack is at ss_100C_1v60 unless stated;
 hold is at ff. Every run here ran at seven threads; the probes ran at one to four threads,
@@ -163,8 +163,55 @@ and the clkinv_2 together. Not carried.
 A global route with the grid origin 0.8 um higher, to move the gcell edge over bank 1 at
 x = 973 um, gave the first route's figures unchanged (34 overflowed tracks); it was not pursued.
 
-What limits the insertion delay
--------------------------------
+Clock wires at twice the spacing (rel-24)
+-----------------------------------------
+
+On rel-23's routed extraction, coupling to neighbouring wires made 40 to 65% of the trunk and
+branch wires' capacitance (``pclk_trunk_west_3``: 0.221 of 0.354 pF; ``pclk_branch_9``: 0.136 of
+0.296 pF), and each trunk stage's delay follows its load. From 0c33367 flow/clock_guides.py also
+gives the inner clock nets a non-default rule with twice the minimum spacing on met3 and met4,
+after the global route, which had stripped such a rule before (runs/clock_routed.rst); other
+layers keep the default rule. It took 798 nets. A probe ran an incremental global route over
+such a database, with one branch cell moved, without a fault.
+
+rel-24 is ``make signoff SIGNOFF_FLAGS=--record`` of 0c33367 (flow files identical to 7b36c37 on
+main) from an empty build folder, 23:41 to 02:03 UTC beside other runs. Its global route and the
+lift equal rel-23's. The detailed route ended at 0 violations after ten iterations, from 34,766
+after the first (rel-23: 29,045). On the routed extraction the latest tap without a chain came
+at 3.367 ns (rel-23: 3.535 ns), and the first ECO round rebuilt 58 chains (rel-23: 86). Rounds 3
+to 5 planned 68, 6 and 2 buffers; the diode rounds after each reroute left no antenna pin, and
+round 6 found nothing to mend. After round 6 the flow's timer read setup +0.331 ns and hold
++0.060 ns.
+
+Sign-off of rel-24: ``SIGNOFF PASS cuckoo_dpc: 29 passed; not applicable: frozen, rebuilt,
+levels, faults, record``. Setup +0.324 ns in functional mode at ss, +0.566 ns in shift mode,
++3.322 and +4.108 ns at tt and ff; hold +0.045 ns; no slew, capacitance or antenna miss;
+routing, DRC and LVS clean; 47,427 placed cells, 480,142 um2; 151.0 mW (macros 97.6 mW, clock
+17.5 mW); IR drop 0.342% (6.16 mV). Sign-off's clock figures: mean pclk arrival 3.173 ns at ss,
+skew 0.258 ns, clock-pin slew 130.8 ps, port skew 0.131 ns.
+
+Our clock check on rel-24: 3.210 to 3.475 ns, skew 0.265 ns, every line-store macro within 0.133
+ns of its capture registers; the check passes (CLOCK TREE PASS), with insertion 0.025 ns inside
+its limit. The floorplan and scan targets pass, and the scan shift passes through all eight
+chains (the chain lengths of rel-23). ``make views`` in rel-24's checkout wrote the twelve views
+in about two minutes on four threads, and the LEF's pins match the layout's;
+flow/liberty_ranges.py on them: ``s_axis_*`` setup at most 2.60 ns and hold at most 1.73 ns at
+ss, ``m_axis_*`` clock to output 3.98 to 4.67 ns at the smallest load.
+
+==================================  ============  ============  ============
+Figure (ss unless stated)           rel-19        rel-23        rel-24
+==================================  ============  ============  ============
+pclk insertion, own check (ns)      2.880-3.830   3.311-3.636   3.210-3.475
+pclk skew, own check (ns)           0.950         0.325         0.265
+Worst macro offset (ns)             0.159         0.101         0.133
+Setup, functional mode (ns)         +0.243        +0.252        +0.324
+Hold, ff (ns)                       +0.047        +0.045        +0.045
+Placed cells                        47,465        47,453        47,427
+Power (mW)                          150.9         151.1         151.0
+==================================  ============  ============  ============
+
+What limits the insertion delay (rel-23)
+----------------------------------------
 
 On rel-23 the latest taps without a chain reach 3.42 to 3.54 ns on the routed wires. Their
 paths have no slow wire left; they spend about 2.0 ns in four clkinv_16 trunk and branch stages,
