@@ -1,5 +1,5 @@
 Runs rel-22i to rel-24: the routed clock balance carried, and the clock tree's wires
-===================================================================================
+====================================================================================
 
 This record covers the runs after release 1.2 (rel-19). Slack is at ss_100C_1v60 unless stated;
 hold is at ff. Every run here ran at seven threads; the probes ran at one to four threads,
