@@ -618,3 +618,13 @@ fast corner. A dash means the stage did not produce the figure.
      - 0 (router), 0 (DRC deck)
      - 480,142 final
      - rel_22
+   * - rel-24-final
+     - rel-24's files, configuration of fc2a361
+     - sign-off only, with --record
+     - +0.324
+     - 0
+     - +0.045 (ff)
+     - -
+     - 0 (router), 0 (DRC deck)
+     - 480,142 final
+     - rel_22

@@ -210,6 +210,22 @@ Placed cells                        47,465        47,453        47,427
 Power (mW)                          150.9         151.1         151.0
 ==================================  ============  ============  ============
 
+Release 1.4
+-----------
+
+Release 1.4 is named on rel-24. Its release commit has 0c33367's flow files. rel-24-final is
+``signoff run --record`` (eight threads) on rel-24's files from a checkout of fc2a361, the
+release documents commit, whose sign-off configuration is the release commit's (no pending
+row). It wrote runs/signoff.csv::
+
+    PASS  antenna      1 of 1 items passed, 275 s
+    PASS  electrical   19 of 19 items passed, 745 s
+    PASS  slack        45 of 45 items passed, 747 s
+    SIGNOFF PASS cuckoo_dpc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+A clean clone of 69ef3d3 (fc2a361 with the record's title mended) passed ``.ci/run`` with an
+empty HOME and reduced cores (ci: 6 passed, 0 failed).
+
 What limits the insertion delay (rel-23)
 ----------------------------------------
 
