@@ -1,7 +1,7 @@
 # Cuckoo-DPC defect-pixel correction block: the specification's limits.
 kind = "block"
 kit = "sky130hd"
-cells = 70000                       # ceiling: twice the planned 35,000 placed cells
+cells = 35000                       # planned: about 35,000 placed cells
 
 [limits]
 ir_drop_pct = 3.0                   # static drop on each rail
