@@ -175,7 +175,9 @@ module dpc_regs #(
                      && pclk_alive_sync;
   assign register_write = state == ACCESS_RESPOND && apb_psel && apb_penable && apb_pwrite
                           && !apb_pslverr && word != ADDR_MAP_DATA;
-  assign map_done_ok = state == ACCESS_MAP_WAIT && map_ack_sync && map_ok;
+  // The increment follows the response. A pclk reset clears map_ack and pclk_alive together, but
+  // their synchronizers can sample the fall one edge apart.
+  assign map_done_ok = state == ACCESS_MAP_WAIT && map_ack_sync && pclk_alive_sync && map_ok;
 
   always_ff @(posedge apb_clk or negedge apb_rst_sync_n) begin
     if (!apb_rst_sync_n) begin
