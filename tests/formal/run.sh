@@ -3,7 +3,8 @@ cd "$(dirname "$0")"
 out=../../build/tests/formal
 mkdir -p "$out"
 tasks="${*:-linestore_queue:prove linestore_queue:reach linestore_queue:gaps old_fifo_push:prove old_fifo_push:unqualified
-  store_gate:prove store_gate:reach store_gate:unloaded store_gate:shift store_gate:undefined}"
+  store_gate:prove store_gate:reach store_gate:unloaded store_gate:shift store_gate:undefined
+  map_addr:prove map_addr:reach map_addr:unqualified}"
 failed=0
 
 for item in $tasks; do
