@@ -133,8 +133,10 @@ module cuckoo_dpc #(
   logic        list_grant;
   logic        list_word_valid;
   logic [27:0] list_word;
+  logic        list_exhausted;
   logic [3:0]  s3_flags;
   logic [3:0]  missed_count;
+  logic        merge_drained;
 
   dpc_merge u_merge (
     .pclk           (pclk),
@@ -157,8 +159,10 @@ module cuckoo_dpc #(
     .list_grant     (list_grant),
     .list_word_valid(list_word_valid),
     .list_word      (list_word),
+    .list_exhausted (list_exhausted),
     .s3_flags       (s3_flags),
-    .missed_count   (missed_count)
+    .missed_count   (missed_count),
+    .drained        (merge_drained)
   );
 
   // LINE STORE (S3)
@@ -398,6 +402,7 @@ module cuckoo_dpc #(
     .list_grant      (list_grant),
     .list_word_valid (list_word_valid),
     .list_word       (list_word),
+    .list_exhausted  (list_exhausted),
     .insert_idle     (insert_idle),
     .old_count       (old_count),
     .write_count     (write_count),
@@ -452,6 +457,7 @@ module cuckoo_dpc #(
     .overflow_count      (overflow_count),
     .table_full_count    (table_full_count),
     .insert_idle         (insert_idle),
+    .merge_drained       (merge_drained),
     .old_count           (old_count),
     .write_count         (write_count),
     .fifo_hold           (fifo_hold),

@@ -26,6 +26,7 @@ module dpc_confirm #(
   output logic        list_grant,
   output logic        list_word_valid,
   output logic [27:0] list_word,
+  output logic        list_exhausted,
 
   // Status
   output logic        insert_idle,
@@ -515,6 +516,7 @@ module dpc_confirm #(
   assign old_request = !hold && (old_slots < 4'd12 || old_retire != 3'd0);
   assign want_old = old_request && old_pointer < old_count;
   assign want_list = list_request && !hold && list_pointer < old_count;
+  assign list_exhausted = list_pointer >= old_count;
   assign grant_old = want_old && (!want_list || !last_old);
   assign list_grant = want_list && !grant_old;
 

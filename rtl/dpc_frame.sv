@@ -28,6 +28,7 @@ module dpc_frame (
 
   // Confirmation control
   input  logic             insert_idle,
+  input  logic             merge_drained,
   input  logic [8:0]       old_count,
   input  logic [8:0]       write_count,
   output logic             fifo_hold,
@@ -189,7 +190,10 @@ module dpc_frame (
     end else begin
       frame_end_was_busy <= frame_end_busy;
       idle_timer <= idle_timer + 8'd1;
-      wait_timer <= wait_timer + 6'd1;
+      // Saturates, so a long drain ends the wait at once
+      if (wait_timer != 6'd63) begin
+        wait_timer <= wait_timer + 6'd1;
+      end
       config_timer <= config_timer + 6'd1;
       table_swap <= 1'b0;
       table_discard <= 1'b0;
@@ -234,13 +238,13 @@ module dpc_frame (
         end
         // The last centre row reaches the confirmation about a dozen cycles after the input register
         DRAIN_WAIT: begin
-          if (wait_timer >= 6'd16 && insert_idle) begin
+          if (wait_timer >= 6'd16 && insert_idle && merge_drained) begin
             end_drop <= 1'b1;
             state <= END_DROP;
           end
         end
         SHORT_WAIT: begin
-          if (wait_timer >= 6'd24) begin
+          if (wait_timer >= 6'd24 && merge_drained) begin
             state <= CAPTURE;
           end
         end

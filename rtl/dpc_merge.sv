@@ -28,10 +28,12 @@ module dpc_merge (
   input  logic        list_grant,
   input  logic        list_word_valid,
   input  logic [27:0] list_word,
+  input  logic        list_exhausted,
 
   // Results
   output logic [3:0]  s3_flags,
-  output logic [3:0]  missed_count
+  output logic [3:0]  missed_count,
+  output logic        drained
 );
 
   // Every register here resets synchronously, so the static-map pins only move on a clock edge.
@@ -85,6 +87,45 @@ module dpc_merge (
     end
   end
 
+  // FRAME-END DRAIN
+  // After the last real beat the lists retire on every cycle against that beat, so each entry up to
+  // the frame's last pixel is flagged or counted before the counts are captured. The drain starts at
+  // the first virtual beat, or at the first row 0 beat of an early start of frame.
+  logic [11:0] last_row;
+  logic [9:0]  last_index;
+  logic        drain_armed;
+  logic        drain_active;
+  logic        drain_cycle;
+  logic        compare_enable;
+  logic [11:0] compare_row;
+  logic [9:0]  compare_index;
+
+  always_ff @(posedge pclk) begin
+    if (!pclk_srst_n || hold) begin
+      drain_armed <= 1'b0;
+      drain_active <= 1'b0;
+    end else begin
+      if (beat_valid) begin
+        drain_armed <= 1'b1;
+      end
+      if (drain_armed && s1_valid && (s1_virtual || s1_row0_new)) begin
+        drain_active <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (beat_valid) begin
+      last_row <= beat_row;
+      last_index <= beat_index;
+    end
+  end
+
+  assign drain_cycle = drain_active && !beat_valid && !hold;
+  assign compare_enable = (beat_valid && !hold) || drain_cycle;
+  assign compare_row = beat_valid ? beat_row : last_row;
+  assign compare_index = beat_valid ? beat_index : last_index;
+
   // HEAD COMPARE
   logic [3:0][23:0] static_head;
   logic [3:0]       static_head_valid;
@@ -100,9 +141,9 @@ module dpc_merge (
   logic [2:0]       list_retire;
 
   dpc_head_compare u_static_compare (
-    .enable      (beat_valid && !hold),
-    .beat_row    (beat_row),
-    .beat_index  (beat_index),
+    .enable      (compare_enable),
+    .beat_row    (compare_row),
+    .beat_index  (compare_index),
     .head        (static_head),
     .head_valid  (static_head_valid),
     .retire_mask (static_retire_mask),
@@ -112,9 +153,9 @@ module dpc_merge (
   );
 
   dpc_head_compare u_list_compare (
-    .enable      (beat_valid && !hold),
-    .beat_row    (beat_row),
-    .beat_index  (beat_index),
+    .enable      (compare_enable),
+    .beat_row    (compare_row),
+    .beat_index  (compare_index),
     .head        (list_head),
     .head_valid  (list_head_valid),
     .retire_mask (list_retire_mask),
@@ -139,8 +180,9 @@ module dpc_merge (
     assign list_lane[i] = list_at_mask[i] ? 4'(1 << list_entry[1:0]) : 4'h0;
   end
 
-  assign flags = static_lane[0] | static_lane[1] | static_lane[2] | static_lane[3]
-                 | list_lane[0] | list_lane[1] | list_lane[2] | list_lane[3];
+  assign flags = drain_cycle ? 4'h0
+                 : static_lane[0] | static_lane[1] | static_lane[2] | static_lane[3]
+                   | list_lane[0] | list_lane[1] | list_lane[2] | list_lane[3];
 
   // After a short frame, row 0 passes without merge, so its entries retire uncounted at row 1
   always_ff @(posedge pclk) begin
@@ -161,8 +203,12 @@ module dpc_merge (
     logic [23:0] list_entry;
     assign static_entry = static_head[i];
     assign list_entry = list_head[i];
-    assign static_counted[i] = static_behind_mask[i] && !(short_start && static_entry[23:12] == 12'd0);
-    assign list_counted[i] = list_behind_mask[i] && !(short_start && list_entry[23:12] == 12'd0);
+    logic        static_lost;
+    logic        list_lost;
+    assign static_lost = drain_cycle ? static_retire_mask[i] : static_behind_mask[i];
+    assign list_lost = drain_cycle ? list_retire_mask[i] : list_behind_mask[i];
+    assign static_counted[i] = static_lost && !(short_start && static_entry[23:12] == 12'd0);
+    assign list_counted[i] = list_lost && !(short_start && list_entry[23:12] == 12'd0);
   end
 
   always_comb begin
@@ -318,5 +364,23 @@ module dpc_merge (
     .head      (list_head),
     .head_valid(list_head_valid)
   );
+
+  // DRAIN DONE
+  // A list is done when its head lies beyond the last pixel, or when it holds and awaits nothing.
+  logic static_done;
+  logic list_done;
+
+  assign static_done = (static_head_valid[0] && static_head[0][23:2] > {last_row, last_index})
+                       || (static_slots == 4'd0 && !static_more);
+  assign list_done = (list_head_valid[0] && list_head[0][23:2] > {last_row, last_index})
+                     || (list_slots == 4'd0 && (!list_enable || list_exhausted));
+
+  always_ff @(posedge pclk) begin
+    if (!pclk_srst_n) begin
+      drained <= 1'b1;
+    end else begin
+      drained <= !drain_active || (static_done && list_done);
+    end
+  end
 
 endmodule
