@@ -53,10 +53,10 @@ Sizes and margins.
 - TVALID stays high from the first beat of a row to the beat with TLAST.
 - TUSER is set on the first beat of row 0 of each frame and on no other beat.
 - At least 56 cycles pass between the TLAST of a row and the first beat of the next row.
-- The next start of frame comes at least two line periods, and at least 512 cycles, after the TLAST
-  of the last row, row H-1.
-- After either reset, the last configuration write completes at least 1,024 pclk cycles before the
-  first start of frame.
+- The next start of frame comes at least two line periods, at least 512 cycles and at least B + 172
+  cycles after the TLAST of the last row, row H-1, where B is that row's beat count.
+- After either reset, its end and the last configuration write come at least 1,024 pclk cycles
+  before the first start of frame.
 
 H is the frame height from FRAME_HEIGHT. The line period L is the number of cycles between the
 first beats of two consecutive rows. The block measures it between rows 0 to H-1 of each frame and
@@ -67,8 +67,8 @@ vertical blanking above.
 Beat b of output row r leaves in cycle k+16, where k is the cycle in which beat b of input row r+1,
 the pacing row, was on ``s_axis``. An output row has the beat count of its pacing row. Row H-1 has
 no pacing row, so a virtual row of the same beat count paces it. Beat b of the virtual row falls in
-cycle s + L + b, where s is the cycle of the first beat of row H-1, so row H-1 leaves in vertical
-blanking. For rows without gaps every pixel leaves one line period plus 16 cycles after it
+cycle s + L + b, or T + 1 + b if that is later, where s is the cycle of the first beat of row H-1
+and T that of its TLAST, so row H-1 leaves in vertical blanking. For rows without gaps every pixel leaves one line period plus 16 cycles after it
 arrived. ``m_axis_tuser`` is set on beat 0 of output row 0 and ``m_axis_tlast`` on
 the last beat of every output row. Both are low while ``m_axis_tvalid`` is low, and ``m_axis_tdata``
 then holds the last beat, or 0 after ``prst_n``.
@@ -96,9 +96,13 @@ a start of frame before the last      the last received row is not output, or du
 virtual beat                          row only up to the virtual beats already issued, with TLAST
                                       on the last, SHORT_FRAMES + 1, candidate lists as before the
                                       frame
-a start of frame after the last       SHORT_FRAMES + 1, candidate lists updated as after a normal
-virtual beat, before the frame-end    frame
-step has completed
+a start of frame in the first two     taken as an ordinary start, no SHORT_FRAMES, but row 0 of the
+cycles after the last virtual beat    new frame has no merge flags and its list entries are
+                                      counted missed
+a start of frame from the third       SHORT_FRAMES + 1, candidate lists updated as after a normal
+cycle after the last virtual beat,    frame
+before the frame-end step has
+completed
 either early start of frame           row 0 of the new frame has no merge flags, and its list
                                       entries are not counted missed
 ====================================  ==============================================================
@@ -114,7 +118,8 @@ ignore writes. The address is decoded in the setup phase, and PREADY, PRDATA and
 flops, so every access completes in its first access-phase cycle, except a write to MAP_DATA, which
 waits for the pclk domain. A write takes effect at the end of its access phase, and PRDATA is 0
 during writes. An access to an unmapped offset completes with PSLVERR and reads 0. A write to a
-read-only register completes with PSLVERR and has no effect. A read of MAP_DATA returns 0.
+read-only register completes with PSLVERR and has no effect. A read of MAP_DATA completes OKAY
+and returns 0.
 
 ======  ================  ======  ============  ============================================================
 Offset  Name              Access  Reset         Fields
@@ -204,6 +209,8 @@ boundary                                 apb_clk edge. A write that completes be
 count read against the end-of-frame      A read returns the whole old or the whole new value. Reads
 copy                                     of several registers can straddle a copy, so software reads
                                          FRAME_COUNT before and after them and repeats on a change.
+                                         A ``prst_n`` restarts FRAME_COUNT, so the first copy after
+                                         it can show the same FRAME_COUNT as the copy before it.
 the two read streams on port 1 of the    A lone request is served at once. When both request in one
 candidate table                          cycle, the stream not served last goes first. The only
                                          visible effect is the burst limit of the candidate table.
@@ -245,7 +252,8 @@ A ``prst_n`` alone clears the pclk domain. The pipeline empties, ``m_axis_tvalid
 candidate list is empty, the counts and FRAME_COUNT restart from 0, and the measured line period
 returns to 1,080. The configuration in use returns to the reset values, and the idle repetition of
 the frame-end step loads the APB registers again before the first frame. The APB registers and the
-count copies keep their values, and so does the static map.
+count copies keep their values, and so does the static map. A count copy requested just before the
+reset may be lost.
 
 An ``apb_rst_n`` alone sets every APB register to its reset value and clears the count copies. A
 count copy that the pclk side requested before or during the reset is taken after it, and may

@@ -169,7 +169,10 @@ to output is therefore one line period plus 16 cycles for every pixel of a row w
 
 The last row of a frame has no following row. After row H-1 ends, ``dpc_input`` issues a virtual
 row with the same beat count, beat b at cycle start(H-1) + L + b, where L is the last measured
-line period. Row y lies outside the frame for the virtual row. The output of row H-1 therefore
+line period, or T + 1 + b if that is later, where T is the cycle of the TLAST of row H-1. The
+later form applies when row H-1 is longer than L, which only a frame of one row with a period kept
+from an earlier frame, or a gap in row H-1, can give. Row y lies outside the frame for the virtual
+row. The output of row H-1 therefore
 leaves in vertical blanking, one line period plus 16 cycles after row H-1 arrived, as if a further
 row had come. L is measured between the first beats of consecutive rows among rows 0 to H-1 of a
 frame. It saturates at 65,535, and it is 1,080 after reset, so a frame of one row uses the period
@@ -307,7 +310,10 @@ The FIFO depth covers the macro's read latency and, for the candidate table, the
 port 1. Within any run of k beats of one row, the static map may hold at most 8 + k entries that
 fall in those beats, and the candidate table at most 8 + floor(k/2). The candidate-table limit
 counts every entry of the old half in those beats, confirmed or not, because the confirmed-list
-fetch reads and skips the unconfirmed ones and the old-list FIFO needs them all.
+fetch reads and skips the unconfirmed ones and the old-list FIFO needs them all. An entry whose
+column lies at or beyond the row's width is retired as missed at the start of the next row, at
+most four a beat, and that row's first entries can then be missed too. Row 0's entries after an
+early start of frame retire at row 1 in the same way.
 
 - Within these burst limits every entry flags its pixel and every old entry reaches the
   confirmation in time.
@@ -316,8 +322,16 @@ fetch reads and skips the unconfirmed ones and the old-list FIFO needs them all.
   MISSED_ENTRIES. Row 0 after an early start of frame is the exception described under Framing.
 - A missed old-list entry is dropped and counted in DROPS.
 
+The last row has no next row, so after the last real beat of a frame the merge drains both lists.
+From the first virtual beat, or from row 0 of an early start of frame, it retires up to four
+entries of each list every cycle against the last real beat, and counts in MISSED_ENTRIES every
+entry at or before that beat's last pixel, whether it was in the FIFO, in flight or not yet read.
+The frame-end step waits for the drain before it captures the counts. Entries beyond the last
+pixel, among them those of row H-1 at or beyond the row's width, are not reached during the frame
+and are not counted.
+
 At each frame-end step the three prefetch FIFOs (static map, confirmed list, old list) are refilled
-from the head of their lists. Entries not reached during a frame are not counted as missed.
+from the head of their lists.
 
 The static map is loaded over APB one word at a time. A word is written only while the pclk copy of
 MAP_ENABLE is clear, so the merge never reads the map while it is being loaded. The pclk copy is
@@ -391,7 +405,8 @@ Frame-end step and configuration
 --------------------------------
 
 A normal frame-end step starts when the last beat of the virtual row leaves the input register. It
-waits at least 16 cycles, and until the insert buffer is empty, and then runs these steps in order.
+waits at least 16 cycles, until the insert buffer is empty and until the merge has drained its
+lists, and then runs these steps in order.
 
 1. Drop the old entries never retired, counted in DROPS.
 2. Three cycles later, once the drops have reached the counters, capture the per-frame counts
@@ -403,9 +418,9 @@ waits at least 16 cycles, and until the insert buffer is empty, and then runs th
 6. Release the FIFOs four cycles later and give them 32 cycles to refill.
 
 A short step starts 24 cycles after the start of frame that made the frame short, once the old
-frame's last detections have passed. It captures the counts and holds the FIFOs, discards the new
-list and the insert buffer in place of the swap, and then transfers the configuration and refills
-as above. A start of frame that comes while a normal step is under way starts no second step,
+frame's last detections have passed, or later if the merge has not yet drained its lists. It
+captures the counts and holds the FIFOs, discards the new list and the insert buffer in place of
+the swap, and then transfers the configuration and refills as above. A start of frame that comes while a normal step is under way starts no second step,
 even in the step's last busy cycle. It is counted in SHORT_FRAMES of the frame that ends with the
 step if it comes before the count capture, and of the next frame otherwise.
 
@@ -462,9 +477,10 @@ Limitations
 - A new list holds at most 256 entries, and a row raises without loss only what the insert buffer
   absorbs, as derived below.
 - A start of frame in the first two cycles after the last beat of the virtual row is taken as an
-  ordinary start, neither counted in SHORT_FRAMES nor stripped of its row 0 merge flags, because
-  the frame-end step has not yet raised its busy flag. Such a start lies inside the least vertical
-  blanking given below, which the sender must keep.
+  ordinary start and not counted in SHORT_FRAMES, because the frame-end step has not yet raised
+  its busy flag. Its row 0 carries no merge flags all the same, and row 0's list entries are
+  counted missed, since the step holds and refills the prefetch FIFOs only after row 0 has passed.
+  Such a start lies inside the least vertical blanking given below, which the sender must keep.
 
 Sizes and margins
 -----------------
@@ -492,30 +508,38 @@ entries a beat for 10 beats in a row (13 beats at 40).
 Vertical blanking
 ~~~~~~~~~~~~~~~~~
 
-Let T be the port cycle of the TLAST of row H-1 and L the line period that paces the virtual row.
-The frame-end step must be complete before the next start of frame, or that frame is short. We
-take the worst case, a full insert buffer of 48 entries at the end of the row and a configuration
-acknowledge in the last cycle before the time-out.
+Let T be the port cycle of the TLAST of row H-1, B the beat count of that row, L the line period
+that paces the virtual row, and V the cycle of the last virtual beat, counted as at the port. V is
+T + L, or T + B when row H-1 is longer than L (section Pipeline and latency). The frame-end step
+must be complete before the next start of frame, or that frame is short. We take the worst case, a
+full insert buffer of 48 entries at the end of the row and a configuration acknowledge in the last
+cycle before the time-out.
 
 =============================================================  ===================
-Event                                                          Cycles after T
+Event                                                          Cycles after V
 =============================================================  ===================
-last virtual beat, counted as at the port                      L
-last virtual beat leaves the input register, step starts       L + 2
-last detections written into the insert buffer                 L + 16
-insert buffer empty after 48 writes, end of the wait           L + 65
-end drops                                                      L + 66
-count capture                                                  L + 69
-FIFO hold, then the swap and the start of the transfer         L + 70, L + 71
-configuration loaded in the 64th cycle of the transfer         L + 134
-configuration applied                                          L + 135
-four hold cycles                                               L + 136 to L + 139
-32 refill cycles, step complete                                L + 140 to L + 171
+last virtual beat, counted as at the port                      0
+last virtual beat leaves the input register, step starts       2
+last detections written into the insert buffer                 16
+insert buffer empty after 48 writes, end of the wait           65
+end drops                                                      66
+count capture                                                  69
+FIFO hold, then the swap and the start of the transfer         70, 71
+configuration loaded in the 64th cycle of the transfer         134
+configuration applied                                          135
+four hold cycles                                               136 to 139
+32 refill cycles, step complete                                140 to 171
 =============================================================  ===================
 
-A start of frame in cycle T + L + 172 or later finds the step complete. L + 172 is at most 2L for
-every line period of 172 cycles or more, and below 512 for every shorter period. The next start of
-frame must therefore come at least two line periods, and at least 512 cycles, after T.
+A start of frame in cycle V + 172 or later finds the step complete. With V = T + L, L + 172 is at
+most 2L for every line period of 172 cycles or more, and below 512 for every shorter period. With
+V = T + B it is B + 172 cycles after T. The next start of frame must therefore come at least two
+line periods, at least 512 cycles and at least B + 172 cycles after T. The last bound binds only a
+frame whose row H-1 is longer than L, so the pixel timing is unchanged.
+
+Within the burst limits the merge has nothing left to drain by the end of the wait. A static map or
+confirmed list beyond them near the end of the frame holds the wait for about one cycle for each
+entry still to be read, and the step then completes later than the table shows.
 
 Configuration before the first frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -524,8 +548,10 @@ A configuration write that reaches the APB registers just after an idle transfer
 waits for the next one, which starts at most 256 cycles later. An idle step loads the shadow within
 65 cycles of its start and applies the new values in the next cycle, and the hold and refill take
 36 more. The write is thus in use, with its FIFOs refilled, at most 358 cycles after it completes.
-We require 1,024 pclk cycles between the last configuration write and the first start of frame.
-That leaves almost three times the need, and the idle transfers that the start of frame can meet
+After a reset the first idle transfer comes before the pclk side sees the APB domain alive and is
+skipped, so the registers are in use only after the next one, which starts 256 cycles later. We require 1,024 pclk
+cycles between the end of either reset, and the last configuration write, and the first start of
+frame. That leaves almost three times the need, and the idle transfers that the start of frame can meet
 then carry an unchanged configuration.
 
 Traffic that breaks the blanking rules can end a frame, or cut it short with a start of frame,

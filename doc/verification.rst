@@ -84,11 +84,11 @@ Proofs
 ------
 
 ``tests/formal/run.sh`` runs SymbiYosys on single units. Each proof has a task that must fail,
-which shows that the check can fail. Run ``formal1`` is that script on the working tree, all ten
-tasks in 15 s. CI runs it too (``make ci``, step formal), and it passed there on commit 26639c7.
+which shows that the check can fail. Run ``formal2`` is that script on commit d89856b, all
+thirteen tasks in 30 s. CI runs it too (``make ci``, step formal).
 
 =========================  =================================================================  ========
-Task                       What it shows                                                      formal1
+Task                       What it shows                                                      formal2
 =========================  =================================================================  ========
 linestore_queue prove      ``dpc_linestore`` never holds a second write-back entry through a  pass
                            cycle in which its head waits and nothing is pushed, under the
@@ -116,6 +116,14 @@ store_gate shift           both banks as mux-D scan flops on the same free chain
                            yices, k-induction, depth 8)
 store_gate undefined       the same with ``scan_en`` high and ``test_mode`` low allowed       fails as
                            fails at the first edge                                            it must
+map_addr prove             in ``dpc_regs`` alone, with the pclk-side bits free, MAP_ADDR      pass
+                           changes only at a MAP_ADDR write, and by one exactly when a
+                           MAP_DATA access completes OKAY (abc pdr, unbounded)
+map_addr reach             an OKAY map write, map_ack_sync high with pclk_alive_sync low in   pass
+                           the wait state, and a MAP_ADDR write (cover, 16 steps)
+map_addr unqualified       the same property on a copy whose increment leaves out             fails as
+                           pclk_alive_sync, the bank before the fix, fails at step 11 with    it must
+                           PSLVERR and MAP_ADDR moved
 =========================  =================================================================  ========
 
 The beat order assumed at the line store's input follows from the Cuckoo-DPC interface, section

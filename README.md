@@ -84,7 +84,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the bench, mutants and coverage through `signoff run --only
 lock,design,bench,mutants,coverage`,
-the four-state reset simulation in Icarus, the ten formal proof tasks of tests/formal (four of
+the four-state reset simulation in Icarus, the thirteen formal proof tasks of tests/formal (five of
 them must fail on a broken copy), the flow through global placement with its floorplan
 and scan check, and `signoff run --early` on the placed database, and ends with a count line.
 
