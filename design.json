@@ -70,7 +70,8 @@
       "+test=frame_end",
       "+test=gap",
       "+test=insert",
-      "+test=idle_frame_end"
+      "+test=idle_frame_end",
+      "+test=tail_missed"
     ]
   },
   "spec": "doc/specification.rst",

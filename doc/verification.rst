@@ -40,6 +40,10 @@ idle_frame_end    before the first start of frame, an idle transfer stretched to
                   APB reset, with a frame of two 1-beat rows at an 8-cycle line that ends inside it,
                   and after a pclk reset one that a start of frame cuts short inside it; then frames
                   on the kept and on the rewritten configuration
+tail_missed       lists beyond the burst limit at the end of the last row (16 entries over its last
+                  four beats from the static map and from the confirmed list, all 40 pixels of a
+                  10-beat row), the same in an earlier row, 510 entries left after the last beat
+                  with the next start of frame at the least blanking and later, and a short frame
 ================  ============================================================================
 
 The eleven runs simulate in 6.6 s together (run ``idle1`` below), of which idle_frame_end takes

@@ -180,7 +180,8 @@ package dpc_model_pkg;
 
     // LIST MERGE
     // Walks one list over the real beats of the frame. Returns the flagged pixels, the missed count,
-    // and whether the list breaks the burst limit in some row.
+    // and whether the list breaks the burst limit in some row. The walk retires every entry up to the
+    // last pixel of the last merged beat, so it already counts what the merge drains after that beat.
     function automatic void merge_list(dpc_frame f, int rows_merged, dpc_entry list[$], bit candidate_table,
                                        ref bit flag[][], output longint missed, output longint flagged,
                                        output bit over_limit, output longint miss_rows, ref bit row_unknown[]);
@@ -196,8 +197,9 @@ package dpc_model_pkg;
         start_index = i;
         for (int b = 0; b < row.beats; b++) begin
           int first = y * 4096 + 4 * b;
+          // row 0 entries after an early start of frame are never counted, also when a later row retires them
           while (i < list.size() && entry_position(list[i]) < first) begin
-            if (!suppress) missed++;
+            if (!f.follows_short || list[i].row != 0) missed++;
             i++;
           end
           while (i < list.size() && entry_position(list[i]) < first + 4) begin

@@ -894,6 +894,7 @@ module cuckoo_dpc_tb;
       "gap": test_gap();
       "insert": test_insert();
       "idle_frame_end": test_idle_frame_end();
+      "tail_missed": test_tail_missed();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     wait_checker();

@@ -1273,3 +1273,198 @@ task automatic test_gap();
     start = next_start(line_period);
   end
 endtask
+
+// LIST ENTRIES LEFT AT THE END OF A FRAME
+// Pixel (x, r) is (37x + 101r) mod 4000, so a corrected pixel always changes
+function automatic tb_frame ramp_frame(int rows, int beats);
+  tb_frame tf = new_frame(rows, beats);
+  foreach (tf.frame.rows[r])
+    foreach (tf.frame.rows[r].pixel[x]) tf.frame.rows[r].pixel[x] = (37 * x + 101 * r) % 4000;
+  return tf;
+endfunction
+
+// Next start of frame at the least vertical blanking
+function automatic longint least_start(int line_period, int beats);
+  longint gap = 2 * longint'(line_period);
+  if (gap < 512) gap = 512;
+  if (gap < beats + 172) gap = beats + 172;
+  return last_tlast + gap;
+endfunction
+
+int sum_checks = 0;
+int sum_checks_done = 0;
+
+// Once the counts of frame frame_number are out, MISSED_ENTRIES, CORRECTED and UNCORRECTABLE must add up to the
+// list entries that the frame reached
+task automatic expect_reached(int frame_number, int reached, string label);
+  sum_checks++;
+  fork
+    begin
+      logic [31:0] data;
+      logic [31:0] value[3];
+      bit slverr;
+      bit aborted;
+      longint deadline = cycle + 20000;
+      do begin
+        repeat (4) @(negedge apb_clk);
+        read_reg(REG_FRAME_COUNT, data, slverr, aborted);
+      end while (data[15:0] < frame_number && cycle < deadline);
+      read_reg(REG_COUNTS + 4 * MISSED_ENTRIES, value[0], slverr, aborted);
+      read_reg(REG_COUNTS + 4 * CORRECTED, value[1], slverr, aborted);
+      read_reg(REG_COUNTS + 4 * UNCORRECTABLE, value[2], slverr, aborted);
+      read_reg(REG_FRAME_COUNT, data, slverr, aborted);
+      if (data[15:0] != frame_number) begin
+        error($sformatf("frame '%s': counts of frame %0d not read, FRAME_COUNT %0d", label, frame_number, data[15:0]));
+      end else if (value[0] + value[1] + value[2] != reached) begin
+        error($sformatf("frame '%s': MISSED_ENTRIES %0d + CORRECTED %0d + UNCORRECTABLE %0d = %0d, but the frame reached %0d list entries",
+                        label, value[0], value[1], value[2], value[0] + value[1] + value[2], reached));
+      end else begin
+        $display("frame '%s': MISSED_ENTRIES %0d + CORRECTED %0d + UNCORRECTABLE %0d = %0d list entries reached", label,
+                 value[0], value[1], value[2], reached);
+      end
+      sum_checks_done++;
+    end
+  join_none
+endtask
+
+// Frames of 10-beat rows at a 70-cycle line whose lists hold more entries near the end of the frame than the
+// prefetch FIFOs can serve. After the last real beat the merge goes on retiring them, and every one up to the
+// last pixel is counted. The next start of frame comes at the least vertical blanking, or, after a tail of
+// hundreds of entries, about one cycle for each of them later.
+task automatic test_tail_missed();
+  int height = 2;
+  int beats = 10;
+  int line_period = 70;
+  int tail[$];
+  int full[$];
+  int beyond[$];
+  int load_period = 12000;
+  string label;
+  longint start;
+  tb_frame tf;
+
+  // row 1 columns 24 to 39, four entries in each of the last four beats
+  for (int x = 24; x < 40; x++) tail.push_back(map_entry(1, x));
+  // row 0 column 17 and the whole of row 1
+  full.push_back(map_entry(0, 17));
+  for (int x = 0; x < 40; x++) full.push_back(map_entry(1, x));
+  // 510 entries of row 0 beyond its last column, never flagged and counted missed at row 1 or after it, and
+  // two of the last row beyond its last column, which the frame never reaches
+  for (int x = 40; x < 550; x++) beyond.push_back(map_entry(0, x));
+  beyond.push_back(map_entry(1, 40));
+  beyond.push_back(map_entry(1, 41));
+
+  load_map(0, tail);
+  configure(CTRL_MAP | CTRL_CORRECT, 128, 128, 1, 3, tail.size());
+  settle();
+
+  // with a further row the entries left at the end of row 1 are missed in row 2, as before
+  start = cycle + 10;
+  tf = ramp_frame(3, beats);
+  label = "static map, 16 entries at the end of row 1 of three";
+  write_at(start + 10, REG_FRAME_HEIGHT, height);
+  run_frame(tf, start, line_period, label);
+  expect_reached(1, 16, label);
+
+  // case A: the same entries at the end of the last row
+  start = least_start(line_period, beats);
+  tf = ramp_frame(height, beats);
+  label = "static map, 16 entries in the last four beats";
+  write_at(start + 10, REG_CTRL, CTRL_DETECT | CTRL_CORRECT);
+  run_frame(tf, start, line_period, label);
+  expect_reached(2, 16, label);
+
+  // 16 candidates at the same places, confirmed at once with N = 1
+  start = least_start(line_period, beats);
+  tf = new_frame(height, beats);
+  for (int x = 24; x < 40; x++) set_pixel(tf, 1, x, (x % 2) ? 300 : 3000);
+  write_at(start + 10, REG_CTRL, CTRL_LIST | CTRL_CORRECT);
+  run_frame(tf, start, line_period, "16 candidates in the last four beats");
+  wait_map_in_use(0);
+  load_map(0, full);
+
+  // the confirmed list at the end of the last row
+  start = least_start(line_period, beats);
+  if (start < cycle + 10) start = cycle + 10;
+  tf = ramp_frame(height, beats);
+  label = "confirmed list, 16 entries in the last four beats";
+  write_at(start + 10, REG_MAP_COUNT, full.size());
+  write_at(start + 20, REG_CTRL, CTRL_MAP | CTRL_CORRECT);
+  run_frame(tf, start, line_period, label);
+  expect_reached(4, 16, label);
+
+  // case B: one entry in row 0 and every pixel of the last row
+  start = least_start(line_period, beats);
+  tf = ramp_frame(height, beats);
+  label = "static map, row 0 column 17 and all of row 1";
+  write_at(start + 10, REG_FRAME_HEIGHT, 3);
+  run_frame(tf, start, line_period, label);
+  expect_reached(5, 41, label);
+
+  // the same rows and a third: row 2 cannot retire all that row 1 left, and the rest is counted after it
+  start = least_start(line_period, beats);
+  tf = ramp_frame(3, beats);
+  label = "static map, all of row 1 of three rows";
+  write_at(start + 10, REG_FRAME_HEIGHT, height);
+  write_at(start + 20, REG_CTRL, CTRL_CORRECT);
+  run_frame(tf, start, line_period, label);
+  expect_reached(6, 41, label);
+
+  // the next map is loaded during a frame with a long line, and is in use from the frame after it
+  start = least_start(line_period, beats);
+  tf = ramp_frame(height, beats);
+  fork
+    begin
+      wait_map_in_use(0);
+      load_map(0, beyond);
+      write_ok(REG_MAP_COUNT, beyond.size());
+      write_ok(REG_CTRL, CTRL_MAP | CTRL_CORRECT);
+      if (cycle > start + load_period) error($sformatf("map load ended in cycle %0d, after row 1 of its frame", cycle));
+    end
+  join_none
+  run_frame(tf, start, load_period, "map off during a load of 512 words");
+
+  // the longest tail, about 490 entries still to be read after the last real beat: a start of frame at the
+  // least blanking comes before the count capture, so it counts in SHORT_FRAMES here and the next frame
+  // starts early. Its row 1 comes after the refill, and its row 0 entries are not counted.
+  start = least_start(load_period, beats);
+  tf = ramp_frame(height, beats);
+  label = "510 entries beyond row 0, start of frame at the least blanking";
+  tf.short_counted = 1;
+  run_frame(tf, start, line_period, label);
+  expect_reached(8, 510, label);
+  start = least_start(line_period, beats);
+  next_follows_short = 1;
+  tf = ramp_frame(height, beats);
+  label = "510 entries beyond row 0, start of frame during the drain";
+  run_frame(tf, start, 200, label);
+  expect_reached(9, 0, label);
+
+  // with blanking for the drain as well the step completes before the next start of frame
+  start = last_tlast + 200 + 172 + beyond.size();
+  tf = ramp_frame(height, beats);
+  label = "510 entries beyond row 0";
+  write_at(start + 10, REG_FRAME_HEIGHT, 3);
+  write_at(start + 20, REG_MAP_COUNT, 40);
+  run_frame(tf, start, line_period, label);
+  expect_reached(10, 510, label);
+
+  // two rows of three: the start of frame makes the frame short, and row 1 is its last real row
+  start = last_tlast + line_period + 172 + beyond.size();
+  tf = ramp_frame(height, beats);
+  label = "short frame, 40 entries beyond row 0";
+  write_at(start + 10, REG_FRAME_HEIGHT, height);
+  run_frame(tf, start, line_period, label, -1, 0, 0, 1);
+  expect_reached(11, 40, label);
+
+  // after the early start of frame the entries of row 0 are not counted, also after the last real beat;
+  // the frame after it counts them again
+  for (int f = 0; f < 2; f++) begin
+    start = least_start(line_period, beats);
+    tf = ramp_frame(height, beats);
+    label = (f == 0) ? "after the short frame, 40 entries beyond row 0" : "40 entries beyond row 0";
+    run_frame(tf, start, line_period, label);
+    expect_reached(12 + f, (f == 0) ? 0 : 40, label);
+  end
+  wait (sum_checks_done == sum_checks);
+endtask
