@@ -95,6 +95,7 @@ module dpc_merge (
   logic [9:0]  last_index;
   logic        drain_armed;
   logic        drain_active;
+  logic        drain_exempt;         // the drained frame followed an early start of frame
   logic        drain_cycle;
   logic        compare_enable;
   logic [11:0] compare_row;
@@ -104,12 +105,14 @@ module dpc_merge (
     if (!pclk_srst_n || hold) begin
       drain_armed <= 1'b0;
       drain_active <= 1'b0;
+      drain_exempt <= 1'b0;
     end else begin
       if (beat_valid) begin
         drain_armed <= 1'b1;
       end
-      if (drain_armed && s1_valid && (s1_virtual || s1_row0_new)) begin
+      if (drain_armed && !drain_active && s1_valid && (s1_virtual || s1_row0_new)) begin
         drain_active <= 1'b1;
+        drain_exempt <= short_start;
       end
     end
   end
@@ -184,7 +187,8 @@ module dpc_merge (
                  : static_lane[0] | static_lane[1] | static_lane[2] | static_lane[3]
                    | list_lane[0] | list_lane[1] | list_lane[2] | list_lane[3];
 
-  // After a short frame, row 0 passes without merge, so its entries retire uncounted at row 1
+  // After a short frame, row 0 passes without merge, so its entries retire uncounted at row 1.
+  // A drain that an early start of frame meets still counts its own frame's row 0.
   always_ff @(posedge pclk) begin
     if (!pclk_srst_n) begin
       short_start <= 1'b0;
@@ -197,6 +201,9 @@ module dpc_merge (
 
   logic [3:0] static_counted;
   logic [3:0] list_counted;
+  logic       row0_exempt;
+
+  assign row0_exempt = drain_cycle ? drain_exempt : short_start;
 
   for (genvar i = 0; i < 4; i++) begin : g_counted
     logic [23:0] static_entry;
@@ -207,8 +214,8 @@ module dpc_merge (
     logic        list_lost;
     assign static_lost = drain_cycle ? static_retire_mask[i] : static_behind_mask[i];
     assign list_lost = drain_cycle ? list_retire_mask[i] : list_behind_mask[i];
-    assign static_counted[i] = static_lost && !(short_start && static_entry[23:12] == 12'd0);
-    assign list_counted[i] = list_lost && !(short_start && list_entry[23:12] == 12'd0);
+    assign static_counted[i] = static_lost && !(row0_exempt && static_entry[23:12] == 12'd0);
+    assign list_counted[i] = list_lost && !(row0_exempt && list_entry[23:12] == 12'd0);
   end
 
   always_comb begin
