@@ -10,7 +10,7 @@ BE_LOGS := $(BE)/logs
 BE_ENV := BUILD_DIR=$(BE) BACKEND_DIR=$(BE) NUM_CORES=$(BACKEND_THREADS)
 BE_COMMON := flow/load.tcl $(SETUP) $(FUNC_SDC)
 
-.PHONY: cts route eco final views pin-table signoff check-clock
+.PHONY: cts route eco final views pin-table signoff check-clock sram-margin
 
 cts: $(BE)/4_cts.odb
 route: $(BE)/5_2_route.odb
@@ -146,6 +146,12 @@ pin-table: $(BE)/6_final.gds
 # CHECKS OF OUR OWN
 check-clock: $(BE)/6_final.gds
 	BUILD_DIR=$(BE) CHECK_DB=$(BE)/6_final.odb $(OPENROAD) tests/clock/check_clock_tree.tcl
+
+# SRAM READ MARGIN
+# Worst half-cycle read of each macro group at ss and the clock to output at which it
+# reaches zero slack, for the integration notes.
+sram-margin: $(BE)/6_final.gds
+	BUILD_DIR=$(BE) CHECK_DB=$(BE)/6_final.odb $(OPENROAD) flow/sram_margin.tcl
 
 # SIGN-OFF
 # The whole run reads the final files named in the configuration.
