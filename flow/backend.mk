@@ -67,14 +67,6 @@ $(BE)/route.stamp: $(BE)/5_1_grt.odb FORCE
 $(BE)/5_2_route.odb: $(BE)/route.stamp
 	$(call backend_run,5_2_route,$(BE_ENV) ROUTE_STEP=detail $(OPENROAD) flow/route.tcl)
 
-# A gate copy's far leaf gets a copy of its own beside it, and the changed nets are
-# routed again (flow/clock_split.tcl).
-$(BE)/split.stamp: $(BE)/5_2_route.odb FORCE
-	$(call stamp,$< flow/clock_split.tcl $(BE_COMMON),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
-
-$(BE)/5_2_split.odb: $(BE)/split.stamp
-	$(call backend_run,5_2_split,$(BE_ENV) $(OPENROAD) flow/clock_split.tcl)
-
 # ECO
 # A repair round on the extracted routed database; it reroutes only what it changed.
 # Extraction, repair and reroute run in sessions of their own (flow/eco.tcl); between
@@ -91,7 +83,7 @@ $(BE)/5_2_split.odb: $(BE)/split.stamp
 # round mend what the fourth's reroute breaks: in rel-21 a repeater input at the
 # end of 1.8 mm of route (1.15 ns slew) and one over the met1 antenna ratio. A
 # round with nothing to mend costs its extraction and checks, about three minutes.
-$(BE)/eco.stamp: $(BE)/5_2_split.odb FORCE
+$(BE)/eco.stamp: $(BE)/5_2_route.odb FORCE
 	$(call stamp,$< flow/eco.tcl flow/eco_conflicts.py flow/eco_repeaters.py flow/clock_eco.tcl flow/clock_procs.tcl $(BE_COMMON),6)
 
 define eco_round

@@ -14,7 +14,7 @@ if {$::env(ECO_STEP) eq "reroute"} {
 } elseif {$::env(ECO_STEP) eq "repair" && $eco_round > 1} {
   set input_db $::env(BACKEND_DIR)/5_3_eco.odb
 } else {
-  set input_db $::env(BACKEND_DIR)/5_2_split.odb
+  set input_db $::env(BACKEND_DIR)/5_2_route.odb
 }
 source flow/load.tcl
 set_dont_use $dont_use_cells
