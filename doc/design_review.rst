@@ -177,15 +177,15 @@ open, signoff/pending holds its row and best figure.
    * - C1
      - The routing reserve lay in channels and strips, not in the bands where the global route
        overflowed.
-     - fixed, but for zero overflow
+     - fixed
      - Channels sized for their counted nets, the rest moved into the bands (band heights, pin
        strips, keep-out stripes); met4 straps at three times the pitch; the channels between
        macros hold no rows but for the port 1 capture strip. Global-route overflow 10,486 on the
        rel-1 floorplan (probe base), 87 in rel-5 and rel-6, 37 in rel-8a and rel-11, 34 in
-       rel-14 to rel-24 (one gcell edge over bank 1 after the repair); the detailed route ends
-       at 0 violations.
+       rel-14 to rel-24 (one gcell edge over bank 1 after the repair), and none on rel-26, whose
+       every global route ends without overflow; the detailed route ends at 0 violations.
      - probes in runs/routing_reserve.rst and runs/routing_capacity.rst; runs rel-5, rel-6,
-       rel-11 (runs/rel_8.rst), rel-18 (runs/rel_14.rst)
+       rel-11 (runs/rel_8.rst), rel-18 (runs/rel_14.rst), rel-26 (runs/rel_25.rst)
    * - C2
      - u_confirm's insert-buffer store clustered below the flag store and held 43% of the
        router violations.
@@ -203,7 +203,7 @@ open, signoff/pending holds its row and best figure.
    * - C4
      - Detailed routing must start from zero overflow and run uncapped to zero violations; the
        ECO repair must run on the converged route.
-     - fixed, but for zero overflow
+     - fixed
      - rel-18's detailed route ended at 0 violations after 9 iterations in about 20 minutes,
        from 34 overflowed tracks (rel-11: 8 iterations from 37); DROUTE_END_ITER is set by no
        make default. Its ECO ran on that route in four rounds, two repairs and two repeater
@@ -211,12 +211,13 @@ open, signoff/pending holds its row and best figure.
        a round moves lose their wires too (rel-6's reroute had not converged; rel-6c, the same
        route with that ECO, ended at 0). rel-23's detailed route, with the clock guides lifted,
        ended at 0 violations after nine iterations, and every ECO reroute at 0 (the sixth round
-       had nothing to reroute).
+       had nothing to reroute). rel-26 started its detailed route from zero overflow and ended
+       at 0 violations after nine iterations, and every ECO reroute at 0.
      - runs rel-6c, rel-8d, rel-11 (runs/rel_8.rst), rel-18 (runs/rel_14.rst), rel-23
-       (runs/rel_22.rst)
+       (runs/rel_22.rst), rel-26 (runs/rel_25.rst)
    * - C5
      - The pclk tree was balanced on placement estimates and grew on routed wires.
-     - fixed
+     - open
      - Clock nets that drive clock cells route on met3 and met4; the taps are balanced again on
        the global routes, and a tap whose error changes sign there halves its correction; a
        macro clock pin follows the capture registers of its own port. The global router left
@@ -233,15 +234,21 @@ open, signoff/pending holds its row and best figure.
        capacitance, so from rel-24 the inner clock nets get twice the minimum spacing on met3
        and met4, set after the global route (which had stripped such a rule): rel-24 3.210 to
        3.475 ns, skew 0.265 ns, macros within 0.133 ns, all three met (insertion by 0.025 ns).
+       On the layout of the present RTL, rel-26, two lane 2 gate copies that each drive one leaf
+       about 200 um away set the routed balance's aim at 3.508 ns, and the reroute did not keep
+       what it estimated: 3.107 to 3.713 ns, skew 0.606 ns, macros within 0.155 ns,
+       so insertion and skew are missed. Copies of their own for those leaves (rel-27) lowered
+       the aim to 3.351 ns but left 3.126 to 3.690 ns after 245 chains were rebuilt at once.
      - tests/clock/check_clock_tree.tcl on runs rel-4, rel-5, rel-6b, rel-8a, rel-11, rel-14,
-       rel-18 to rel-21, rel-22i, rel-23 and rel-24 (runs/clock_routed.rst, runs/rel_6.rst,
-       runs/rel_8.rst, runs/rel_14.rst, runs/rel_19.rst, runs/rel_22.rst)
+       rel-18 to rel-21, rel-22i, rel-23, rel-24, rel-26 and rel-27 (runs/clock_routed.rst,
+       runs/rel_6.rst, runs/rel_8.rst, runs/rel_14.rst, runs/rel_19.rst, runs/rel_22.rst,
+       runs/rel_25.rst)
    * - C6
      - Setup and hold at ss after C1 to C5.
      - fixed
-     - Met at ss, tt and ff in both modes on rel-14, rel-16 to rel-21, rel-22i, rel-23 and
-       rel-24 (rel-24, the release run of release 1.4: setup +0.324 ns in functional mode at
-       ss, hold +0.045 ns). rel-6b's misses went with the
+     - Met at ss, tt and ff in both modes on rel-14, rel-16 to rel-21, rel-22i, rel-23, rel-24
+       and rel-26 (rel-26, the layout of the present RTL: setup +0.308 ns in functional
+       mode at ss, hold +0.061 ns; through the SRAM macros an estimate on their typical view). rel-6b's misses went with the
        port 1 capture strip and det_valid's place; rel-11's last misses (-0.555 ns into the
        merge's list_slots) ran round the table's read arbiter, whose registers stood in the east
        strip with the table's and the static map's launch registers. Those registers now stand
@@ -254,7 +261,7 @@ open, signoff/pending holds its row and best figure.
    * - C7
      - Antenna, electrical, DRC and LVS shorts followed the unfinished route.
      - fixed
-     - On rel-19, rel-22i, rel-23 and rel-24: DRC clean, LVS clean, no antenna net, no slew or
+     - On rel-19, rel-22i, rel-23, rel-24 and rel-26: DRC clean, LVS clean, no antenna net, no slew or
        capacitance miss at any corner. After the routed balance (rel-20, rel-21) the repeater
        rounds had left a met1 antenna pin whose diodes the router joined on met2, and a
        repeater input on a route through a channel without rows that the plan had skipped

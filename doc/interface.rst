@@ -272,9 +272,8 @@ the final database. The receiver abuts the west edge, the downstream
 stage lies across the die to the east, and the APB bus and the tester reach the south edge. The
 north edge has no pins.
 
-Measured figures in this section come from run rel-24, the release run of release 1.4, and from
-the views written from its layout (runs/rel_22.rst). Sign-off passes on rel-24, and our own
-clock targets are met.
+Measured figures in this section come from run rel-26, the layout of the present RTL, and from
+the views written from it (runs/rel_25.rst). Sign-off passes on rel-26, and our own clock check misses the specification's insertion and skew targets there.
 
 Pin order
 ~~~~~~~~~
@@ -559,28 +558,25 @@ on each ``m_axis_*`` output and 10 fF on the APB and scan outputs, with a transi
 1.0 ns.
 
 ========================================  ==============  ==============  ==============
-Clock figure (run rel-24)                 ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
+Clock figure (run rel-26)                 ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
 ========================================  ==============  ==============  ==============
-pclk mean arrival at registers            3.173 ns        1.794 ns        1.205 ns
-apb_clk mean arrival at registers         1.912 ns        1.061 ns        0.710 ns
-pclk arrival, earliest to latest sink     3.210 to        not measured    not measured
-                                          3.475 ns
-pclk skew                                 0.265 ns        not measured    not measured
+pclk mean arrival at registers            3.387 ns        1.908 ns        1.280 ns
+apb_clk mean arrival at registers         1.950 ns        1.077 ns        0.718 ns
+pclk arrival, earliest to latest sink     3.107 to        not measured    not measured
+                                          3.713 ns
+pclk skew                                 0.606 ns        not measured    not measured
 ========================================  ==============  ==============  ==============
 
 The mean arrivals are sign-off's. The range and skew come from our own clock-tree check on the
-extracted routed wires, over 7,515 sinks with the macro clock pins, and sign-off reads a skew of
-0.258 ns. Run rel-24 meets both limits (rel-23: insertion 3.636 ns, 0.136 ns over). The
-registers on port paths stay within sign-off's band round the mean arrival (port skew 0.131 ns
-at ss), so the port budgets above hold as stated.
+extracted routed wires, over 7,541 sinks with the macro clock pins, and sign-off reads a skew of
+0.520 ns. Run rel-26 misses both limits of the specification, so a neighbour that clocks its
+port registers at the specification's bound must allow for the later and wider arrival above.
+The registers on port paths stay within sign-off's band round the mean arrival (port skew
+0.140 ns at ss), so the port budgets above hold against the mean arrival.
 
 Seen from the clock ports, the Liberty views carry that insertion delay in every arc. In the views
-of rel-24 (``make views``, read by flow/liberty_ranges.py) the ``s_axis_*`` inputs need at most
-2.60 ns of setup and 1.73 ns of hold at ss_100C_1v60 (1.25 ns and 1.02 ns at tt, 0.66 ns and
-0.67 ns at ff), and ``m_axis_*`` switch 3.98 to 4.67 ns after the pclk edge at the smallest load
-of the table (2.26 to 2.56 ns at tt, 1.52 to 1.68 ns at ff). rel-23's views asked 2.41 ns of
-setup and 1.79 ns of hold at ss. rel-24's ECO repaired hold with a margin of 0.05 ns; the input
-paths behind the figures were not read.
+of rel-26 (``make views``, read by flow/liberty_ranges.py) the ``s_axis_*`` inputs need at most 2.84 ns of setup and 1.95 ns of hold at ss_100C_1v60 (1.48 ns and 1.16 ns at tt, 0.80 ns and 0.77 ns at ff), and ``m_axis_*`` switch 4.17 to 4.80 ns after the pclk edge at the smallest load of the table (2.34 to 2.66 ns at tt, 1.57 to 1.76 ns at ff), later than rel-24's by about as much as the later clock arrival. rel-26's ECO repaired
+hold with a margin of 0.05 ns; the input paths behind the figures were not read.
 
 Power
 ~~~~~
@@ -594,13 +590,13 @@ of the LEF, and the chip grid joins them at their ends on the west edge (x = 0) 
 whole die.
 
 ====================================================  ===================
-Figure (run rel-24)                                   Value
+Figure (run rel-26)                                   Value
 ====================================================  ===================
-power, functional mode, tt_025C_1v80                  151.0 mW
+power, functional mode, tt_025C_1v80                  152.5 mW
 of which the nine SRAM macros                         97.6 mW
-of which the clock network                            17.5 mW
-static IR drop, VDD                                   0.342% (6.16 mV)
-static IR drop, VSS                                   0.339% (6.11 mV)
+of which the clock network                            18.5 mW
+static IR drop, VDD                                   0.353% (6.35 mV)
+static IR drop, VSS                                   0.350% (6.30 mV)
 ====================================================  ===================
 
 The activity comes from the testbench's sustained workload (run ``test=workload``), which streams
@@ -636,18 +632,18 @@ port only while the clocks are stopped.
 Every flop is a mux-D scan flop in one of eight chains, stitched by placement. No chain mixes
 clocks or has a lockup latch, and none ends on the first stage of a synchronizer. The chain
 lengths follow the placement, so they change with every layout. Those below were counted in the
-final netlist of run rel-24, where the scan shift simulation passed through all eight chains.
+final netlist of run rel-26, where the scan shift simulation passed through all eight chains.
 
 =====  =========  ===============  ================  ================
-Chain  Clock      Input            Output            Flops (rel-24)
+Chain  Clock      Input            Output            Flops (rel-26)
 =====  =========  ===============  ================  ================
-0      pclk       ``scan_in[0]``   ``scan_out[0]``   1,079
-1      pclk       ``scan_in[1]``   ``scan_out[1]``   1,072
-2      pclk       ``scan_in[2]``   ``scan_out[2]``   1,072
-3      pclk       ``scan_in[3]``   ``scan_out[3]``   1,072
-4      pclk       ``scan_in[4]``   ``scan_out[4]``   1,072
-5      pclk       ``scan_in[5]``   ``scan_out[5]``   1,073
-6      pclk       ``scan_in[6]``   ``scan_out[6]``   1,063
+0      pclk       ``scan_in[0]``   ``scan_out[0]``   1,083
+1      pclk       ``scan_in[1]``   ``scan_out[1]``   1,076
+2      pclk       ``scan_in[2]``   ``scan_out[2]``   1,076
+3      pclk       ``scan_in[3]``   ``scan_out[3]``   1,077
+4      pclk       ``scan_in[4]``   ``scan_out[4]``   1,077
+5      pclk       ``scan_in[5]``   ``scan_out[5]``   1,076
+6      pclk       ``scan_in[6]``   ``scan_out[6]``   1,064
 7      apb_clk    ``scan_in[7]``   ``scan_out[7]``   529
 =====  =========  ===============  ================  ================
 
@@ -703,8 +699,8 @@ the fast view would get the slow clock-to-output and hide hold misses at the chi
 written from the functional constraints without ``set_driving_cell``, since the driver on the
 clock port would otherwise be counted into every arc, and the chip adds its own. The arcs carry
 no OCV derate, so the chip's derates apply to them as to any cell. The SRAMs have a typical view
-only, so every view that times through them is an estimate. ``make views`` took about 2 min on
-four threads for rel-24.
+only, so every view that times through them is an estimate. ``make views`` took about 4 min on
+four threads for rel-26.
 
 Changing the configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

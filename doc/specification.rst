@@ -7,8 +7,8 @@ factory map lists or that have been confirmed over several frames, and replaces 
 with the median of its unflagged neighbours. New outliers are detected against their 3x3
 neighbourhood in every frame and become candidates, which are promoted after N frames in a row.
 
-The block is hardened flat as ``cuckoo_dpc`` on sky130 hd cells. It holds 36,397 cells after
-synthesis and about 48,000 placed at the end (47,427 in run rel-24), with nine SRAM macros, all of
+The block is hardened flat as ``cuckoo_dpc`` on sky130 hd cells. It holds 36,657 cells after
+synthesis and about 48,000 placed at the end (47,560 in run rel-26), with nine SRAM macros, all of
 them shapes of the installed sky130 SRAM release. The plan's 35,000 placed cells was an estimate
 made before the first synthesis; the count above is measured with the insert buffer at 32
 entries, the bottom of its range, and with every register that has a load enable on the kit's
@@ -326,7 +326,8 @@ The last row has no next row, so after the last real beat of a frame the merge d
 From the first virtual beat, or from row 0 of an early start of frame, it retires up to four
 entries of each list every cycle against the last real beat, and counts in MISSED_ENTRIES every
 entry at or before that beat's last pixel, whether it was in the FIFO, in flight or not yet read.
-The frame-end step waits for the drain before it captures the counts. Entries beyond the last
+The frame-end step waits for the drain before it captures the counts. A drain that an early start
+of frame meets still counts the old frame's entries of row 0. Entries beyond the last
 pixel, among them those of row H-1 at or beyond the row's width, are not reached during the frame
 and are not counted.
 
@@ -592,6 +593,24 @@ over the pins; the paths onwards to band 1 and band 2 then have a whole period. 
 2 instead, the table's read ran about 1.2 mm round the table and missed setup by 2.168 ns at the
 slow corner (run rel-6b).
 
+The installed release has one Liberty view of each SRAM shape, typical at 1.8 V and 25 C. The
+flow takes it for the slow and the fast corner, and the constraints derate the macros by 10%.
+Setup at ss and hold at ff on every path through a macro pin are therefore estimates, and so is
+the slack below. On run rel-26 (flow/sram_margin.tcl, on the routed extraction at ss_100C_1v60)
+the worst half-cycle reads come out as follows. The last two columns give the macro's clock to
+output after the falling edge at which that slack reaches zero, as timed with the derate and as
+the view would have to give it. Sign-off times these paths on the same view and passes them.
+
+========================  ===========  ===================  ==================  ==================
+Read                      Worst slack  Clock to output,     Zero-slack clock    Zero-slack clock
+                                       as timed             to output, timed    to output, view
+========================  ===========  ===================  ==================  ==================
+line store, port 0        +2.223 ns    0.439 ns             2.662 ns            2.420 ns
+flag store, port 1        +4.791 ns    0.444 ns             5.235 ns            4.759 ns
+static map, port 0        +3.145 ns    0.439 ns             3.585 ns            3.259 ns
+candidate table, port 1   +3.358 ns    0.498 ns             3.856 ns            3.505 ns
+========================  ===========  ===================  ==================  ==================
+
 IR drop
 ~~~~~~~
 
@@ -804,11 +823,13 @@ gate cost 0.3 to 0.45 ns apiece at the slow corner and spanned the die.
   chains, or resizes the tap cells, of the taps off the target by more than 0.08 ns
   (flow/clock_eco.tcl).
 
-As built (run rel-24), insertion is 3.210 to 3.475 ns and skew 0.265 ns on extracted wires,
-against 3.5 ns and 0.6 ns, and every line-store macro is within 0.2 ns of its capture registers
-(worst 0.133 ns): the targets are met, insertion by 0.025 ns. The balance's target is set by
-the taps that no chain delays (3.37 ns at the latest on rel-24's routed wires), behind four
-clkinv_16 stages, a gate copy and a leaf; rel-23, without the spacing rule, reached 3.636 ns.
+As built (run rel-26), insertion is 3.107 to 3.713 ns and skew 0.606 ns on extracted wires,
+against 3.5 ns and 0.6 ns, so both targets are missed, and every line-store macro is within
+0.2 ns of its capture registers (worst 0.155 ns). The balance's target is set by the taps
+that no chain delays. On rel-26's routed wires two lane 2 gate copies set it at 3.508 ns, since
+each drives one of its leaves about 200 um away, and the reroute after the balance did not keep
+what the balance estimated. Release 1.4 (run rel-24) met both targets, at 3.210 to 3.475 ns and
+0.265 ns.
 
 Power grid
 ~~~~~~~~~~
@@ -885,3 +906,9 @@ target is met (0.325 ns) and insertion is missed by 0.136 ns (3.636 ns) (Clock t
 
 Release 1.4 (run rel-24) is signed off, and its clock tree meets the insertion and skew targets
 (3.475 ns, 0.265 ns): the tree's inner nets get twice the minimum spacing on met3 and met4.
+
+Two faults found against the interface and this specification changed the RTL after release
+1.4, at 421f059 (MAP_ADDR advanced on a map write that ended in PSLVERR) and at d89856b and
+d9b4b47 (entries of the last row that the merge had not retired were not counted in
+MISSED_ENTRIES; the drain of section Ordered merge mends it). Neither changes the pixel path,
+the latency or the throughput. Their layout, run rel-26, is signed off; its clock tree misses the insertion and skew targets (Clock tree).

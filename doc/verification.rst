@@ -46,7 +46,8 @@ tail_missed       lists beyond the burst limit at the end of the last row (16 en
                   with the next start of frame at the least blanking and later, and a short frame
 ================  ============================================================================
 
-The eleven runs simulate in 6.6 s together (run ``idle1`` below), of which idle_frame_end takes
+The eleven runs before tail_missed simulate in 6.6 s together (run ``idle1`` below), and
+tail_missed in 0.5 s (run ``tail1``, a Verilator build of d9b4b47 at -O1). idle_frame_end takes
 0.03 s for 5,245 pclk cycles. The four-state reset check (``tests/fourstate/run.sh``, Icarus) holds
 every control output known after reset; it was seen to fail on a copy of the RTL with the reset of
 ``m_axis_tvalid`` removed.

@@ -628,3 +628,33 @@ fast corner. A dash means the stage did not produce the figure.
      - 0 (router), 0 (DRC deck)
      - 480,142 final
      - rel_22
+   * - rel-25
+     - d89856b
+     - detailed route (stopped)
+     - -
+     - -
+     - -
+     - 51
+     - -
+     - -
+     - rel_25
+   * - rel-26
+     - d9b4b47
+     - whole sign-off, with --record
+     - +0.308
+     - 0
+     - +0.061 (ff)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 485,588 final
+     - rel_25
+   * - rel-27
+     - 30fdb9e on rel-26's route
+     - first ECO round (stopped)
+     - +0.056
+     - 0
+     - +0.025 (ff)
+     - -
+     - -
+     - -
+     - rel_25
