@@ -575,8 +575,12 @@ The registers on port paths stay within sign-off's band round the mean arrival (
 0.140 ns at ss), so the port budgets above hold against the mean arrival.
 
 Seen from the clock ports, the Liberty views carry that insertion delay in every arc. In the views
-of rel-26 (``make views``, read by flow/liberty_ranges.py) the ``s_axis_*`` inputs need at most 2.84 ns of setup and 1.95 ns of hold at ss_100C_1v60 (1.48 ns and 1.16 ns at tt, 0.80 ns and 0.77 ns at ff), and ``m_axis_*`` switch 4.17 to 4.80 ns after the pclk edge at the smallest load of the table (2.34 to 2.66 ns at tt, 1.57 to 1.76 ns at ff), later than rel-24's by about as much as the later clock arrival. rel-26's ECO repaired
-hold with a margin of 0.05 ns; the input paths behind the figures were not read.
+of rel-26 (``make views``, read by flow/liberty_ranges.py) the ``s_axis_*`` inputs need at most 2.84
+ns of setup and 1.95 ns of hold at ss_100C_1v60 (1.48 ns and 1.16 ns at tt, 0.80 ns and 0.77 ns at
+ff), and ``m_axis_*`` switch 4.17 to 4.80 ns after the pclk edge at the smallest load of the table
+(2.34 to 2.66 ns at tt, 1.57 to 1.76 ns at ff), later than rel-24's by about as much as the later
+clock arrival. rel-26's ECO repaired hold with a margin of 0.05 ns; the input paths behind the
+figures were not read.
 
 Power
 ~~~~~

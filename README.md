@@ -122,9 +122,11 @@ repair out; both are for debugging and are not part of a sign-off run.
 
 ## Status
 
-The layout of the present RTL is run rel-26, of commit d9b4b47. It is signed off: rel-26 ends SIGNOFF PASS with 29 checks passing, and our floorplan, scan and scan-shift checks pass on it, while our clock check misses the insertion and skew targets. signoff/pending has no row. Release 1.4
-(tag `release-1.4`, run rel-24) stays the last release; no release is named on rel-26, since our
-clock check misses two targets there.
+The layout of the present RTL is run rel-26, of commit d9b4b47. It is signed off: rel-26 ends
+SIGNOFF PASS with 29 checks passing, and our floorplan, scan and scan-shift checks pass on it, while
+our clock check misses the insertion and skew targets. signoff/pending has no row. Release 1.4 (tag
+`release-1.4`, run rel-24) stays the last release; no release is named on rel-26, since our clock
+check misses two targets there.
 
 The RTL was frozen at commit cf34491. It changed at f24c36e for a fault that a bench case found,
 and at 421f059, d89856b and d9b4b47 for two faults found against the interface and the
