@@ -122,3 +122,13 @@ Hold, ff (ns)                       +0.045        +0.061
 Placed cells                        47,427        47,560
 Power (mW)                          151.0         152.5
 ==================================  ============  ============
+
+CI
+--
+
+A clean clone of 5461edd passed ``.ci/run`` with an empty HOME (ci: 6 passed, 0 failed), but in
+25 minutes, over the 20 allowed: the function group builds the bench three times, for the bench,
+coverage and the mutants, about 7 minutes of C++ each since tail_missed joined the bench, and at
+4 jobs the three builds ran one after the other. With 12 jobs for the function group and 4 for the
+flow the same clone passed in 8 minutes 22 seconds, the three builds side by side; tests/ci.sh
+now takes those defaults.

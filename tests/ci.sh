@@ -4,8 +4,11 @@ set -u
 cd "$(dirname "$0")/.."
 out=build/ci
 mkdir -p "$out"
-function_cores=${CI_FUNCTION_CORES:-4}
-flow_cores=${CI_FLOW_CORES:-8}
+# The function group builds the bench three times (bench, coverage, mutants), about 7 minutes of
+# C++ each; at 12 jobs the three builds run side by side, at 4 they ran one after the other
+# and the whole check took 25 minutes.
+function_cores=${CI_FUNCTION_CORES:-12}
+flow_cores=${CI_FLOW_CORES:-4}
 
 # FUNCTION
 # The bench, mutants and coverage run beside the flow, on their own cores.
