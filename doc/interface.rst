@@ -68,10 +68,12 @@ Beat b of output row r leaves in cycle k+16, where k is the cycle in which beat 
 the pacing row, was on ``s_axis``. An output row has the beat count of its pacing row. Row H-1 has
 no pacing row, so a virtual row of the same beat count paces it. Beat b of the virtual row falls in
 cycle s + L + b, or T + 1 + b if that is later, where s is the cycle of the first beat of row H-1
-and T that of its TLAST, so row H-1 leaves in vertical blanking. For rows without gaps every pixel leaves one line period plus 16 cycles after it
-arrived. ``m_axis_tuser`` is set on beat 0 of output row 0 and ``m_axis_tlast`` on
-the last beat of every output row. Both are low while ``m_axis_tvalid`` is low, and ``m_axis_tdata``
-then holds the last beat, or 0 after ``prst_n``.
+and T that of its TLAST, so row H-1 leaves in vertical blanking. For rows without gaps every pixel
+leaves one line period plus 16 cycles after it arrived, except row H-1 when it is longer than L,
+whose pixels leave B + 16 cycles after they arrived (B its beat count). ``m_axis_tuser`` is set on
+beat 0 of output row 0 and ``m_axis_tlast`` on the last beat of every output row. Both are low
+while ``m_axis_tvalid`` is low, and ``m_axis_tdata`` then holds the last beat, or 0 after
+``prst_n``.
 
 Framing events
 ~~~~~~~~~~~~~~

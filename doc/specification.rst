@@ -172,9 +172,9 @@ row with the same beat count, beat b at cycle start(H-1) + L + b, where L is the
 line period, or T + 1 + b if that is later, where T is the cycle of the TLAST of row H-1. The
 later form applies when row H-1 is longer than L, which only a frame of one row with a period kept
 from an earlier frame, or a gap in row H-1, can give. Row y lies outside the frame for the virtual
-row. The output of row H-1 therefore
-leaves in vertical blanking, one line period plus 16 cycles after row H-1 arrived, as if a further
-row had come. L is measured between the first beats of consecutive rows among rows 0 to H-1 of a
+row. The output of row H-1 therefore leaves in vertical blanking, one line period plus 16 cycles
+after row H-1 arrived, as if a further row had come, except row H-1 when it is longer than L, whose
+pixels leave B + 16 cycles after they arrived (B its beat count). L is measured between the first beats of consecutive rows among rows 0 to H-1 of a
 frame. It saturates at 65,535, and it is 1,080 after reset, so a frame of one row uses the period
 of an earlier frame.
 
