@@ -148,7 +148,9 @@ Offset  Name              Access  Reset         Fields
 0x050   INSERT_OVERFLOWS  RO      0x0000_0000   [23:0] entries lost to a full insert buffer
 0x054   TABLE_FULL_DROPS  RO      0x0000_0000   [23:0] new entries lost to a full new list
 0x058   MISSED_ENTRIES    RO      0x0000_0000   [23:0] static-map and confirmed-list entries retired
-                                                without a match
+                                                without a match; the few that a frame end can leave
+                                                uncounted are listed in the Cuckoo-DPC
+                                                specification, section Ordered merge
 0x05C   CORRECTED         RO      0x0000_0000   [23:0] flagged pixels replaced
 0x060   UNCORRECTABLE     RO      0x0000_0000   [23:0] flagged pixels with no unflagged neighbour
 0x064   FRAMING_ERRORS    RO      0x0000_0000   [23:0] gaps and row length changes

@@ -322,14 +322,35 @@ early start of frame retire at row 1 in the same way.
   MISSED_ENTRIES. Row 0 after an early start of frame is the exception described under Framing.
 - A missed old-list entry is dropped and counted in DROPS.
 
-The last row has no next row, so after the last real beat of a frame the merge drains both lists.
-From the first virtual beat, or from row 0 of an early start of frame, it retires up to four
-entries of each list every cycle against the last real beat, and counts in MISSED_ENTRIES every
-entry at or before that beat's last pixel, whether it was in the FIFO, in flight or not yet read.
-The frame-end step waits for the drain before it captures the counts. A drain that an early start
-of frame meets still counts the old frame's entries of row 0. Entries beyond the last
-pixel, among them those of row H-1 at or beyond the row's width, are not reached during the frame
-and are not counted.
+The last row has no next row, so the merge counts the entries that a frame leaves behind itself.
+After a real beat it retires up to four entries of each list in every cycle without a beat,
+against that beat, and counts in MISSED_ENTRIES every entry at or before the beat's last pixel,
+as the next beat would; after the last real beat of a frame this drains the frame's tail. At the
+first virtual beat the static map's fetch stops, and the number of static-map entries from the
+oldest one not yet retired up to the frame's last pixel, whether in the FIFO, in flight or not yet
+read, is found at once by a binary search of the map, which is in raster order: each probe reads
+port 0 and takes four cycles, and ten probes cover 512 entries. After an early start of frame a
+second search, interleaved with the first, finds the end of row 0, whose entries are not counted.
+Both end within 44 cycles of the virtual beat, one cycle later for each map word written
+meanwhile. The confirmed list, whose entries the counters filter, is read on at one entry a cycle.
+A drain that an early start of frame meets still counts the old frame's entries of row 0.
+
+The frame-end step stops the count early enough for it to reach the capture: a normal step after
+its 63rd cycle of waiting, in cycle V + 64 (section Vertical blanking), and a short step 21 cycles
+after the start of frame that made the frame short. Every static-map and confirmed-list entry at
+or before the frame's last pixel then has flagged its pixel or is counted, except these, which go
+uncounted:
+
+- confirmed-list entries that the merge has not read from the candidate table by the stop; within
+  the burst limits there are none;
+- static-map entries not yet retired when a short step stops the count, if its start of frame
+  came before the virtual row (the map is then read on at one entry a cycle) or during the
+  virtual row before both searches ended;
+- static-map entries not yet retired when the searches of a normal step have not ended by the
+  stop, which only map writes during the frame end can cause.
+
+Entries beyond the last pixel, among them those of row H-1 at or beyond the row's width, are not
+reached during the frame and are not counted.
 
 At each frame-end step the three prefetch FIFOs (static map, confirmed list, old list) are refilled
 from the head of their lists.
@@ -407,7 +428,7 @@ Frame-end step and configuration
 
 A normal frame-end step starts when the last beat of the virtual row leaves the input register. It
 waits at least 16 cycles, until the insert buffer is empty and until the merge has drained its
-lists, and then runs these steps in order.
+lists or 63 cycles have passed, and then runs these steps in order.
 
 1. Drop the old entries never retired, counted in DROPS.
 2. Three cycles later, once the drops have reached the counters, capture the per-frame counts
@@ -419,7 +440,7 @@ lists, and then runs these steps in order.
 6. Release the FIFOs four cycles later and give them 32 cycles to refill.
 
 A short step starts 24 cycles after the start of frame that made the frame short, once the old
-frame's last detections have passed, or later if the merge has not yet drained its lists. It
+frame's last detections have passed. It
 captures the counts and holds the FIFOs, discards the new list and the insert buffer in place of
 the swap, and then transfers the configuration and refills as above. A start of frame that comes while a normal step is under way starts no second step,
 even in the step's last busy cycle. It is counted in SHORT_FRAMES of the frame that ends with the
@@ -538,9 +559,9 @@ V = T + B it is B + 172 cycles after T. The next start of frame must therefore c
 line periods, at least 512 cycles and at least B + 172 cycles after T. The last bound binds only a
 frame whose row H-1 is longer than L, so the pixel timing is unchanged.
 
-Within the burst limits the merge has nothing left to drain by the end of the wait. A static map or
-confirmed list beyond them near the end of the frame holds the wait for about one cycle for each
-entry still to be read, and the step then completes later than the table shows.
+The merge's drain ends within the wait for every content of either list: it stops in cycle
+V + 64 at the latest, and the entries it has not counted by then are those listed in section
+Ordered merge.
 
 Configuration before the first frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -214,8 +214,10 @@ package dpc_model_pkg;
         begin
           int beat_of[$] = {};
           bit certain = 0;
+          // an entry that an earlier row left, beyond its width or after an early start of frame, retires
+          // behind this row's first beat and loads the FIFO there
           for (int j = start_index; j < i; j++) begin
-            if (list[j].row == y) beat_of.push_back(list[j].column / 4);
+            beat_of.push_back(list[j].row == y ? list[j].column / 4 : 0);
           end
           for (int a = 0; a < beat_of.size(); a++) begin
             for (int z = a; z < beat_of.size(); z++) begin

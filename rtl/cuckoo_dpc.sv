@@ -136,6 +136,8 @@ module cuckoo_dpc #(
   logic        list_exhausted;
   logic [3:0]  s3_flags;
   logic [3:0]  missed_count;
+  logic [9:0]  missed_bulk;
+  logic        drain_stop;
   logic        merge_drained;
 
   dpc_merge u_merge (
@@ -151,6 +153,7 @@ module cuckoo_dpc #(
     .cfg_map_count  (cfg_map_count),
     .cfg_confirm_n  (cfg_confirm_n),
     .fifo_hold      (fifo_hold),
+    .drain_stop     (drain_stop),
     .map_write_valid(map_write_valid),
     .map_write_addr (map_write_addr),
     .map_write_data (map_write_data),
@@ -162,6 +165,7 @@ module cuckoo_dpc #(
     .list_exhausted (list_exhausted),
     .s3_flags       (s3_flags),
     .missed_count   (missed_count),
+    .missed_bulk    (missed_bulk),
     .drained        (merge_drained)
   );
 
@@ -451,6 +455,7 @@ module cuckoo_dpc #(
     .corrected           (ev_corrected),
     .uncorrectable       (ev_uncorrectable),
     .missed_count        (missed_count),
+    .missed_bulk         (missed_bulk),
     .new_count           (new_count),
     .promotion_count     (promotion_count),
     .drop_count          (drop_count),
@@ -458,6 +463,7 @@ module cuckoo_dpc #(
     .table_full_count    (table_full_count),
     .insert_idle         (insert_idle),
     .merge_drained       (merge_drained),
+    .drain_stop          (drain_stop),
     .old_count           (old_count),
     .write_count         (write_count),
     .fifo_hold           (fifo_hold),

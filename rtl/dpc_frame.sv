@@ -20,6 +20,7 @@ module dpc_frame (
 
   // Merge and confirmation events
   input  logic [3:0]       missed_count,
+  input  logic [9:0]       missed_bulk,
   input  logic [2:0]       new_count,
   input  logic [2:0]       promotion_count,
   input  logic [8:0]       drop_count,
@@ -29,6 +30,7 @@ module dpc_frame (
   // Confirmation control
   input  logic             insert_idle,
   input  logic             merge_drained,
+  output logic             drain_stop,
   input  logic [8:0]       old_count,
   input  logic [8:0]       write_count,
   output logic             fifo_hold,
@@ -190,7 +192,7 @@ module dpc_frame (
     end else begin
       frame_end_was_busy <= frame_end_busy;
       idle_timer <= idle_timer + 8'd1;
-      // Saturates, so a long drain ends the wait at once
+      // Saturates, so a wait that reached its end stays there
       if (wait_timer != 6'd63) begin
         wait_timer <= wait_timer + 6'd1;
       end
@@ -236,15 +238,16 @@ module dpc_frame (
             state <= SHORT_WAIT;
           end
         end
-        // The last centre row reaches the confirmation about a dozen cycles after the input register
+        // The last centre row reaches the confirmation about a dozen cycles after the input register.
+        // The wait ends by the 63rd cycle, as the vertical-blanking table has it, drained or not.
         DRAIN_WAIT: begin
-          if (wait_timer >= 6'd16 && insert_idle && merge_drained) begin
+          if (wait_timer >= 6'd16 && insert_idle && (merge_drained || wait_timer == 6'd63)) begin
             end_drop <= 1'b1;
             state <= END_DROP;
           end
         end
         SHORT_WAIT: begin
-          if (wait_timer >= 6'd24 && merge_drained) begin
+          if (wait_timer >= 6'd24) begin
             state <= CAPTURE;
           end
         end
@@ -321,6 +324,21 @@ module dpc_frame (
     end
   end
 
+  // DRAIN STOP
+  // The merge counts its drain up to the cycle before this rises, the 62nd cycle of the normal
+  // wait or the 21st of the short one, so that the last counts reach the counters before the
+  // capture.
+  always_ff @(posedge pclk or negedge prst_sync_n) begin
+    if (!prst_sync_n) begin
+      drain_stop <= 1'b0;
+    end else if (state == CAPTURE) begin
+      drain_stop <= 1'b0;
+    end else if ((state == DRAIN_WAIT && wait_timer >= 6'd62)
+                 || (state == SHORT_WAIT && wait_timer >= 6'd21)) begin
+      drain_stop <= 1'b1;
+    end
+  end
+
   // CONFIGURATION COPY AND SNAPSHOT BANK
   logic bank_clock;
   logic count_load;
@@ -377,7 +395,7 @@ module dpc_frame (
     ones = 3'(value[0]) + 3'(value[1]) + 3'(value[2]) + 3'(value[3]);
   endfunction
 
-  logic [11:0][8:0]  increment;
+  logic [11:0][9:0]  increment;
   logic [11:0][23:0] counter;
   logic [15:0]       frame_count;
 
@@ -385,18 +403,18 @@ module dpc_frame (
     if (!prst_sync_n) begin
       increment <= '0;
     end else begin
-      increment[0] <= 9'(ones(detections));
-      increment[1] <= 9'(new_count);
-      increment[2] <= 9'(promotion_count);
-      increment[3] <= drop_count;
-      increment[4] <= 9'(overflow_count);
-      increment[5] <= 9'(table_full_count);
-      increment[6] <= 9'(missed_count);
-      increment[7] <= 9'(ones(corrected));
-      increment[8] <= 9'(ones(uncorrectable));
-      increment[9] <= 9'(ev_framing_error);
-      increment[10] <= 9'(ev_short_frame);
-      increment[11] <= 9'(ev_extra_row);
+      increment[0] <= 10'(ones(detections));
+      increment[1] <= 10'(new_count);
+      increment[2] <= 10'(promotion_count);
+      increment[3] <= 10'(drop_count);
+      increment[4] <= 10'(overflow_count);
+      increment[5] <= 10'(table_full_count);
+      increment[6] <= 10'(missed_count) + missed_bulk;
+      increment[7] <= 10'(ones(corrected));
+      increment[8] <= 10'(ones(uncorrectable));
+      increment[9] <= 10'(ev_framing_error);
+      increment[10] <= 10'(ev_short_frame);
+      increment[11] <= 10'(ev_extra_row);
     end
   end
 

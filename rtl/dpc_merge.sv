@@ -16,6 +16,7 @@ module dpc_merge (
   input  logic [9:0]  cfg_map_count,
   input  logic [2:0]  cfg_confirm_n,
   input  logic        fifo_hold,
+  input  logic        drain_stop,
 
   // Map load
   input  logic        map_write_valid,
@@ -33,6 +34,7 @@ module dpc_merge (
   // Results
   output logic [3:0]  s3_flags,
   output logic [3:0]  missed_count,
+  output logic [9:0]  missed_bulk,
   output logic        drained
 );
 
@@ -87,44 +89,58 @@ module dpc_merge (
     end
   end
 
-  // FRAME-END DRAIN
-  // After the last real beat the lists retire on every cycle against that beat, so each entry up to
-  // the frame's last pixel is flagged or counted before the counts are captured. The drain starts at
-  // the first virtual beat, or at the first row 0 beat of an early start of frame.
-  logic [11:0] last_row;
-  logic [9:0]  last_index;
-  logic        drain_armed;
-  logic        drain_active;
-  logic        drain_exempt;         // the drained frame followed an early start of frame
-  logic        drain_cycle;
-  logic        compare_enable;
-  logic [11:0] compare_row;
-  logic [9:0]  compare_index;
+  // DRAIN
+  // After a real beat the lists retire against it in every cycle without a beat. An entry up to
+  // that beat's last pixel still in a FIFO would be behind the next beat, so this counts it earlier
+  // in the same frame; after the frame's last real beat it counts the frame's tail. The frame-end
+  // step stops it (drain_stop) early enough for its counts to reach the count capture.
+  logic [11:0]      last_row;
+  logic [9:0]       last_index;
+  logic             drain_armed;      // a real beat since the last hold
+  logic             beat_exempt;      // that beat's frame followed an early start of frame
+  logic             beat_exempt_next;
+  logic             drain_cycle;
+  logic             compare_enable;
+  logic [11:0]      compare_row;
+  logic [9:0]       compare_index;
+  logic             search_on;        // the static map's tail is being counted by search
+  logic             search_start;
+  logic             search_exempt;
+  logic             search_counted;
+  logic             search_done;
+  logic [9:0]       search_base;      // index of the oldest static entry not yet retired
+  logic [9:0]       search_lower;
+  logic [1:0]       search_want;
+  logic [1:0]       search_busy;
+  logic [1:0]       probe_issue;
+  logic [1:0]       probe_1;
+  logic [1:0]       probe_2;
+  logic [1:0]       probe_3;
+  logic [1:0][9:0]  search_lo;
+  logic [1:0][9:0]  search_hi;
+  logic [1:0][9:0]  search_mid;
+  logic [1:0][9:0]  probe_mid;
+  logic [1:0][21:0] search_key;
 
   always_ff @(posedge pclk) begin
     if (!pclk_srst_n || hold) begin
       drain_armed <= 1'b0;
-      drain_active <= 1'b0;
-      drain_exempt <= 1'b0;
-    end else begin
-      if (beat_valid) begin
-        drain_armed <= 1'b1;
-      end
-      if (drain_armed && !drain_active && s1_valid && (s1_virtual || s1_row0_new)) begin
-        drain_active <= 1'b1;
-        drain_exempt <= short_start;
-      end
+    end else if (beat_valid) begin
+      drain_armed <= 1'b1;
     end
   end
+
+  assign beat_exempt_next = beat_valid ? (short_start && beat_row != 12'd0) : beat_exempt;
 
   always_ff @(posedge pclk) begin
     if (beat_valid) begin
       last_row <= beat_row;
       last_index <= beat_index;
     end
+    beat_exempt <= beat_exempt_next;
   end
 
-  assign drain_cycle = drain_active && !beat_valid && !hold;
+  assign drain_cycle = drain_armed && !beat_valid && !hold && !drain_stop;
   assign compare_enable = (beat_valid && !hold) || drain_cycle;
   assign compare_row = beat_valid ? beat_row : last_row;
   assign compare_index = beat_valid ? beat_index : last_index;
@@ -144,7 +160,7 @@ module dpc_merge (
   logic [2:0]       list_retire;
 
   dpc_head_compare u_static_compare (
-    .enable      (compare_enable),
+    .enable      (compare_enable && !search_on),
     .beat_row    (compare_row),
     .beat_index  (compare_index),
     .head        (static_head),
@@ -187,8 +203,8 @@ module dpc_merge (
                  : static_lane[0] | static_lane[1] | static_lane[2] | static_lane[3]
                    | list_lane[0] | list_lane[1] | list_lane[2] | list_lane[3];
 
-  // After a short frame, row 0 passes without merge, so its entries retire uncounted at row 1.
-  // A drain that an early start of frame meets still counts its own frame's row 0.
+  // After an early start of frame, row 0 passes without merge, so its entries retire uncounted at
+  // row 1. A drain that the next early start of frame meets still counts its own frame's row 0.
   always_ff @(posedge pclk) begin
     if (!pclk_srst_n) begin
       short_start <= 1'b0;
@@ -203,7 +219,7 @@ module dpc_merge (
   logic [3:0] list_counted;
   logic       row0_exempt;
 
-  assign row0_exempt = drain_cycle ? drain_exempt : short_start;
+  assign row0_exempt = drain_cycle ? beat_exempt : short_start;
 
   for (genvar i = 0; i < 4; i++) begin : g_counted
     logic [23:0] static_entry;
@@ -254,7 +270,7 @@ module dpc_merge (
 
   assign static_limit = map_count[9] ? 10'd512 : map_count;
   assign static_more = map_enable && static_pointer < static_limit;
-  assign static_issue = static_more && !hold && !write_pending
+  assign static_issue = static_more && !hold && !write_pending && !search_on
                         && (static_slots < 4'd12 || static_retire != 3'd0);
 
   always_ff @(posedge pclk) begin
@@ -275,7 +291,7 @@ module dpc_merge (
 
   // Read data is valid after the falling edge and is captured here
   always_ff @(posedge pclk) begin
-    if (static_read_2) begin
+    if (static_read_2 || probe_2 != 2'b00) begin
       static_read_data <= map_dout0[23:0];
     end
   end
@@ -306,6 +322,10 @@ module dpc_merge (
       map_csb0 <= 1'b0;
       map_web0 <= 1'b1;
       map_addr0 <= static_pointer[8:0];
+    end else if (probe_issue != 2'b00) begin
+      map_csb0 <= 1'b0;
+      map_web0 <= 1'b1;
+      map_addr0 <= probe_issue[0] ? probe_mid[0][8:0] : probe_mid[1][8:0];
     end else begin
       map_csb0 <= 1'b1;
       map_web0 <= 1'b1;
@@ -340,6 +360,89 @@ module dpc_merge (
     .head_valid(static_head_valid)
   );
 
+  // STATIC-MAP TAIL
+  // At a virtual beat the static map's entries from the oldest one not yet retired up to the frame's
+  // last pixel are counted at once. The map is in raster order, so their number comes from a binary
+  // search for the first entry beyond the last pixel; after an early start of frame a second search
+  // finds the first entry beyond row 0, whose entries are not counted. The fetch and the static
+  // compare stop meanwhile. A probe reads port 0 and takes four cycles, and ten probes cover 512
+  // entries, so both searches end within 44 cycles of the virtual beat unless map writes delay them.
+  assign search_start = (drain_armed || beat_valid) && !search_on && !hold && !drain_stop
+                        && s1_valid && s1_virtual;
+  assign search_key[0] = {last_row, last_index};
+  assign search_key[1] = {12'd0, 10'h3FF};
+
+  for (genvar i = 0; i < 2; i++) begin : g_search
+    logic [10:0] sum;
+    assign sum = 11'(search_lo[i]) + 11'(search_hi[i]);
+    assign probe_mid[i] = sum[10:1];
+    assign search_want[i] = search_on && !search_counted && search_lo[i] != search_hi[i]
+                            && !search_busy[i] && (i == 0 || search_exempt);
+  end
+
+  assign probe_issue[0] = search_want[0] && !write_pending && !drain_stop;
+  assign probe_issue[1] = search_want[1] && !search_want[0] && !write_pending && !drain_stop;
+  assign search_done = search_on && !search_counted && search_busy == 2'b00
+                       && search_lo[0] == search_hi[0]
+                       && (!search_exempt || search_lo[1] == search_hi[1]);
+  assign search_lower = search_exempt ? search_lo[1] : search_base;
+
+  always_ff @(posedge pclk) begin
+    if (!pclk_srst_n || hold) begin
+      search_on <= 1'b0;
+      search_counted <= 1'b0;
+      search_busy <= '0;
+      probe_1 <= '0;
+      probe_2 <= '0;
+      probe_3 <= '0;
+      missed_bulk <= '0;
+    end else begin
+      probe_1 <= probe_issue;
+      probe_2 <= probe_1;
+      probe_3 <= probe_2;
+      missed_bulk <= '0;
+      if (search_start) begin
+        search_on <= 1'b1;
+      end
+      for (int i = 0; i < 2; i++) begin
+        if (probe_issue[i]) begin
+          search_busy[i] <= 1'b1;
+        end else if (probe_3[i]) begin
+          search_busy[i] <= 1'b0;
+        end
+      end
+      if (search_done && !drain_stop) begin
+        search_counted <= 1'b1;
+        missed_bulk <= (search_lo[0] > search_lower) ? search_lo[0] - search_lower : 10'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (search_start) begin
+      search_exempt <= beat_exempt_next;
+      search_base <= static_pointer - 10'(static_slots) + 10'(static_retire);
+      for (int i = 0; i < 2; i++) begin
+        search_lo[i] <= static_pointer - 10'(static_slots) + 10'(static_retire);
+        search_hi[i] <= map_enable ? static_limit
+                        : static_pointer - 10'(static_slots) + 10'(static_retire);
+      end
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (probe_issue[i]) begin
+          search_mid[i] <= probe_mid[i];
+        end
+        if (probe_3[i]) begin
+          if (static_read_data[23:2] > search_key[i]) begin
+            search_hi[i] <= search_mid[i];
+          end else begin
+            search_lo[i] <= search_mid[i] + 10'd1;
+          end
+        end
+      end
+    end
+  end
+
   // CONFIRMED LIST FETCH
   logic [3:0] list_slots;
   logic [2:0] list_threshold;
@@ -373,12 +476,14 @@ module dpc_merge (
   );
 
   // DRAIN DONE
-  // A list is done when its head lies beyond the last pixel, or when it holds and awaits nothing.
+  // A list is done when its head lies beyond the last pixel, or when it holds and awaits nothing;
+  // the static map also when its search has counted its tail.
   logic static_done;
   logic list_done;
 
-  assign static_done = (static_head_valid[0] && static_head[0][23:2] > {last_row, last_index})
-                       || (static_slots == 4'd0 && !static_more);
+  assign static_done = search_on ? search_counted
+                       : (static_head_valid[0] && static_head[0][23:2] > {last_row, last_index})
+                         || (static_slots == 4'd0 && !static_more);
   assign list_done = (list_head_valid[0] && list_head[0][23:2] > {last_row, last_index})
                      || (list_slots == 4'd0 && (!list_enable || list_exhausted));
 
@@ -386,7 +491,7 @@ module dpc_merge (
     if (!pclk_srst_n) begin
       drained <= 1'b1;
     end else begin
-      drained <= !drain_active || (static_done && list_done);
+      drained <= !drain_armed || (static_done && list_done);
     end
   end
 

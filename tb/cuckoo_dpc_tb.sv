@@ -895,6 +895,7 @@ module cuckoo_dpc_tb;
       "insert": test_insert();
       "idle_frame_end": test_idle_frame_end();
       "tail_missed": test_tail_missed();
+      "drain_bound": test_drain_bound();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     wait_checker();

@@ -1329,8 +1329,7 @@ endtask
 
 // Frames of 10-beat rows at a 70-cycle line whose lists hold more entries near the end of the frame than the
 // prefetch FIFOs can serve. After the last real beat the merge goes on retiring them, and every one up to the
-// last pixel is counted. The next start of frame comes at the least vertical blanking, or, after a tail of
-// hundreds of entries, about one cycle for each of them later.
+// last pixel is counted. The next start of frame comes at the least vertical blanking.
 task automatic test_tail_missed();
   int height = 2;
   int beats = 10;
@@ -1424,23 +1423,20 @@ task automatic test_tail_missed();
   join_none
   run_frame(tf, start, load_period, "map off during a load of 512 words");
 
-  // the longest tail, about 490 entries still to be read after the last real beat: a start of frame at the
-  // least blanking comes before the count capture, so it counts in SHORT_FRAMES here and the next frame
-  // starts early. Its row 1 comes after the refill, and its row 0 entries are not counted.
+  // the longest tail, 510 entries still to be read after the last real beat: the search of the static map
+  // counts them at the first virtual beat, so a start of frame at the least blanking is an ordinary start
   start = least_start(load_period, beats);
   tf = ramp_frame(height, beats);
   label = "510 entries beyond row 0, start of frame at the least blanking";
-  tf.short_counted = 1;
   run_frame(tf, start, line_period, label);
   expect_reached(8, 510, label);
   start = least_start(line_period, beats);
-  next_follows_short = 1;
   tf = ramp_frame(height, beats);
-  label = "510 entries beyond row 0, start of frame during the drain";
+  label = "510 entries beyond row 0, a longer line, start of frame at the least blanking";
   run_frame(tf, start, 200, label);
-  expect_reached(9, 0, label);
+  expect_reached(9, 510, label);
 
-  // with blanking for the drain as well the step completes before the next start of frame
+  // with more blanking, and the next frames' height and map count changed meanwhile
   start = last_tlast + 200 + 172 + beyond.size();
   tf = ramp_frame(height, beats);
   label = "510 entries beyond row 0";
@@ -1465,6 +1461,62 @@ task automatic test_tail_missed();
     label = (f == 0) ? "after the short frame, 40 entries beyond row 0" : "40 entries beyond row 0";
     run_frame(tf, start, line_period, label);
     expect_reached(12 + f, (f == 0) ? 0 : 40, label);
+  end
+  wait (sum_checks_done == sum_checks);
+endtask
+
+// THE FRAME-END STEP WITH A LONG TAIL
+// Two maps whose last rows leave hundreds of entries for the merge after the last real beat, at the least
+// vertical blanking of the interface. Every start of frame is an ordinary one: the step completes by the
+// vertical-blanking table's V + 172, SHORT_FRAMES stays 0, row 0's listed pixels are corrected in every frame,
+// and the static map's tail is counted in full.
+task automatic test_drain_bound();
+  int words_a[$];
+  int words_b[$];
+  int frames = 3;
+  longint start;
+  tb_frame tf;
+  string label;
+
+  // case A: two rows of 128 beats, row 0 columns 5, 9, 13, 17 and row 1 columns 0 to 507
+  for (int k = 0; k < 4; k++) words_a.push_back(map_entry(0, 5 + 4 * k));
+  for (int x = 0; x < 508; x++) words_a.push_back(map_entry(1, x));
+  // case B: three rows of 16 beats, row 1 columns 64 to 563 (beyond the width) and row 2 columns 30 and 50
+  for (int k = 0; k < 4; k++) words_b.push_back(map_entry(0, 5 + 4 * k));
+  for (int x = 64; x < 564; x++) words_b.push_back(map_entry(1, x));
+  words_b.push_back(map_entry(2, 30));
+  words_b.push_back(map_entry(2, 50));
+
+  load_map(0, words_a);
+  configure(CTRL_MAP | CTRL_CORRECT, 128, 128, 1, 2, words_a.size());
+  settle();
+  start = cycle + 10;
+  for (int f = 0; f < frames; f++) begin
+    tf = ramp_frame(2, 128);
+    label = $sformatf("case A frame %0d, 512 entries, 508 of them in the last row", f);
+    // the map goes off at the last frame's end, so that the next one can be loaded
+    if (f == frames - 1) write_at(start + 10, REG_CTRL, CTRL_CORRECT);
+    run_frame(tf, start, 248, label);
+    expect_reached(1 + f, words_a.size(), label);
+    start = least_start(248, 128);
+  end
+
+  // case B's map and height come into use at the end of a frame without the map
+  wait_map_in_use(0);
+  load_map(0, words_b);
+  if (start < cycle + 10) start = cycle + 10;
+  tf = ramp_frame(2, 128);
+  write_at(start + 10, REG_MAP_COUNT, words_b.size());
+  write_at(start + 20, REG_FRAME_HEIGHT, 3);
+  write_at(start + 30, REG_CTRL, CTRL_MAP | CTRL_CORRECT);
+  run_frame(tf, start, 248, "map off while case B's map is set up");
+  start = least_start(248, 128);
+  for (int f = 0; f < frames; f++) begin
+    tf = ramp_frame(3, 16);
+    label = $sformatf("case B frame %0d, 500 entries of row 1 beyond the width", f);
+    run_frame(tf, start, 136, label);
+    expect_reached(2 + frames + f, words_b.size(), label);
+    start = least_start(136, 16);
   end
   wait (sum_checks_done == sum_checks);
 endtask
