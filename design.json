@@ -71,7 +71,8 @@
       "+test=gap",
       "+test=insert",
       "+test=idle_frame_end",
-      "+test=tail_missed"
+      "+test=tail_missed",
+      "+test=drain_bound"
     ]
   },
   "spec": "doc/specification.rst",

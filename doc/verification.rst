@@ -44,6 +44,11 @@ tail_missed       lists beyond the burst limit at the end of the last row (16 en
                   four beats from the static map and from the confirmed list, all 40 pixels of a
                   10-beat row), the same in an earlier row, 510 entries left after the last beat
                   with the next start of frame at the least blanking and later, and a short frame
+drain_bound       static maps whose last rows leave hundreds of entries after the last real beat,
+                  frames at the least vertical blanking: two rows of 128 beats with 508 entries
+                  in the last row, and three rows of 16 beats with 500 entries of row 1 beyond the
+                  width; every start of frame ordinary, row 0 corrected in each frame, and the
+                  first case's 512 entries all counted
 ================  ============================================================================
 
 The eleven runs before tail_missed simulate in 6.6 s together (run ``idle1`` below), and

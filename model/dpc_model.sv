@@ -215,9 +215,12 @@ package dpc_model_pkg;
           int beat_of[$] = {};
           bit certain = 0;
           // an entry that an earlier row left, beyond its width or after an early start of frame, retires
-          // behind this row's first beat and loads the FIFO there
+          // behind this row's first beat and loads the FIFO there; row 0's entries after an early start are
+          // never counted, so a row that retires them gives no certain miss
+          bit exempt_here = 0;
           for (int j = start_index; j < i; j++) begin
             beat_of.push_back(list[j].row == y ? list[j].column / 4 : 0);
+            if (f.follows_short && list[j].row == 0) exempt_here = 1;
           end
           for (int a = 0; a < beat_of.size(); a++) begin
             for (int z = a; z < beat_of.size(); z++) begin
@@ -235,7 +238,7 @@ package dpc_model_pkg;
               end
             end
           end
-          if (certain && !suppress) miss_rows++;
+          if (certain && !suppress && !exempt_here) miss_rows++;
         end
       end
     endfunction
