@@ -398,6 +398,34 @@ set leaf_size 24
 set gated_leaf_size 16
 set leaf_span [expr {180 * $dbu}]
 set gate_leaves 2
+# A gate copy's leaf farther than gate_reach from the copy gets a copy of its own.
+# On rel-26 two lane 2 copies each drove one clkbuf_16 leaf 180 and 203 um away
+# (0.081 pF, 0.62 ns through the sdlclkp_4, which has no larger size); their taps
+# came 0.12 ns after every other tap without a chain on the routed wires and set
+# the routed balance's target at 3.508 ns, above the insertion limit. Every other
+# leaf stood within 101 um of its copy there. The tree of rel-28 had four leaves
+# 128 to 215 um from their copies and every other within 110 um.
+set gate_reach [expr {120 * $dbu}]
+proc far_leaves_apart {parts} {
+  global gated_leaf_size leaf_span gate_reach
+  set result {}
+  foreach part $parts {
+    lassign [sink_centre $part] part_x part_y
+    set near {}
+    foreach group [compact_groups [split_sinks $part $gated_leaf_size] $leaf_span] {
+      lassign [sink_centre $group] x y
+      if {abs($x - $part_x) + abs($y - $part_y) > $gate_reach} {
+        lappend result $group
+      } else {
+        lappend near {*}$group
+      }
+    }
+    if {[llength $near]} {
+      lappend result $near
+    }
+  }
+  return $result
+}
 proc add_leaves {name input sinks master output size} {
   global leaf_span
   set index 0
@@ -614,7 +642,7 @@ proc build_clock {clock root_net spines} {
         continue
       }
       lassign [dict get $region_inputs $tap] input inverted
-      foreach part [compact_groups [split_sinks $group [expr {$gated_leaf_size * $gate_leaves}]] [expr {3 * $leaf_span / 2}]] {
+      foreach part [far_leaves_apart [compact_groups [split_sinks $group [expr {$gated_leaf_size * $gate_leaves}]] [expr {3 * $leaf_span / 2}]]] {
         if {!$used_original} {
           set copy $gate
           set gated_net [[$gate findITerm GCLK] getNet]
