@@ -71,8 +71,7 @@
       "+test=gap",
       "+test=insert",
       "+test=idle_frame_end",
-      "+test=tail_missed",
-      "+test=drain_bound"
+      "+test=tail_missed"
     ]
   },
   "spec": "doc/specification.rst",

@@ -894,8 +894,10 @@ module cuckoo_dpc_tb;
       "gap": test_gap();
       "insert": test_insert();
       "idle_frame_end": test_idle_frame_end();
-      "tail_missed": test_tail_missed();
-      "drain_bound": test_drain_bound();
+      "tail_missed": begin
+        test_tail_missed();
+        test_drain_bound(13);
+      end
       default: error($sformatf("unknown test %s", test_name));
     endcase
     wait_checker();

@@ -1469,11 +1469,14 @@ endtask
 // Two maps whose last rows leave hundreds of entries for the merge after the last real beat, at the least
 // vertical blanking of the interface. Every start of frame is an ordinary one: the step completes by the
 // vertical-blanking table's V + 172, SHORT_FRAMES stays 0, row 0's listed pixels are corrected in every frame,
-// and the static map's tail is counted in full.
-task automatic test_drain_bound();
+// and the first map's tail is counted in full. It follows the tail_missed frames in the same run (the bench
+// has twelve runs at most), so each configuration comes into use at the end of a frame without the map;
+// frames_before is the number of frames run before it.
+task automatic test_drain_bound(int frames_before);
   int words_a[$];
   int words_b[$];
   int frames = 3;
+  int frame = frames_before;
   longint start;
   tb_frame tf;
   string label;
@@ -1487,17 +1490,32 @@ task automatic test_drain_bound();
   words_b.push_back(map_entry(2, 30));
   words_b.push_back(map_entry(2, 50));
 
+  // the map goes off at the end of a frame, case A's map is loaded, and it comes into use with its count
+  // and height at the end of the next frame
+  start = least_start(driver_line_period, 10);
+  tf = ramp_frame(2, 10);
+  write_at(start + 10, REG_CTRL, CTRL_CORRECT);
+  run_frame(tf, start, 70, "map off before case A");
+  frame++;
+  wait_map_in_use(0);
   load_map(0, words_a);
-  configure(CTRL_MAP | CTRL_CORRECT, 128, 128, 1, 2, words_a.size());
-  settle();
-  start = cycle + 10;
+  start = least_start(70, 10);
+  if (start < cycle + 10) start = cycle + 10;
+  tf = ramp_frame(2, 10);
+  write_at(start + 10, REG_MAP_COUNT, words_a.size());
+  write_at(start + 20, REG_FRAME_HEIGHT, 2);
+  write_at(start + 30, REG_CTRL, CTRL_MAP | CTRL_CORRECT);
+  run_frame(tf, start, 70, "map off while case A's map is set up");
+  frame++;
+  start = least_start(70, 10);
   for (int f = 0; f < frames; f++) begin
     tf = ramp_frame(2, 128);
     label = $sformatf("case A frame %0d, 512 entries, 508 of them in the last row", f);
     // the map goes off at the last frame's end, so that the next one can be loaded
     if (f == frames - 1) write_at(start + 10, REG_CTRL, CTRL_CORRECT);
     run_frame(tf, start, 248, label);
-    expect_reached(1 + f, words_a.size(), label);
+    frame++;
+    expect_reached(frame, words_a.size(), label);
     start = least_start(248, 128);
   end
 
@@ -1510,12 +1528,14 @@ task automatic test_drain_bound();
   write_at(start + 20, REG_FRAME_HEIGHT, 3);
   write_at(start + 30, REG_CTRL, CTRL_MAP | CTRL_CORRECT);
   run_frame(tf, start, 248, "map off while case B's map is set up");
+  frame++;
   start = least_start(248, 128);
   for (int f = 0; f < frames; f++) begin
     tf = ramp_frame(3, 16);
     label = $sformatf("case B frame %0d, 500 entries of row 1 beyond the width", f);
     run_frame(tf, start, 136, label);
-    expect_reached(2 + frames + f, words_b.size(), label);
+    frame++;
+    expect_reached(frame, words_b.size(), label);
     start = least_start(136, 16);
   end
   wait (sum_checks_done == sum_checks);
