@@ -48,6 +48,9 @@ PAD_SITES ?= 2
 CAPTURE_MACROS ?= *u_confirm/u_table* *u_linestore/u_flags*
 LAUNCH_MACROS ?= *u_confirm/u_table* *u_merge/u_map*
 PULL_REGISTERS ?= u_output/det_valid* u_confirm
+# Cell locations that the global placement starts from (flow/global_place.tcl); empty
+# for a placement from scratch.
+PLACE_SEED ?= flow/place_seed_rel26.txt
 GPL_TIMING_DRIVEN ?= 0
 GPL_ROUTABILITY_DRIVEN ?= 0
 

@@ -25,6 +25,46 @@ if {$::env(GPL_TIMING_DRIVEN)} {
 if {$::env(GPL_ROUTABILITY_DRIVEN)} {
   lappend placement_options -routability_driven
 }
+# PLACEMENT SEED
+# PLACE_SEED names a file of cell locations (flow/place_seed.py) from an earlier
+# placement. Every cell of the same name starts there and the placer runs in its
+# incremental mode, which places the other cells beside their nets and then spreads
+# from those locations; without a seed it places from scratch. The RTL change of
+# c6190ff added about 1,300 cells to the merge, and the placement from scratch then
+# put the confirmation unit's old-list FIFO and compare in the east strip (run
+# rel-28): 1.77 ns of setup missed on the old-list path after the global-route
+# repair, 1,336 overflowed tracks on the first global route, against +0.013 ns and
+# none on rel-26's placement of the RTL before it.
+set seeded 0
+if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
+  set handle [open $::env(PLACE_SEED)]
+  set block [ord::get_db_block]
+  foreach line [split [read $handle] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    # Names keep their backslashes, so the line is split and not read as a list.
+    set fields [split $line " "]
+    if {[llength $fields] != 3 || ![string is integer -strict [lindex $fields 1]]
+        || ![string is integer -strict [lindex $fields 2]]} {
+      error "PLACE_SEED: unparsed line '$line'"
+    }
+    lassign $fields name x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst isFixed]} {
+      continue
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr seeded
+  }
+  close $handle
+  if {!$seeded} {
+    error "PLACE_SEED: no cell of $::env(PLACE_SEED) is in the netlist"
+  }
+  puts "PLACE_SEED: $seeded cells start from $::env(PLACE_SEED)"
+  lappend placement_options -incremental
+}
 global_placement {*}$placement_options
 
 # ANCHORED REGISTERS
