@@ -39,6 +39,13 @@ set seeded 0
 if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
   set handle [open $::env(PLACE_SEED)]
   set block [ord::get_db_block]
+  # The placer takes every placed cell as placed, so the cells that the seed does not
+  # name start unplaced (with all cells placed it skipped its incremental mode).
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed] && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus UNPLACED
+    }
+  }
   foreach line [split [read $handle] "\n"] {
     if {$line eq "" || [string index $line 0] eq "#"} {
       continue
