@@ -695,6 +695,13 @@ three rows, and two bands of standard cells run east-west between them.
   candidate table use them, through the channel above the bottom row. Six rows at the foot of
   that channel, over the table and the flag store, hold the registers that capture their port 1
   reads, each set over its pin; a soft blockage keeps other logic out of them.
+- The global placement starts from the cell locations of an earlier placement that met every
+  target, run rel-26's, for every cell of the same name (flow/place_seed_rel26.txt), in the
+  placer's incremental mode. The cells added since are placed beside their nets. Placed from
+  scratch, the netlist with the merge's tail search (about 1,300 cells more) put the
+  confirmation unit's old-list FIFO and compare in the east strip, missed setup by 1.77 ns on
+  the old-list path after the global-route repair and overflowed 1,336 tracks on the first
+  global route (run rel-28).
 - The registers that drive the candidate table's and the static map's inputs straight (address,
   data, chip select, write enable) stand beside those pins: below the macro for a pin on its
   lower half, in the capture strip for one on its upper half. They would otherwise follow the
@@ -825,7 +832,10 @@ gate cost 0.3 to 0.45 ns apiece at the slow corner and spanned the die.
   band 1 and the east strip. Each region is fed from the nearest trunk stage through branch
   inverters.
 - Ungated registers hang on a tap with clkbuf_16 leaves of at most 24 registers. Each clock gate
-  is copied by region, about one copy for 32 registers, on the same enable nets.
+  is copied by region, about one copy for 32 registers, on the same enable nets. A leaf that
+  would stand over 120 um from its copy gets a copy of its own: the sdlclkp_4 has no larger
+  size, and a copy that drove one leaf about 200 um away came 0.12 ns after every other tap
+  without a chain and set the balance's target late (run rel-26).
 - Taps, gate copies and macro clock feeds are balanced by delay-cell chains measured at the slow
   corner, first on placement estimates and again on the global routes
   (flow/clock_balance.tcl), where the tree's own nets run on met3 and met4.
