@@ -17,9 +17,11 @@ WEST_CHANNEL ?= 70
 MACRO_GAP ?= 80
 PIN_STRIP ?= 10
 # Keep-outs over the global route's hot spots: band, x range in um, share kept free.
-# Band 2 keeps half its rows free under the insert-buffer store (x 800 to 2,320 um),
-# which also holds starting utilization at 45% of the smaller enable-flop netlist.
-KEEP_OUTS ?= 2 600 800 0.30 2 800 1550 0.50 2 1850 2320 0.50 1 400 800 0.30 1 800 2320 0.30
+# Band 2 keeps 45% of its rows free under the insert-buffer store (x 800 to 2,320 um),
+# which also holds starting utilization at 45% of the netlist. At half its rows, the
+# merge's tail search (about 1,300 cells more) put it at 46.4% (CI's floorplan check
+# on d4f54e9); at 45% it is 45.3%.
+KEEP_OUTS ?= 2 600 800 0.30 2 800 1550 0.45 2 1850 2320 0.45 1 400 800 0.30 1 800 2320 0.30
 # met4 strap pitch of the core grid (um): three times the first grid's 27.14 um. The
 # static drop was 0.29% of the 3% allowed at 27.14 um, and each strap pair with its
 # via stacks down to met1 closed met2, met3 and met4 tracks under it.
