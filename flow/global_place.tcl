@@ -27,15 +27,18 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
 }
 # PLACEMENT SEED
 # PLACE_SEED names a file of cell locations (flow/place_seed.py) from an earlier
-# placement. Every cell of the same name starts there and the placer runs in its
-# incremental mode, which places the other cells beside their nets and then spreads
-# from those locations; without a seed it places from scratch. The RTL change of
+# placement. Every cell of the same name stands there, held, while the placer in its
+# incremental mode places the other cells beside their nets; without a seed it places
+# from scratch. With the seeded cells free to move as well (rel-30), the placer moved
+# them by a median of 50 to 540 um a unit, lane 0 into lane 3's place, and the first
+# global route overflowed 528 tracks in band 1 where rel-26 had none. The RTL change of
 # c6190ff added about 1,300 cells to the merge, and the placement from scratch then
 # put the confirmation unit's old-list FIFO and compare in the east strip (run
 # rel-28): 1.77 ns of setup missed on the old-list path after the global-route
 # repair, 1,336 overflowed tracks on the first global route, against +0.013 ns and
 # none on rel-26's placement of the RTL before it.
 set seeded 0
+set seeded_cells {}
 if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
   set handle [open $::env(PLACE_SEED)]
   set block [ord::get_db_block]
@@ -62,7 +65,8 @@ if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
       continue
     }
     $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+    $inst setPlacementStatus FIRM
+    lappend seeded_cells $inst
     incr seeded
   }
   close $handle
@@ -73,6 +77,13 @@ if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
   lappend placement_options -incremental
 }
 global_placement {*}$placement_options
+# The seeded cells stay where the seed put them through the placement of the others,
+# and the legalizer then moves them with the rest.
+if {$seeded} {
+  foreach inst $seeded_cells {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # ANCHORED REGISTERS
 # Two kinds of register are set where their paths need them, held fixed through a
