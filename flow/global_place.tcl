@@ -27,11 +27,11 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
 }
 # PLACEMENT SEED
 # PLACE_SEED names a file of cell locations (flow/place_seed.py) from an earlier
-# placement. Every cell of the same name stands there, held, while the placer in its
-# incremental mode places the other cells beside their nets; without a seed it places
-# from scratch. With the seeded cells free to move as well (rel-30), the placer moved
-# them by a median of 50 to 540 um a unit, lane 0 into lane 3's place, and the first
-# global route overflowed 528 tracks in band 1 where rel-26 had none. The RTL change of
+# placement. Every cell of the same name stands there, and no global placement runs;
+# without a seed it places from scratch. Given the seed as a start in the placer's
+# incremental mode (rel-30), the placer moved the seeded cells by a median of 50 to
+# 540 um a unit, lane 0 into lane 3's place, and the first global route overflowed
+# 528 tracks in band 1 where rel-26 had none. The RTL change of
 # c6190ff added about 1,300 cells to the merge, and the placement from scratch then
 # put the confirmation unit's old-list FIFO and compare in the east strip (run
 # rel-28): 1.77 ns of setup missed on the old-list path after the global-route
@@ -74,12 +74,60 @@ if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
     error "PLACE_SEED: no cell of $::env(PLACE_SEED) is in the netlist"
   }
   puts "PLACE_SEED: $seeded cells start from $::env(PLACE_SEED)"
-  lappend placement_options -incremental
+  # Each cell that the seed does not name stands at the centre of the placed cells on
+  # its nets, in passes until every such cell has a placed neighbour; the legalizer
+  # then packs them into the free sites around. Placed by the placer among the held
+  # cells (rel-32), they spread to wherever the bands had room, over 5.8 m of HPWL,
+  # and the repair after legalization added 7,213 buffers.
+  set pending {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "UNPLACED"} {
+      lappend pending $inst
+    }
+  }
+  for {set pass 0} {$pass < 20 && [llength $pending]} {incr pass} {
+    set still {}
+    set located {}
+    foreach inst $pending {
+      set sum_x 0
+      set sum_y 0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 40} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "UNPLACED"} {
+            continue
+          }
+          lassign [$neighbour getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+          incr count
+        }
+      }
+      if {$count} {
+        lappend located [list $inst [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+      } else {
+        lappend still $inst
+      }
+    }
+    foreach entry $located {
+      lassign $entry inst x y
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    set pending $still
+  }
+  if {[llength $pending]} {
+    error "PLACE_SEED: [llength $pending] cells have no placed cell on their nets"
+  }
 }
-global_placement {*}$placement_options
-# The seeded cells stay where the seed put them through the placement of the others,
-# and the legalizer then moves them with the rest.
-if {$seeded} {
+if {!$seeded} {
+  global_placement {*}$placement_options
+} else {
   foreach inst $seeded_cells {
     $inst setPlacementStatus PLACED
   }
@@ -279,8 +327,10 @@ foreach {pattern unit} [expr {[info exists ::env(PULL_REGISTERS)] ? $::env(PULL_
     error "PULL_REGISTERS: no register matches $pattern"
   }
 }
-if {[llength $anchored]} {
+if {[llength $anchored] && !$seeded} {
   global_placement {*}$placement_options
+}
+if {[llength $anchored]} {
   foreach inst $anchored {
     $inst setPlacementStatus PLACED
   }
