@@ -26,24 +26,22 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
   lappend placement_options -routability_driven
 }
 # PLACEMENT SEED
-# PLACE_SEED names a file of cell locations (flow/place_seed.py) from an earlier
-# placement. Every cell of the same name stands there, and no global placement runs;
-# without a seed it places from scratch. Given the seed as a start in the placer's
-# incremental mode (rel-30), the placer moved the seeded cells by a median of 50 to
-# 540 um a unit, lane 0 into lane 3's place, and the first global route overflowed
-# 528 tracks in band 1 where rel-26 had none. The RTL change of
-# c6190ff added about 1,300 cells to the merge, and the placement from scratch then
-# put the confirmation unit's old-list FIFO and compare in the east strip (run
-# rel-28): 1.77 ns of setup missed on the old-list path after the global-route
-# repair, 1,336 overflowed tracks on the first global route, against +0.013 ns and
-# none on rel-26's placement of the RTL before it.
+# PLACE_SEED names a file of register and clock-gate locations (flow/place_seed.py)
+# from an earlier placement. Every such cell of the same name is held there while the
+# placer places all other cells around them; without a seed it places every cell. Only registers and clock gates keep their RTL names: the
+# other cells are numbered by synthesis across the design, and a seed of all cells
+# (rel-30 to rel-32) put renamed cells at other cells' places (5.3 m of HPWL against
+# 2.3 m). Placed from scratch, the netlist with the merge's tail search (about 1,300
+# cells more, c6190ff) put the confirmation unit's old-list FIFO and compare in the
+# east strip and missed setup by 1.77 ns on the old-list path after the global-route
+# repair, with 1,336 overflowed tracks on the first global route (rel-28); rel-26's
+# placement of the RTL before it had +0.013 ns and none.
 set seeded 0
 set seeded_cells {}
 if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
   set handle [open $::env(PLACE_SEED)]
   set block [ord::get_db_block]
-  # The placer takes every placed cell as placed, so the cells that the seed does not
-  # name start unplaced (with all cells placed it skipped its incremental mode).
+  # The cells that the seed does not name start unplaced.
   foreach inst [$block getInsts] {
     if {![$inst isFixed] && ![[$inst getMaster] isBlock]} {
       $inst setPlacementStatus UNPLACED
@@ -73,64 +71,11 @@ if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
   if {!$seeded} {
     error "PLACE_SEED: no cell of $::env(PLACE_SEED) is in the netlist"
   }
-  puts "PLACE_SEED: $seeded cells start from $::env(PLACE_SEED)"
-  # Each cell that the seed does not name stands at the centre of the placed cells on
-  # its nets, in passes until every such cell has a placed neighbour; the legalizer
-  # then packs them into the free sites around. Placed by the placer among the held
-  # cells (rel-32), they spread to wherever the bands had room, over 5.8 m of HPWL,
-  # and the repair after legalization added 7,213 buffers.
-  set pending {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "UNPLACED"} {
-      lappend pending $inst
-    }
-  }
-  for {set pass 0} {$pass < 20 && [llength $pending]} {incr pass} {
-    set still {}
-    set located {}
-    foreach inst $pending {
-      set sum_x 0
-      set sum_y 0
-      set count 0
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 40} {
-          continue
-        }
-        foreach other [$net getITerms] {
-          set neighbour [$other getInst]
-          if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "UNPLACED"} {
-            continue
-          }
-          lassign [$neighbour getLocation] x y
-          incr sum_x $x
-          incr sum_y $y
-          incr count
-        }
-      }
-      if {$count} {
-        lappend located [list $inst [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-      } else {
-        lappend still $inst
-      }
-    }
-    foreach entry $located {
-      lassign $entry inst x y
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-    }
-    set pending $still
-  }
-  if {[llength $pending]} {
-    error "PLACE_SEED: [llength $pending] cells have no placed cell on their nets"
-  }
+  puts "PLACE_SEED: $seeded cells held where $::env(PLACE_SEED) puts them"
 }
-if {!$seeded} {
-  global_placement {*}$placement_options
-} else {
-  foreach inst $seeded_cells {
-    $inst setPlacementStatus PLACED
-  }
+global_placement {*}$placement_options
+foreach inst $seeded_cells {
+  $inst setPlacementStatus PLACED
 }
 
 # ANCHORED REGISTERS

@@ -1,13 +1,18 @@
-"""Placement seed: writes the location of every movable standard cell of a placed database.
+"""Placement seed: writes the location of every register and clock gate of a placed database.
 
-Run as openroad -python flow/place_seed.py DB OUT RUN. The global placement starts from these
-locations for every cell of the same name (flow/global_place.tcl, PLACE_SEED), so that a netlist
-change in one unit keeps the placement of the others.
+Run as openroad -python flow/place_seed.py DB OUT RUN. The global placement holds these cells
+where the seed puts them, for every cell of the same name, and places the rest around them
+(flow/global_place.tcl, PLACE_SEED), so that a netlist change in one unit keeps the placement of
+the others. Only registers and clock gates keep their names from the RTL; synthesis numbers the
+other cells across the whole design, so one change renames them everywhere.
 """
 
+import re
 import sys
 
 import odb
+
+KEPT = re.compile(r"^sky130_fd_sc_hd__(s?e?dfxtp|s?e?dfrtp|s?e?dfstp|s?dlclkp|dlclkp)_")
 
 
 def main():
@@ -20,7 +25,7 @@ def main():
         master = inst.getMaster()
         if master.isBlock() or inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER") or inst.isFixed():
             continue
-        if master.getType() in ("CORE_WELLTAP", "CORE_ANTENNACELL", "CORE_SPACER"):
+        if not KEPT.match(master.getName()):
             continue
         x, y = inst.getLocation()
         rows.append((inst.getName(), x, y))
