@@ -27,11 +27,14 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
 }
 # PLACEMENT SEED
 # PLACE_SEED names a file of register and clock-gate locations (flow/place_seed.py)
-# from an earlier placement. Every such cell of the same name is held there while the
-# placer places all other cells around them; without a seed it places every cell. Only registers and clock gates keep their RTL names: the
-# other cells are numbered by synthesis across the design, and a seed of all cells
-# (rel-30 to rel-32) put renamed cells at other cells' places (5.3 m of HPWL against
-# 2.3 m). Placed from scratch, the netlist with the merge's tail search (about 1,300
+# from an earlier placement. Every such cell of the same name starts there, and the
+# placer, in its incremental mode, places all other cells beside their nets and then
+# spreads the whole from there; without a seed it places from scratch. Only registers
+# and clock gates keep their RTL names: synthesis numbers the other cells across the
+# design, and a seed of all cells (rel-30 to rel-32) put renamed cells at other
+# cells' places (5.3 m of HPWL after placement against rel-26's 2.3 m). Held fixed,
+# the seeded registers left the placer at an overflow of 0.33 after 5,000 iterations
+# (rel-32). Placed from scratch, the netlist with the merge's tail search (about 1,300
 # cells more, c6190ff) put the confirmation unit's old-list FIFO and compare in the
 # east strip and missed setup by 1.77 ns on the old-list path after the global-route
 # repair, with 1,336 overflowed tracks on the first global route (rel-28); rel-26's
@@ -63,7 +66,7 @@ if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
       continue
     }
     $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
+    $inst setPlacementStatus PLACED
     lappend seeded_cells $inst
     incr seeded
   }
@@ -71,7 +74,8 @@ if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
   if {!$seeded} {
     error "PLACE_SEED: no cell of $::env(PLACE_SEED) is in the netlist"
   }
-  puts "PLACE_SEED: $seeded cells held where $::env(PLACE_SEED) puts them"
+  puts "PLACE_SEED: $seeded cells start where $::env(PLACE_SEED) puts them"
+  lappend placement_options -incremental
 }
 global_placement {*}$placement_options
 foreach inst $seeded_cells {
