@@ -18,9 +18,14 @@ candidate table and the flag store, where their port 1 capture registers stand.
 
 ## Targets and results
 
-The figures come from run `rel-26`, `make signoff SIGNOFF_FLAGS=--record` of commit d9b4b47 from
-an empty build folder, uncapped, at seven threads. The main branch since differs from d9b4b47
-in documents, a probe script and the `sram-margin` target, which the run does not use.
+**The present RTL has no signed-off layout.** The frame-end drain is bounded by the
+vertical-blanking table since c6190ff (runs/rel_28.rst), which added about 1,300 cells to the
+merge, and the flow since changed its tree step (far gate-copy leaves, ae6e16e), its band 2
+keep-outs (0c5937a) and its placement, which starts from rel-26's registers (544faa6). Run
+rel-33, `make signoff SIGNOFF_FLAGS=--record` of 544faa6, had not ended when this was written.
+The figures below come from run `rel-26`, `make signoff SIGNOFF_FLAGS=--record` of commit
+d9b4b47 from an empty build folder, uncapped, at seven threads: the layout of the RTL before the
+bounded drain.
 **Sign-off passes**: rel-26 ends `SIGNOFF PASS cuckoo_dpc: 29 passed`, with setup and hold met
 at ss, tt and ff in both modes, no slew or capacitance miss, and routing, DRC, LVS, antenna,
 parasitics, power, IR drop, structure, crossings, equivalence, the bench, the gate-level runs,
@@ -122,59 +127,69 @@ repair out; both are for debugging and are not part of a sign-off run.
 
 ## Status
 
-The layout of the present RTL is run rel-26, of commit d9b4b47. It is signed off: rel-26 ends
-SIGNOFF PASS with 29 checks passing, and our floorplan, scan and scan-shift checks pass on it, while
-our clock check misses the insertion and skew targets. signoff/pending has no row. Release 1.4 (tag
-`release-1.4`, run rel-24) stays the last release; no release is named on rel-26, since our clock
-check misses two targets there.
+The last signed-off layout is run rel-26, of commit d9b4b47: SIGNOFF PASS with 29 checks, our
+floorplan, scan and scan-shift checks passing, and our clock check missing the insertion and
+skew targets. Its RTL has the frame-end step that outlasts the vertical-blanking table. The RTL
+of c6190ff mends that, and its layout (runs rel-28 to rel-33, runs/rel_28.rst) is not yet signed
+off. Release 1.4 (tag `release-1.4`, run rel-24) stays the last release.
 
 The RTL was frozen at commit cf34491. It changed at f24c36e for a fault that a bench case found,
-and at 421f059, d89856b and d9b4b47 for two faults found against the interface and the
-specification (runs/rel_25.rst): MAP_ADDR now advances only on a MAP_DATA write that completes
-OKAY, and after the last real beat the merge drains both lists, so every entry up to the frame's
-last pixel flags its pixel or is counted in MISSED_ENTRIES. The formal task map_addr and the bench
-run tail_missed fail on the RTL before each fix and pass on it. A tie-off of the static map's
-port 1 clock (76f305e) was reverted at 949b76a. Since commit 96c3cb5, synthesis maps registers
-with a load enable to the kit's enable flop; the RTL is unchanged by it.
+at 421f059, d89856b and d9b4b47 for two faults found against the interface and the
+specification (runs/rel_25.rst), and at c6190ff for the frame-end step that the drain of d89856b
+made outlast the vertical-blanking table (runs/rel_28.rst): MAP_ADDR advances only on a
+MAP_DATA write that completes OKAY; after a real beat the merge retires both lists against it in
+every cycle without a beat, counts the static map's tail at once by a binary search at the first
+virtual beat, and the frame-end step stops the drain in time, so a start of frame at the least
+blanking the interface allows is an ordinary one again. The formal task map_addr and the bench
+run tail_missed (with the cases of the drain_bound test) fail on the RTL before each fix and
+pass on it. A tie-off of the static map's port 1 clock (76f305e) was reverted at 949b76a. Since
+commit 96c3cb5, synthesis maps registers with a load enable to the kit's enable flop; the RTL is
+unchanged by it.
+
+flow/probe/clock_split.tcl, a stage after the detailed route that gave far gate-copy leaves
+copies of their own, runs in the flow of commit 30fdb9e (`make signoff` there); the present flow
+does that at the tree step. No other ECO script or metal patch exists outside the flow.
 
 Closed, with their runs:
 
 - Full RTL and bench (twelve runs), the bench figures above, mutants and coverage in CI, and the
   formal proofs of the three equivalent survivors and of MAP_ADDR in CI (tests/formal). The
-  fourth survivor writes a map word that the interface lets be written or not.
-- Setup and hold at ss, tt and ff in both modes (rel-26, and rel-14 to rel-24 before it), with
-  the SRAM paths as estimates on the typical view.
-- Slew, capacitance, antenna, routing, DRC and LVS on rel-26.
-- Zero global-route overflow on rel-26: the first global route, the routes after the clock
-  balance, the repair and the antenna diodes all end without overflow (rel-24: 34 overflowed
-  tracks on the first route and one gcell edge after the repair).
-- Power, IR drop, port budgets and the clock-pin slew (rel-26).
-- Hand-off views from `make views` written from rel-26 (LEF, Liberty at ss, tt and ff each from
-  its own session, SDC for both modes, netlists with and without supplies, SPEF at three RC
-  corners, GDS); generated pin-order tables and the integration notes (doc/interface.rst); the
-  macro-list proof (runs/macro_list.rst).
-- The size target of the specification (35,000 cells, 52,500 allowed): 36,657 synthesized.
+  fourth survivor writes a map word that the interface lets be written or not. On c6190ff's
+  RTL: mutants 28 of 30 and 18 of 20, coverage 99.7% of lines and 98.8% of branches, latency
+  16 and 4.0 pixels a clock (run func2, runs/rel_28.rst).
+- On rel-26, the layout of d9b4b47: setup and hold at ss, tt and ff in both modes, with the
+  SRAM paths as estimates on the typical view; slew, capacitance, antenna, routing, DRC and LVS;
+  zero global-route overflow; power, IR drop, port budgets and the clock-pin slew; hand-off
+  views from `make views` (LEF, Liberty at ss, tt and ff each from its own session, SDC for both
+  modes, netlists with and without supplies, SPEF at three RC corners, GDS); generated pin-order
+  tables and the integration notes (doc/interface.rst); the macro-list proof
+  (runs/macro_list.rst).
+- Starting utilization 45.3% on the placement of 544faa6 (our floorplan check on rel-33's
+  global placement; CI's own check on its placement of the same commit).
+- The size target of the specification (35,000 cells, 52,500 allowed): 38,049 synthesized on
+  c6190ff.
 
 Open:
 
-- pclk insertion and skew on rel-26: 3.107 to 3.713 ns and 0.606 ns against 3.5 ns and
-  0.6 ns. The routed balance of the first ECO round aimed at 3.508 ns, set by two lane 2 gate
-  copies that each drive one leaf about 200 um away, and its reroute did not keep what it
-  estimated. A stage that gives such leaves copies of their own (rel-27, flow/probe/
-  clock_split.tcl) lowered the aim to 3.351 ns but rebuilt 245 chains at once and left 3.126 to
-  3.690 ns after its round; it was stopped for time (runs/rel_25.rst). A second balance pass on
-  the rerouted tree is the next step.
+- A signed-off layout of the present RTL (runs/rel_28.rst). Placed from scratch, the new netlist
+  put the confirmation unit's old-list FIFO in the east strip (rel-28: -1.77 ns after the
+  global-route repair, 1,336 overflowed tracks on the first global route); rel-33 starts its
+  placement from rel-26's registers.
+- pclk insertion and skew: missed on rel-26 (3.107 to 3.713 ns and 0.606 ns against 3.5 ns and
+  0.6 ns), where two lane 2 gate copies that each drove one leaf about 200 um away set the
+  routed balance's aim at 3.508 ns. Such leaves now get copies of their own at the tree step.
 - Setup at ss and hold at ff through the SRAM macros rest on the typical SRAM view with a 10%
   derate; no slow or fast view of the installed shapes exists, so these stay estimates.
 - The global router does not hold the clock nets' layer range on the repaired placement; the
   flow lifts those guides after it (flow/clock_guides.py) rather than routing them first.
 - The repeater rounds' antenna handling, which cuts the route of a pin that the diodes did not
   mend, has not yet run through a reroute.
-- Beyond the burst limits the frame-end step waits for the merge's drain, about one cycle for
-  each entry still to be read, and can then end later than the vertical-blanking table shows.
-  The sum rule of the bench (CORRECTED + UNCORRECTABLE + MISSED_ENTRIES against the entries
-  reached) is not determined on a short frame whose flagged pixels are never output, and no run
-  loads an out-of-order map beyond the burst limits.
+- Entries that the drain cannot count in the time the table gives (specification, Ordered
+  merge): confirmed-list entries not read by the stop, and static-map entries of a short step
+  or of searches that map writes delay. No bench run reaches the confirmed-list or the short-step
+  case. The sum rule of the bench (CORRECTED + UNCORRECTABLE + MISSED_ENTRIES against the
+  entries reached) is not determined on a short frame whose flagged pixels are never output, and
+  no run loads an out-of-order map beyond the burst limits.
 - Mutant 96 survives: it writes a static-map word that the interface lets be written or not.
   A frame end and a short start of frame held in one idle transfer are not tested.
 
