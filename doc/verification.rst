@@ -43,13 +43,21 @@ idle_frame_end    before the first start of frame, an idle transfer stretched to
 tail_missed       lists beyond the burst limit at the end of the last row (16 entries over its last
                   four beats from the static map and from the confirmed list, all 40 pixels of a
                   10-beat row), the same in an earlier row, 510 entries left after the last beat
-                  with the next start of frame at the least blanking and later, and a short frame
-drain_bound       static maps whose last rows leave hundreds of entries after the last real beat,
-                  frames at the least vertical blanking: two rows of 128 beats with 508 entries
-                  in the last row, and three rows of 16 beats with 500 entries of row 1 beyond the
-                  width; every start of frame ordinary, row 0 corrected in each frame, and the
-                  first case's 512 entries all counted
+                  with the next start of frame at the least blanking and later, and a short frame;
+                  then the drain_bound frames: static maps whose last rows leave hundreds of
+                  entries after the last real beat, at the least vertical blanking (two rows of
+                  128 beats with 508 entries in the last row, three rows of 16 beats with 500
+                  entries of row 1 beyond the width), every start of frame ordinary, row 0
+                  corrected in each frame, and the first case's 512 entries all counted
 ================  ============================================================================
+
+Sign-off takes twelve bench runs at most, so the drain_bound frames run inside tail_missed, after
+filler frames that bring their maps and heights into use. tail_missed gives 30 errors on the RTL
+of d9b4b47 (SHORT_FRAMES 1 and uncounted tails) and passes on c6190ff. Run ``func2``, the command
+of run ``measure`` below with ``--out`` of its own on commit ce65a49 (the RTL of c6190ff), passed
+lock, design, bench, mutants and coverage: 28 of 30 and 18 of 20 mutants with the four survivors
+below, 99.7% of lines and 98.8% of branches, 13.9 s of simulation for the twelve runs, 28 minutes
+of wall time at four jobs beside two layout runs.
 
 The eleven runs before tail_missed simulate in 6.6 s together (run ``idle1`` below), and
 tail_missed in 0.5 s (run ``tail1``, a Verilator build of d9b4b47 at -O1). idle_frame_end takes
