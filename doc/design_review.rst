@@ -239,16 +239,22 @@ open, signoff/pending holds its row and best figure.
        what it estimated: 3.107 to 3.713 ns, skew 0.606 ns, macros within 0.155 ns,
        so insertion and skew are missed. Copies of their own for those leaves (rel-27) lowered
        the aim to 3.351 ns but left 3.126 to 3.690 ns after 245 chains were rebuilt at once.
+       Such leaves now get copies of their own at the tree step; on rel-33, the layout of the
+       present RTL, the routed balance aimed at 3.373 ns and the final tree reads 3.192 to
+       3.552 ns, skew 0.360 ns, macros within 0.163 ns: insertion missed by 0.052 ns.
      - tests/clock/check_clock_tree.tcl on runs rel-4, rel-5, rel-6b, rel-8a, rel-11, rel-14,
-       rel-18 to rel-21, rel-22i, rel-23, rel-24, rel-26 and rel-27 (runs/clock_routed.rst,
+       rel-18 to rel-21, rel-22i, rel-23, rel-24, rel-26, rel-27 and rel-33 (runs/clock_routed.rst,
        runs/rel_6.rst, runs/rel_8.rst, runs/rel_14.rst, runs/rel_19.rst, runs/rel_22.rst,
-       runs/rel_25.rst)
+       runs/rel_25.rst, runs/rel_28.rst)
    * - C6
      - Setup and hold at ss after C1 to C5.
-     - fixed
+     - open on the present RTL
      - Met at ss, tt and ff in both modes on rel-14, rel-16 to rel-21, rel-22i, rel-23, rel-24
-       and rel-26 (rel-26, the layout of the present RTL: setup +0.308 ns in functional
-       mode at ss, hold +0.061 ns; through the SRAM macros an estimate on their typical view). rel-6b's misses went with the
+       and rel-26 (rel-26, the layout of d9b4b47: setup +0.308 ns in functional mode at ss, hold
+       +0.061 ns; through the SRAM macros an estimate on their typical view). On rel-33, the
+       layout of the present RTL, setup at ss in functional mode misses by 1.037 ns on the
+       confirmed list's request into the table's port 1 arbiter, which every ECO reroute
+       lengthened again (runs/rel_28.rst); hold and the other corners and modes are met. rel-6b's misses went with the
        port 1 capture strip and det_valid's place; rel-11's last misses (-0.555 ns into the
        merge's list_slots) ran round the table's read arbiter, whose registers stood in the east
        strip with the table's and the static map's launch registers. Those registers now stand

@@ -276,8 +276,10 @@ the final database. The receiver abuts the west edge, the downstream
 stage lies across the die to the east, and the APB bus and the tester reach the south edge. The
 north edge has no pins.
 
-Measured figures in this section come from run rel-26, the layout of the present RTL, and from
-the views written from it (runs/rel_25.rst). Sign-off passes on rel-26, and our own clock check misses the specification's insertion and skew targets there.
+Measured figures in this section come from run rel-26, the last signed-off layout, and from the
+views written from it (runs/rel_25.rst). Its RTL (d9b4b47) is that of the present one but for the
+bounded frame-end drain of c6190ff, which changes no port. The layout of the present RTL, run
+rel-33, is not signed off, and no views were written from it (runs/rel_28.rst).
 
 Pin order
 ~~~~~~~~~

@@ -7,8 +7,8 @@ factory map lists or that have been confirmed over several frames, and replaces 
 with the median of its unflagged neighbours. New outliers are detected against their 3x3
 neighbourhood in every frame and become candidates, which are promoted after N frames in a row.
 
-The block is hardened flat as ``cuckoo_dpc`` on sky130 hd cells. It holds 36,657 cells after
-synthesis and about 48,000 placed at the end (47,560 in run rel-26), with nine SRAM macros, all of
+The block is hardened flat as ``cuckoo_dpc`` on sky130 hd cells. It holds 38,040 cells after
+synthesis and about 49,500 placed at the end (49,490 in run rel-33), with nine SRAM macros, all of
 them shapes of the installed sky130 SRAM release. The plan's 35,000 placed cells was an estimate
 made before the first synthesis; the count above is measured with the insert buffer at 32
 entries, the bottom of its range, and with every register that has a load enable on the kit's
@@ -695,13 +695,12 @@ three rows, and two bands of standard cells run east-west between them.
   candidate table use them, through the channel above the bottom row. Six rows at the foot of
   that channel, over the table and the flag store, hold the registers that capture their port 1
   reads, each set over its pin; a soft blockage keeps other logic out of them.
-- The global placement starts from the cell locations of an earlier placement that met every
-  target, run rel-26's, for every cell of the same name (flow/place_seed_rel26.txt), in the
-  placer's incremental mode. The cells added since are placed beside their nets. Placed from
-  scratch, the netlist with the merge's tail search (about 1,300 cells more) put the
-  confirmation unit's old-list FIFO and compare in the east strip, missed setup by 1.77 ns on
-  the old-list path after the global-route repair and overflowed 1,336 tracks on the first
-  global route (run rel-28).
+- The global placement starts from the register and clock-gate locations of rel-26's placement,
+  which met every timing target, for every such cell of the same name
+  (flow/place_seed_rel26.txt), and places and spreads every cell from there in the placer's
+  incremental mode. Only registers and clock gates keep their RTL names through synthesis.
+  Placed from scratch, the netlist with the merge's tail search (about 1,300 cells more) put
+  the confirmation unit's old-list FIFO and compare in the east strip (run rel-28).
 - The registers that drive the candidate table's and the static map's inputs straight (address,
   data, chip select, write enable) stand beside those pins: below the macro for a pin on its
   lower half, in the capture strip for one on its upper half. They would otherwise follow the
@@ -854,13 +853,11 @@ gate cost 0.3 to 0.45 ns apiece at the slow corner and spanned the die.
   chains, or resizes the tap cells, of the taps off the target by more than 0.08 ns
   (flow/clock_eco.tcl).
 
-As built (run rel-26), insertion is 3.107 to 3.713 ns and skew 0.606 ns on extracted wires,
-against 3.5 ns and 0.6 ns, so both targets are missed, and every line-store macro is within
-0.2 ns of its capture registers (worst 0.155 ns). The balance's target is set by the taps
-that no chain delays. On rel-26's routed wires two lane 2 gate copies set it at 3.508 ns, since
-each drives one of its leaves about 200 um away, and the reroute after the balance did not keep
-what the balance estimated. Release 1.4 (run rel-24) met both targets, at 3.210 to 3.475 ns and
-0.265 ns.
+As built on the layout of the present RTL (run rel-33), insertion is 3.192 to 3.552 ns and skew
+0.360 ns on extracted wires, against 3.5 ns and 0.6 ns, so insertion is missed by 0.052 ns at the
+frame sequencer's count bank, and every line-store macro is within 0.2 ns of its capture
+registers (worst 0.163 ns). The balance's target is set by the taps that no chain delays: 3.373 ns
+on rel-33's routed wires.
 
 Power grid
 ~~~~~~~~~~
@@ -938,8 +935,11 @@ target is met (0.325 ns) and insertion is missed by 0.136 ns (3.636 ns) (Clock t
 Release 1.4 (run rel-24) is signed off, and its clock tree meets the insertion and skew targets
 (3.475 ns, 0.265 ns): the tree's inner nets get twice the minimum spacing on met3 and met4.
 
-Two faults found against the interface and this specification changed the RTL after release
-1.4, at 421f059 (MAP_ADDR advanced on a map write that ended in PSLVERR) and at d89856b and
-d9b4b47 (entries of the last row that the merge had not retired were not counted in
-MISSED_ENTRIES; the drain of section Ordered merge mends it). Neither changes the pixel path,
-the latency or the throughput. Their layout, run rel-26, is signed off; its clock tree misses the insertion and skew targets (Clock tree).
+Faults found against the interface and this specification changed the RTL after release 1.4:
+MAP_ADDR advanced on a map write that ended in PSLVERR (421f059), entries of the last row that
+the merge had not retired were not counted in MISSED_ENTRIES (d89856b, d9b4b47), and the drain
+that counts them held the frame-end step past the vertical-blanking table (c6190ff; section
+Ordered merge). None changes the pixel path, the latency or the throughput. The layout of the
+present RTL, run rel-33, is not signed off: setup at ss misses by 1.037 ns on the confirmed
+list's request into the candidate table's port 1 arbiter, and insertion by 0.052 ns (Clock
+tree).

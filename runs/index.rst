@@ -658,3 +658,83 @@ fast corner. A dash means the stage did not produce the figure.
      - -
      - -
      - rel_25
+   * - rel-28
+     - c6190ff
+     - global route; detailed route stopped
+     - -1.765 (after antenna repair, global routes)
+     - -49.137
+     - -0.498 (global routes)
+     - 1,336
+     - -
+     - -
+     - rel_28
+   * - rel-29
+     - ae6e16e on rel-28's placement
+     - global route; detailed route stopped
+     - -0.984 (after the global-route repair)
+     - -181.836
+     - -0.146 (global routes)
+     - 1,460
+     - -
+     - -
+     - rel_28
+   * - p1 (probe)
+     - c6190ff, BAND2_UNITS=u_confirm
+     - global placement, stalled (overflow 1.67)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rel_28
+   * - rel-30
+     - 16f3dcb, 615888e
+     - global route, stopped
+     - -3.774 (after the balance, global routes)
+     - -1133.771
+     - -0.078 (global routes)
+     - 528
+     - -
+     - -
+     - rel_28
+   * - rel-31
+     - 0c5937a
+     - global route, stopped
+     - -4.945 (after the balance, global routes)
+     - -1769.616
+     - +0.050 (global routes)
+     - 467
+     - -
+     - -
+     - rel_28
+   * - rel-32
+     - 779b5fb, ab22740, 3b1a4d9
+     - placement, stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rel_28
+   * - p3 (probe)
+     - 3b1a4d9 with the seed as a start
+     - global placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rel_28
+   * - rel-33
+     - 544faa6
+     - whole sign-off, with --record (SIGNOFF FAIL, slack)
+     - -1.037
+     - -14.37
+     - +0.035 (ff)
+     - 167 (first global route)
+     - 0 (router), 0 (DRC deck)
+     - 500,903 final
+     - rel_28

@@ -107,4 +107,57 @@ rel-33
 ------
 
 rel-33 is ``make signoff SIGNOFF_FLAGS=--record`` of 544faa6 from c6190ff's synthesized netlist
-and the floorplan of 0c5937a, at fourteen threads (no other run beside it).
+and the floorplan of 0c5937a, at fourteen threads (no other run beside it), 19:16 to about 22:30
+UTC. Our floorplan check passes on its placement (starting utilization 45.3%, 8 chains).
+
+- Detailed placement: +0.067 ns on placement estimates (rel-26: +0.051 ns), 2,359 buffers from
+  the electrical repair (rel-26: 2,303).
+- Tree step: target 3.397 ns on placement estimates (rel-26: 3.613 ns), 240 taps and 192 gate
+  copies, every gate-copy leaf within 114 um of its copy.
+- Global route: 167 overflowed tracks on the first route (rel-26: none), 4.27 m of wire (4.05 m);
+  balance on the global routes 3.186 to 3.625 ns, skew 0.439 ns (rel-26: 3.562 to 4.010 ns,
+  0.448 ns). The stage took 29 minutes::
+
+      global route           WNS   -2.464 ns  TNS   -883.768 ns  hold WNS   0.015 ns
+      clock balance          WNS   -2.690 ns  TNS   -960.621 ns  hold WNS   0.014 ns
+      global route repair    WNS   -0.342 ns  TNS     -1.788 ns  hold WNS  -0.275 ns
+      antenna repair         WNS   -0.747 ns  TNS     -7.340 ns  hold WNS  -0.221 ns
+
+- Detailed route: 0 violations after nine iterations in 28 minutes.
+- ECO: the routed balance aimed at 3.373 ns (arrivals 3.001 to 3.463 ns before it, 46 chains
+  rebuilt). Each reroute lost what the repair had estimated on one path::
+
+      routed                 WNS   -1.442 ns  TNS    -24.456 ns  hold WNS   0.050 ns
+      round 1 repaired, estimated WNS    0.102 ns  TNS      0.000 ns  hold WNS   0.052 ns
+      after round 1          WNS   -0.852 ns  TNS     -9.570 ns  hold WNS  -0.017 ns
+      round 2 repaired, estimated WNS   -0.189 ns  TNS     -0.410 ns  hold WNS   0.050 ns
+      after round 2          WNS   -0.985 ns  TNS    -12.499 ns  hold WNS   0.051 ns
+      after round 5          WNS   -1.031 ns  TNS    -13.763 ns  hold WNS   0.050 ns
+
+  The path runs from ``u_merge/beat_valid`` through the list head compare and the confirmed
+  list's request into the candidate table's port 1 arbiter in the confirmation unit and on to
+  ``u_confirm/table_addr1[5]``, the table's address register at its pins. On the routed wires
+  it crosses band 2 twice: repeaters at x = 826, 1,223 and 1,616 um from the merge to the
+  arbiter at x = 1,862 um, then out to x = 2,122 um, up to y = 623 um and back to the register
+  at x = 1,792 um. The same path was the last to close in rel-11 to rel-14.
+- Clock after round 3 (our check on a copy of the ECO database): insertion 3.191 to 3.550 ns
+  (latest ``u_frame/counter[123]``), skew 0.359 ns, every line-store macro within 0.163 ns.
+
+Sign-off of rel-33 ends ``SIGNOFF FAIL cuckoo_dpc (not signed off): 28 passed; failed: slack``::
+
+    fail setup/func/ss_100C_1v60: -1.0367 ns (at least 0), u_merge/beat_valid$_SDFF_PN0_/Q to
+      u_confirm/table_addr1[5]$_DFFE_PN0P_/D; 32 of 19868 endpoints miss, by 14.37 ns in all
+
+Setup in shift mode at ss is +1.547 ns, at tt +3.187 ns and at ff +4.501 ns; hold +0.035 ns (ff).
+Routing, DRC, LVS, antenna, electrical (no slew or capacitance pin over at any corner), power
+(152.6 mW), IR drop (0.347%, 6.25 mV), clocks (mean pclk arrival 3.211 ns at ss, skew 0.346 ns,
+clock-pin slew 129.9 ps, port skew 0.186 ns), the bench, the gate-level runs, mutants and coverage
+pass; 49,490 placed cells, 500,903 um2, 38,040 cells in sign-off's synthesis count. Our checks on
+the final layout: the clock check fails on insertion (3.192 to 3.552 ns against 3.5 ns; skew
+0.360 ns and every line-store macro within 0.163 ns meet their targets), the floorplan and scan
+targets pass, and the scan shift is in runs/index.rst. runs/signoff.csv is rel-33's record.
+runs/rel_33_layout.png is its final layout (flow/layout_picture.py).
+
+Next: the list-fetch path wants a shorter route between the merge and the table's port 1
+arbiter, or a register on the confirmed list's request; the tree wants its latest taps (the
+frame sequencer's count bank, at 3.55 ns) earlier by about 0.05 ns.

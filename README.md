@@ -10,7 +10,8 @@ as `cuckoo_dpc` on sky130_fd_sc_hd cells.
 
 ![Routed cuckoo_dpc: nine SRAM macros, band 1 with the four lanes and the window, band 2 with the merge, confirmation, input, frame sequencer and registers](doc/layout.png)
 
-The picture is the final layout of run `rel-26` (flow/layout_picture.py): macros dark, lanes
+The picture is the final layout of run `rel-26`, the last signed-off layout (flow/layout_picture.py;
+rel-33's is runs/rel_33_layout.png): macros dark, lanes
 orange, window yellow, line-store control red, merge blue, confirmation green, frame sequencer
 purple, APB registers pink, input cyan, clock tree and repair cells grey. The channels between
 the macros hold no rows, but for a strip of six rows at the foot of the port 1 channel over the
@@ -20,65 +21,62 @@ candidate table and the flag store, where their port 1 capture registers stand.
 
 **The present RTL has no signed-off layout.** The frame-end drain is bounded by the
 vertical-blanking table since c6190ff (runs/rel_28.rst), which added about 1,300 cells to the
-merge, and the flow since changed its tree step (far gate-copy leaves, ae6e16e), its band 2
-keep-outs (0c5937a) and its placement, which starts from rel-26's registers (544faa6). Run
-rel-33, `make signoff SIGNOFF_FLAGS=--record` of 544faa6, had not ended when this was written.
-The figures below come from run `rel-26`, `make signoff SIGNOFF_FLAGS=--record` of commit
-d9b4b47 from an empty build folder, uncapped, at seven threads: the layout of the RTL before the
-bounded drain.
-**Sign-off passes**: rel-26 ends `SIGNOFF PASS cuckoo_dpc: 29 passed`, with setup and hold met
-at ss, tt and ff in both modes, no slew or capacitance miss, and routing, DRC, LVS, antenna,
-parasitics, power, IR drop, structure, crossings, equivalence, the bench, the gate-level runs,
-mutants and coverage passing. **Our own clock check misses** the insertion and skew targets
-(insertion 3.107 to 3.713 ns, skew 0.606 ns); the floorplan and scan targets and the scan shift
-through every chain pass.
+merge. Its layout is run `rel-33`, `make signoff SIGNOFF_FLAGS=--record` of commit 544faa6 (the
+flow of the present main branch, which since differs in documents only) from c6190ff's
+synthesized netlist, at fourteen threads. rel-33 ends `SIGNOFF FAIL cuckoo_dpc: 28 passed;
+failed: slack`: setup at ss in functional mode misses by 1.037 ns on 32 endpoints of one path,
+from the merge's list head compare through the confirmed list's request into the candidate
+table's port 1 arbiter, which every ECO reroute lengthened again. Our clock check misses
+insertion by 0.052 ns (3.192 to 3.552 ns) and meets skew and the line-store macro offsets; the
+floorplan and scan targets pass. The column rel-26 is the signed-off layout of the RTL before the
+bounded drain (commit d9b4b47, release figures of runs/rel_25.rst).
 
 - Release 1.4 (tag `release-1.4`, run rel-24) met every target of the table, our clock targets
-  too (insertion 3.210 to 3.475 ns, skew 0.265 ns), but its RTL has the two faults mended since:
-  a MAP_DATA write that ended in PSLVERR could still advance MAP_ADDR, and list entries that the
-  last row passed without retiring were left out of MISSED_ENTRIES (runs/rel_25.rst).
+  too, but its RTL has three faults mended since: a MAP_DATA write that ended in PSLVERR could
+  still advance MAP_ADDR, list entries that the last row passed without retiring were left out
+  of MISSED_ENTRIES, and (in the mend of the latter, d89856b) the frame-end step outlasted the
+  vertical-blanking table.
 - Releases 1.0 to 1.3 (tags `release-1.0` to `release-1.3`, runs rel-11, rel-18, rel-19,
   rel-23) are described in runs/rel_22.rst, runs/rel_19.rst, runs/rel_14.rst and runs/rel_8.rst.
-- runs/signoff.csv is rel-26's record.
+- runs/signoff.csv is rel-33's record.
 - Setup at ss and hold at ff on the paths through the SRAM macros rest on the release's only
   Liberty view of each shape, typical at 1.8 V and 25 C, with a 10% derate on the macros, so
-  they are estimates. The half-cycle reads keep +2.223 ns (line store), +4.791 ns (flag
-  store port 1), +3.358 ns (candidate table port 1) and +3.145 ns (static map) at ss on
-  rel-26, so the macro's clock to output after the falling edge could grow from about 0.42 ns to
-  2.66 ns (as timed) before the first of them reaches zero (specification, Half-cycle
-  line-store read).
+  they are estimates. On rel-26 the half-cycle reads kept +2.223 ns (line store), +4.791 ns
+  (flag store port 1), +3.358 ns (candidate table port 1) and +3.145 ns (static map) at ss, so
+  the macro's clock to output after the falling edge could grow from about 0.42 ns to 2.66 ns
+  (as timed) before the first of them reaches zero (specification, Half-cycle line-store read);
+  `make sram-margin` was not run on rel-33.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | rel-33 (present RTL) | rel-26 (RTL of d9b4b47) |
 |---|---|---|---|
-| pclk period, ss_100C_1v60, 5% OCV | 12.35 ns | met: setup +0.308 ns in functional mode, +0.867 ns in shift mode; +3.398 ns at tt and +4.413 ns at ff; through the SRAM macros an estimate on the typical SRAM view with a 10% derate | rel-26 |
-| Half-cycle SRAM reads at ss | positive slack | estimate: +2.223 ns worst (line store), zero at a macro clock to output of 2.66 ns as timed (2.42 ns in the view) | rel-26, flow/sram_margin.tcl |
-| Hold, every corner and mode | no violation | +0.061 ns worst; through the SRAM macros an estimate as above | rel-26 |
-| Pixels per clock, sustained | at least 4 | 4.0000 on the RTL and on the final netlist | bench `workload`, gate-level `workload` (rel-26) |
-| Latency beyond one line period | exactly 16 clocks | 16 on the RTL and on the final netlist | bench `workload`, gate-level `workload` (rel-26) |
-| Starting utilization | 45% within one point | 45.2% | rel-26 (floorplan check) |
-| Cells | about 35,000 planned (an estimate); sign-off's size check allows 1.5 times, 52,500 | 36,657 synthesized (34,919 in the size check, buffers and ties aside), 47,560 placed at the end | rel-26 |
-| Macros | nine, release shapes only | 8 x 32x512, 1 x 8x1024 | rel-26, macro-list |
-| Die | 1.4:1, at most 4,190,100 um2 | 2,422 x 1,730 um, core 2,399.82 x 1,708.16 um | rel-26 |
-| pclk insertion delay | at most 3.5 ns | **missed**: 3.107 to 3.713 ns routed (own script); sign-off mean 3.387 ns | rel-26 |
-| pclk skew | at most 0.6 ns | **missed**: 0.606 ns (own script), 0.520 ns (sign-off) | rel-26 |
-| Line-store macro clocks | within 0.2 ns of their capture registers | met: worst 0.155 ns | rel-26 |
-| Clock-pin slew, port-register spread | sign-off's bars | 129.6 ps at tt, port skew 0.140 ns | rel-26 |
-| Static IR drop per rail | at most 3% | 0.353% (6.35 mV), 152.5 mW | rel-26 |
-| Global-route overflow | none | none: every global route of the stage ends without overflow | rel-26 |
-| Routing, DRC, LVS | clean | clean: 0 router violations, 0 DRC markers, LVS without shorts, opens or wires inside macros | rel-26 |
-| Antenna | clean | clean | rel-26 |
-| Slew and capacitance | sign-off's limits | met: no slew or capacitance miss at any corner | rel-26 |
-| Mutants, all and control | 85% and 70% | 28 of 30, 18 of 20; three survivors proved equivalent, one allowed by the interface | rel-26, formal2 |
-| Coverage, lines and branches | 90% each | 99.7%, 99.0% | rel-26 |
+| pclk period, ss_100C_1v60, 5% OCV | 12.35 ns | **missed**: setup -1.037 ns in functional mode (32 endpoints, TNS -14.37 ns), +1.547 ns in shift mode; +3.187 ns at tt and +4.501 ns at ff | met: +0.308 ns functional, +0.867 ns shift; +3.398 ns tt, +4.413 ns ff |
+| Hold, every corner and mode | no violation | +0.035 ns worst (ff) | +0.061 ns |
+| Pixels per clock, sustained | at least 4 | 4.0000 on the RTL and on the final netlist (bench and gate-level `workload`) | 4.0000 |
+| Latency beyond one line period | exactly 16 clocks | 16 on the RTL and on the final netlist | 16 |
+| Starting utilization | 45% within one point | 45.3% (floorplan check) | 45.2% |
+| Cells | about 35,000 planned; sign-off's size check allows 52,500 | 38,040 synthesized (sign-off's count), 49,490 placed at the end | 36,657 and 47,560 |
+| Macros | nine, release shapes only | 8 x 32x512, 1 x 8x1024 | the same |
+| Die | 1.4:1, at most 4,190,100 um2 | 2,422 x 1,730 um, core 2,399.82 x 1,708.16 um | the same |
+| pclk insertion delay | at most 3.5 ns | **missed**: 3.192 to 3.552 ns routed (own script); sign-off mean 3.211 ns | missed: 3.107 to 3.713 ns |
+| pclk skew | at most 0.6 ns | met: 0.360 ns (own script), 0.346 ns (sign-off) | missed: 0.606 ns |
+| Line-store macro clocks | within 0.2 ns of their capture registers | met: worst 0.163 ns | met: 0.155 ns |
+| Clock-pin slew, port-register spread | sign-off's bars | 129.9 ps at tt, port skew 0.186 ns | 129.6 ps, 0.140 ns |
+| Static IR drop per rail | at most 3% | 0.347% (6.25 mV), 152.6 mW | 0.353%, 152.5 mW |
+| Global-route overflow | none | **missed**: 167 overflowed tracks on the first global route | none on any global route |
+| Routing, DRC, LVS | clean | clean: 0 router violations, 0 DRC markers, LVS without opens or faults | clean |
+| Antenna | clean | clean | clean |
+| Slew and capacitance | sign-off's limits | met at every corner | met |
+| Mutants, all and control | 85% and 70% | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+| Coverage, lines and branches | 90% each | 99.7%, 98.8% | 99.7%, 99.0% |
 
 The first synthesis, at the planned 40 insert-buffer entries, gave 50,263 cells with nine
 macros. At 32 entries, the smallest accepted depth, with the insert-buffer store split into four
 interleaved banks, and with every register that has a load enable on the kit's enable scan flop,
-it gave 36,397 cells (44,988 with plain flops and a multiplexer each), and 36,657 with the
-merge's frame-end drain. The final layout holds 47,560 placed cells (rel-26) with taps, port and
-repair buffers, the clock tree and antenna diodes. The outline was sized for 45% at the earlier
-count, and the placeable area was cut by keep-outs over the hot spots to hold 45%
-(specification, Floorplan).
+it gave 36,397 cells (44,988 with plain flops and a multiplexer each), 36,657 with the merge's
+frame-end drain of d9b4b47, and 38,040 with the bounded drain and its tail search (c6190ff). The
+final layout of rel-33 holds 49,490 placed cells with taps, port and repair buffers, the clock
+tree and antenna diodes. The outline was sized for 45% at the earlier count, and the placeable
+area was cut by keep-outs over the hot spots to hold 45% (specification, Floorplan).
 
 ## Using it
 
@@ -127,11 +125,12 @@ repair out; both are for debugging and are not part of a sign-off run.
 
 ## Status
 
-The last signed-off layout is run rel-26, of commit d9b4b47: SIGNOFF PASS with 29 checks, our
-floorplan, scan and scan-shift checks passing, and our clock check missing the insertion and
-skew targets. Its RTL has the frame-end step that outlasts the vertical-blanking table. The RTL
-of c6190ff mends that, and its layout (runs rel-28 to rel-33, runs/rel_28.rst) is not yet signed
-off. Release 1.4 (tag `release-1.4`, run rel-24) stays the last release.
+The layout of the present RTL is run rel-33, of commit 544faa6 (runs/rel_28.rst). It is not
+signed off: SIGNOFF FAIL with 28 checks passing and slack failing (setup -1.037 ns at ss in
+functional mode), and our clock check misses insertion by 0.052 ns; our floorplan and scan checks
+pass on it. The last signed-off layout is run rel-26, of commit d9b4b47, whose RTL has the
+frame-end step that outlasts the vertical-blanking table. Release 1.4 (tag `release-1.4`, run
+rel-24) stays the last release. signoff/pending has no row.
 
 The RTL was frozen at commit cf34491. It changed at f24c36e for a fault that a bench case found,
 at 421f059, d89856b and d9b4b47 for two faults found against the interface and the
@@ -164,20 +163,27 @@ Closed, with their runs:
   modes, netlists with and without supplies, SPEF at three RC corners, GDS); generated pin-order
   tables and the integration notes (doc/interface.rst); the macro-list proof
   (runs/macro_list.rst).
-- Starting utilization 45.3% on the placement of 544faa6 (our floorplan check on rel-33's
-  global placement; CI's own check on its placement of the same commit).
+- On rel-33, the layout of the present RTL: hold at every corner and mode, setup in shift mode
+  and at tt and ff, slew, capacitance, antenna, routing, DRC and LVS, power and IR drop, the
+  clock-pin slew and port skew, pclk skew and the line-store macro offsets, the bench and the
+  gate-level runs, mutants and coverage; starting utilization 45.3% and the scan targets (our
+  floorplan check on its global placement; CI's own check on its placement of the same flow).
 - The size target of the specification (35,000 cells, 52,500 allowed): 38,049 synthesized on
   c6190ff.
 
 Open:
 
-- A signed-off layout of the present RTL (runs/rel_28.rst). Placed from scratch, the new netlist
-  put the confirmation unit's old-list FIFO in the east strip (rel-28: -1.77 ns after the
-  global-route repair, 1,336 overflowed tracks on the first global route); rel-33 starts its
-  placement from rel-26's registers.
-- pclk insertion and skew: missed on rel-26 (3.107 to 3.713 ns and 0.606 ns against 3.5 ns and
-  0.6 ns), where two lane 2 gate copies that each drove one leaf about 200 um away set the
-  routed balance's aim at 3.508 ns. Such leaves now get copies of their own at the tree step.
+- A signed-off layout of the present RTL (runs/rel_28.rst). rel-33 misses setup at ss by
+  1.037 ns on the path from the merge's list head compare through the confirmed list's request
+  into the candidate table's port 1 arbiter: the round 1 repair estimated +0.102 ns, and the
+  reroutes left -0.852 ns after round 1 and -0.985 ns after round 2. Placed from scratch, the
+  new netlist had put the confirmation unit's old-list FIFO in the east strip (rel-28: -1.77 ns
+  after the global-route repair); rel-33's placement starts from rel-26's registers, and its
+  first global route still overflowed 167 tracks.
+- pclk insertion on rel-33: 3.192 to 3.552 ns against 3.5 ns, latest the frame sequencer's
+  count bank. Skew (0.360 ns) and the line-store macro offsets (0.163 ns) are met. The tree step
+  now gives far gate-copy leaves copies of their own (target 3.397 ns on placement estimates
+  against rel-26's 3.613 ns).
 - Setup at ss and hold at ff through the SRAM macros rest on the typical SRAM view with a 10%
   derate; no slow or fast view of the installed shapes exists, so these stay estimates.
 - The global router does not hold the clock nets' layer range on the repaired placement; the
