@@ -155,7 +155,7 @@ clock-pin slew 129.9 ps, port skew 0.186 ns), the bench, the gate-level runs, mu
 pass; 49,490 placed cells, 500,903 um2, 38,040 cells in sign-off's synthesis count. Our checks on
 the final layout: the clock check fails on insertion (3.192 to 3.552 ns against 3.5 ns; skew
 0.360 ns and every line-store macro within 0.163 ns meet their targets), the floorplan and scan
-targets pass, and the scan shift is in runs/index.rst. runs/signoff.csv is rel-33's record.
+targets pass, and the scan shift through all eight chains of the final netlist passes. runs/signoff.csv is rel-33's record.
 runs/rel_33_layout.png is its final layout (flow/layout_picture.py).
 
 Next: the list-fetch path wants a shorter route between the merge and the table's port 1
