@@ -20,16 +20,16 @@ candidate table and the flag store, where their port 1 capture registers stand.
 ## Targets and results
 
 **The present RTL has no signed-off layout.** The frame-end drain is bounded by the
-vertical-blanking table since c6190ff (runs/rel_28.rst), which added about 1,300 cells to the
-merge. Its layout is run `rel-33`, `make signoff SIGNOFF_FLAGS=--record` of commit 544faa6 (the
-flow of the present main branch, which since differs in documents only) from c6190ff's
-synthesized netlist, at fourteen threads. rel-33 ends `SIGNOFF FAIL cuckoo_dpc: 28 passed;
-failed: slack`: setup at ss in functional mode misses by 1.037 ns on 32 endpoints of one path,
-from the merge's list head compare through the confirmed list's request into the candidate
-table's port 1 arbiter, which every ECO reroute lengthened again. Our clock check misses
-insertion by 0.052 ns (3.192 to 3.552 ns) and meets skew and the line-store macro offsets; the
-floorplan and scan targets and the scan shift through every chain pass. The column rel-26 is the signed-off layout of the RTL before the
-bounded drain (commit d9b4b47, release figures of runs/rel_25.rst).
+vertical-blanking table since c6190ff (runs/rel_28.rst), which added about 1,300 cells to the merge.
+Its layout is run `rel-33`, `make signoff SIGNOFF_FLAGS=--record` of commit 544faa6 (the flow of the
+present main branch, which since differs in documents only) from c6190ff's synthesized netlist, at
+fourteen threads. rel-33 ends `SIGNOFF FAIL cuckoo_dpc: 28 passed; failed: slack`: setup at ss in
+functional mode misses by 1.037 ns on 32 endpoints of one path, from the merge's list head compare
+through the confirmed list's request into the candidate table's port 1 arbiter, which every ECO
+reroute lengthened again. Our clock check misses insertion by 0.052 ns (3.192 to 3.552 ns) and meets
+skew and the line-store macro offsets; the floorplan and scan targets and the scan shift through
+every chain pass. The column rel-26 is the signed-off layout of the RTL before the bounded drain
+(commit d9b4b47, release figures of runs/rel_25.rst).
 
 - Release 1.4 (tag `release-1.4`, run rel-24) met every target of the table, our clock targets
   too, but its RTL has three faults mended since: a MAP_DATA write that ended in PSLVERR could
