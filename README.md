@@ -29,7 +29,7 @@ through the confirmed list's request into the candidate table's port 1 arbiter, 
 reroute lengthened again. Our clock check misses insertion by 0.052 ns (3.192 to 3.552 ns) and meets
 skew and the line-store macro offsets; the floorplan and scan targets and the scan shift through
 every chain pass. The column rel-26 is the signed-off layout of the RTL before the bounded drain
-(commit d9b4b47, release figures of runs/rel_25.rst).
+(commit d9b4b47, runs/rel_25.rst).
 
 - Release 1.4 (tag `release-1.4`, run rel-24) met every target of the table, our clock targets
   too, but its RTL has three faults mended since: a MAP_DATA write that ended in PSLVERR could
