@@ -13,13 +13,31 @@ set balance_report [open $reports/clock_eco_$eco_round.rpt w]
 source flow/clock_procs.tcl
 set chain_tag _eco$eco_round
 
+# INSERTION CAP
+# The specification's pclk insertion target is 3.5 ns at ss. rel-33's routed balance
+# aimed at 3.373 ns (the middle of its slowest tap without a chain) and let a tap end
+# anywhere within its tolerance of that; the taps' own spread and the later reroutes
+# took five taps to 3.502 to 3.567 ns on sign-off's extraction. One of them was
+# 0.21 ns early and got a clkbuf_4, taken as 0.20 ns from the table, which behind
+# its branch's 0.44 ns slew cost 0.34 ns. So no tap is planned past 3.45 ns at its
+# latest sink, a tap past it is brought back, and every rebuilt tap is measured
+# again: one that now ends past the cap, and later than before, gets its old chain.
+set balance_cap 3.45
 set gains [dict create]
 set last_errors [dict create]
 set measured [balance_measure pclk 0 0.08]
 dict with measured {}
+set planned [dict create]
+dict for {key change} $changes {
+  set chain [dict get $chains $key]
+  set entry [lindex [dict get $taps $key] 0]
+  set own [tap_cell $entry $chain]
+  if {$own ne ""} {
+    dict set planned [$own getName] [list [chain_masters_of $chain] [lindex [spread [lindex [dict get $taps $key] 1]] 2]]
+  }
+}
 set rebuilt [balance_apply $taps $chains $changes]
 puts "ECO clock balance: $rebuilt chains rebuilt or tap cells resized"
-close $balance_report
 
 # The repair stops with EST-0104 (inconsistent parasitics state) after these edits
 # until the estimates are made again. The extraction is then read once more; its
@@ -31,6 +49,31 @@ suppress_message STA 1648
 suppress_message STA 1650
 suppress_message STA 1651
 read_corners [expr {$eco_round > 1 ? "" : "_routed"}]
+
+# CHECK OF THE REBUILT TAPS
+set undone 0
+dict for {key tap} [find_taps pclk] {
+  set entry [lindex $tap 0]
+  set chain [chain_of $entry]
+  set own [tap_cell $entry $chain]
+  if {$own eq "" || ![dict exists $planned [$own getName]]} {
+    continue
+  }
+  lassign [dict get $planned [$own getName]] masters before
+  set after [lindex [spread [lindex $tap 1]] 2]
+  puts $balance_report [format "pclk check %-60s latest %.3f ns before, %.3f ns after" $key $before $after]
+  if {$after > $balance_cap && $after > $before + 0.005} {
+    rebuild_chain $entry $chain $masters
+    incr undone
+    puts $balance_report "pclk check $key: old chain {$masters} restored"
+  }
+}
+puts "ECO clock balance: $undone rebuilt taps past the cap of $balance_cap ns restored"
+if {$undone} {
+  estimate_parasitics -placement
+  read_corners [expr {$eco_round > 1 ? "" : "_routed"}]
+}
 unsuppress_message STA 1648
 unsuppress_message STA 1650
 unsuppress_message STA 1651
+close $balance_report

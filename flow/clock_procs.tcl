@@ -319,8 +319,12 @@ proc rebuild_chain {entry chain masters} {
 # Measures every tap of a clock and plans a chain for each tap off the target by
 # more than threshold. Returns a dict of taps, chains, changes, target, earliest,
 # latest and worst_macro; the caller keeps gains and last_errors across passes.
+# With balance_cap above zero (ns), no tap is planned to end later than the cap at
+# its latest sink, and a tap whose latest sink is later than the cap is off whatever
+# its error.
+set balance_cap 0.0
 proc balance_measure {clock pass threshold} {
-  global balance_report
+  global balance_report balance_cap
   upvar gains gains last_errors last_errors
   set taps [find_taps $clock]
   set chains [dict create]
@@ -385,17 +389,26 @@ proc balance_measure {clock pass threshold} {
         }
       }
       set error [expr {$wanted - $middle}]
+      set capped 0
+      if {$balance_cap > 0 && $last + $error > $balance_cap} {
+        set error [expr {$balance_cap - $last}]
+        set capped [expr {$last > $balance_cap}]
+      }
       set worst [expr {max($worst, abs($error))}]
       # A tap is known across passes by its own cell, since its pin changes name
       # with its chain.
       set own [tap_cell $entry [dict get $chains $key]]
       set ident [expr {$own eq "" ? $key : [$own getName]}]
-      if {abs($error) > $threshold} {
+      if {abs($error) > $threshold || $capped} {
         set gain [expr {[dict exists $gains $ident] ? [dict get $gains $ident] : 0.7}]
         if {[dict exists $last_errors $ident] && [dict get $last_errors $ident] * $error < 0} {
           set gain [expr {$gain / 2}]
         }
         dict set gains $ident $gain
+        # A tap over the cap moves by its whole error.
+        if {$capped} {
+          set gain 1.0
+        }
         dict set changes $key [list [expr {max(0.0, [chain_estimate [chain_masters_of [dict get $chains $key]]] + $gain * $error)}] $error]
       }
       dict set last_errors $ident $error

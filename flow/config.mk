@@ -53,6 +53,9 @@ PULL_REGISTERS ?= u_output/det_valid* u_confirm
 # Cell locations that the global placement starts from (flow/global_place.tcl); empty
 # for a placement from scratch.
 PLACE_SEED ?= flow/place_seed_rel26.txt
+# Seeded cells held at their seeded places (flow/global_place.tcl): the table's port 1
+# arbiter registers, beside the address registers at the table's pins.
+SEED_HOLD ?= u_confirm/old_pointer* u_confirm/list_pointer* u_confirm/last_old* u_confirm/old_slots*
 GPL_TIMING_DRIVEN ?= 0
 GPL_ROUTABILITY_DRIVEN ?= 0
 

@@ -77,14 +77,16 @@ if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
   puts "PLACE_SEED: $seeded cells start where $::env(PLACE_SEED) puts them"
   lappend placement_options -incremental
 }
-global_placement {*}$placement_options
-foreach inst $seeded_cells {
-  $inst setPlacementStatus PLACED
-}
 
 # ANCHORED REGISTERS
-# Two kinds of register are set where their paths need them, held fixed through a
-# second global placement, and legalized with the rest afterwards:
+# Three kinds of register are set where their paths need them, held fixed through a
+# global placement, and legalized with the rest afterwards. From scratch, they are
+# set after a first placement and held through a second one. With a seed, they are
+# set before the one incremental placement and held through it, so that the logic
+# between them is placed beside their final places: in rel-33 they were set only
+# after it, and the table's port 1 address registers went back to the table's pins
+# from beside the old-list pointers in the east strip, 560 um away, while the
+# arbiter logic that feeds them stayed there (setup -1.04 ns at ss on that path).
 # - CAPTURE_MACROS: the registers that capture a macro's port 1 read data straight
 #   from its dout1 pins stand over those pins, in the capture strip of the port 1
 #   channel (flow/macros.tcl). The read has half a period from the falling edge.
@@ -116,172 +118,204 @@ proc anchor_at {inst x y} {
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
 }
-set anchored {}
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-foreach pattern [expr {[info exists ::env(CAPTURE_MACROS)] ? $::env(CAPTURE_MACROS) : ""}] {
-  set macros {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
-      lappend macros [$inst getName]
-    }
-  }
-  if {[llength $macros] != 1} {
-    error "CAPTURE_MACROS: $pattern matches [llength $macros] macros"
-  }
-  set macro [$block findInst [lindex $macros 0]]
-  set count 0
-  # The strip's first free row above the macro's top edge, at the row grid.
-  set top [[$macro getBBox] yMax]
-  foreach iterm [$macro getITerms] {
-    if {![string match dout1* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set box [$iterm getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    foreach load [[$iterm getNet] getITerms] {
-      set inst [$load getInst]
-      if {![$load isInputSignal] || $inst eq $macro} {
-        continue
+proc anchor_registers {} {
+  set anchored {}
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach pattern [expr {[info exists ::env(CAPTURE_MACROS)] ? $::env(CAPTURE_MACROS) : ""}] {
+    set macros {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+        lappend macros [$inst getName]
       }
-      if {![is_register $inst]} {
-        error "CAPTURE_MACROS: [$iterm getNet] reaches [$inst getName] before a register"
-      }
-      anchor_at $inst $pin_x [expr {$top + 12 * $dbu}]
-      lappend anchored $inst
-      incr count
     }
-  }
-  if {!$count} {
-    error "CAPTURE_MACROS: no capture register on the dout1 pins of [$macro getName]"
-  }
-  puts "ANCHOR $count capture registers over the port 1 pins of [$macro getName]"
-}
-# LAUNCH_MACROS: the registers that drive a macro's input pins straight (address,
-# data, select and write enable) stand beside those pins, below the macro for a pin
-# on its lower half and above it for one on its upper half. In run rel-11 the
-# table's and the map's address and data registers sat in the east strip with the
-# APB registers and the pointers that feed them, 0.6 to 2.1 mm from the pins, and
-# those nets made most of sign-off's slew misses at the SRAM pins (table addr0[3] at
-# 1.60 ns against the 1.0 ns limit) and the last setup misses' loop through the
-# table's read arbiter.
-foreach pattern [expr {[info exists ::env(LAUNCH_MACROS)] ? $::env(LAUNCH_MACROS) : ""}] {
-  set macros {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
-      lappend macros $inst
+    if {[llength $macros] != 1} {
+      error "CAPTURE_MACROS: $pattern matches [llength $macros] macros"
     }
-  }
-  if {![llength $macros]} {
-    error "LAUNCH_MACROS: $pattern matches no macro"
-  }
-  foreach macro $macros {
-    set box [$macro getBBox]
+    set macro [$block findInst [lindex $macros 0]]
     set count 0
-    set skipped 0
+    # The strip's first free row above the macro's top edge, at the row grid.
+    set top [[$macro getBBox] yMax]
     foreach iterm [$macro getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isInputSignal] || $net eq "NULL" || [string match clk* [[$iterm getMTerm] getName]]} {
+      if {![string match dout1* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
         continue
       }
-      set driver "NULL"
-      foreach candidate [$net getITerms] {
-        if {[$candidate isOutputSignal]} {
-          set driver [$candidate getInst]
-        }
-      }
-      if {$driver eq "NULL" || ![is_register $driver]} {
-        incr skipped
-        continue
-      }
-      if {[lsearch -exact $anchored $driver] >= 0} {
-        continue
-      }
-      set pin [$iterm getBBox]
-      set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-      set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-      set x [expr {min(max($pin_x, [$box xMin] + 5 * $dbu), [$box xMax] - 5 * $dbu)}]
-      if {$pin_y < ([$box yMin] + [$box yMax]) / 2} {
-        set y [expr {[$box yMin] - 12 * $dbu}]
-      } else {
-        set y [expr {[$box yMax] + 12 * $dbu}]
-      }
-      anchor_at $driver $x $y
-      lappend anchored $driver
-      incr count
-    }
-    puts "ANCHOR $count registers at the input pins of [$macro getName] ($skipped pins driven by logic)"
-  }
-}
-# Registers reached from a net through at most eight levels of logic: {inst ...}.
-proc registers_reached {net} {
-  set found {}
-  set seen [dict create]
-  set frontier [list $net]
-  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
-    set next {}
-    foreach net $frontier {
-      foreach load [$net getITerms] {
+      set box [$iterm getBBox]
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      foreach load [[$iterm getNet] getITerms] {
         set inst [$load getInst]
-        if {![$load isInputSignal] || [dict exists $seen [$inst getName]]} {
+        if {![$load isInputSignal] || $inst eq $macro} {
           continue
         }
-        dict set seen [$inst getName] 1
-        if {[is_register $inst] || [[$inst getMaster] isBlock]} {
-          if {[$load getMTerm] ne [[$inst getMaster] findMTerm SCD]} {
-            lappend found $inst
+        if {![is_register $inst]} {
+          error "CAPTURE_MACROS: [$iterm getNet] reaches [$inst getName] before a register"
+        }
+        anchor_at $inst $pin_x [expr {$top + 12 * $dbu}]
+        lappend anchored $inst
+        incr count
+      }
+    }
+    if {!$count} {
+      error "CAPTURE_MACROS: no capture register on the dout1 pins of [$macro getName]"
+    }
+    puts "ANCHOR $count capture registers over the port 1 pins of [$macro getName]"
+  }
+  # LAUNCH_MACROS: the registers that drive a macro's input pins straight (address,
+  # data, select and write enable) stand beside those pins, below the macro for a pin
+  # on its lower half and above it for one on its upper half. In run rel-11 the
+  # table's and the map's address and data registers sat in the east strip with the
+  # APB registers and the pointers that feed them, 0.6 to 2.1 mm from the pins, and
+  # those nets made most of sign-off's slew misses at the SRAM pins (table addr0[3] at
+  # 1.60 ns against the 1.0 ns limit) and the last setup misses' loop through the
+  # table's read arbiter.
+  foreach pattern [expr {[info exists ::env(LAUNCH_MACROS)] ? $::env(LAUNCH_MACROS) : ""}] {
+    set macros {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+        lappend macros $inst
+      }
+    }
+    if {![llength $macros]} {
+      error "LAUNCH_MACROS: $pattern matches no macro"
+    }
+    foreach macro $macros {
+      set box [$macro getBBox]
+      set count 0
+      set skipped 0
+      foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [string match clk* [[$iterm getMTerm] getName]]} {
+          continue
+        }
+        set driver "NULL"
+        foreach candidate [$net getITerms] {
+          if {[$candidate isOutputSignal]} {
+            set driver [$candidate getInst]
           }
+        }
+        if {$driver eq "NULL" || ![is_register $driver]} {
+          incr skipped
+          continue
+        }
+        if {[lsearch -exact $anchored $driver] >= 0} {
+          continue
+        }
+        set pin [$iterm getBBox]
+        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set x [expr {min(max($pin_x, [$box xMin] + 5 * $dbu), [$box xMax] - 5 * $dbu)}]
+        if {$pin_y < ([$box yMin] + [$box yMax]) / 2} {
+          set y [expr {[$box yMin] - 12 * $dbu}]
         } else {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend next [$output getNet]
+          set y [expr {[$box yMax] + 12 * $dbu}]
+        }
+        anchor_at $driver $x $y
+        lappend anchored $driver
+        incr count
+      }
+      puts "ANCHOR $count registers at the input pins of [$macro getName] ($skipped pins driven by logic)"
+    }
+  }
+  # Registers reached from a net through at most eight levels of logic: {inst ...}.
+  proc registers_reached {net} {
+    set found {}
+    set seen [dict create]
+    set frontier [list $net]
+    for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+      set next {}
+      foreach net $frontier {
+        foreach load [$net getITerms] {
+          set inst [$load getInst]
+          if {![$load isInputSignal] || [dict exists $seen [$inst getName]]} {
+            continue
+          }
+          dict set seen [$inst getName] 1
+          if {[is_register $inst] || [[$inst getMaster] isBlock]} {
+            if {[$load getMTerm] ne [[$inst getMaster] findMTerm SCD]} {
+              lappend found $inst
+            }
+          } else {
+            foreach output [$inst getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend next [$output getNet]
+              }
             }
           }
         }
       }
+      set frontier $next
     }
-    set frontier $next
+    return $found
   }
-  return $found
-}
-foreach {pattern unit} [expr {[info exists ::env(PULL_REGISTERS)] ? $::env(PULL_REGISTERS) : ""}] {
-  set count 0
-  foreach inst [$block getInsts] {
-    if {![string match $pattern [$inst getName]] || ![is_register $inst]} {
-      continue
+  foreach {pattern unit} [expr {[info exists ::env(PULL_REGISTERS)] ? $::env(PULL_REGISTERS) : ""}] {
+    set count 0
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]] || ![is_register $inst]} {
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      set loads 0
+      foreach reached [registers_reached [[$inst findITerm Q] getNet]] {
+        # Before a seeded placement only the seeded registers have places.
+        if {[string match $unit/* [$reached getName]] && [$reached getPlacementStatus] ne "UNPLACED"} {
+          lassign [inst_centre $reached] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          incr loads
+        }
+      }
+      if {!$loads} {
+        error "PULL_REGISTERS: [$inst getName] reaches no register in $unit"
+      }
+      set x [expr {$sum_x / $loads}]
+      set y [expr {$sum_y / $loads}]
+      anchor_at $inst $x $y
+      lappend anchored $inst
+      puts [format "ANCHOR %s at the centre of the %d registers that it reaches in %s (%.1f, %.1f um)" \
+        [$inst getName] $loads $unit [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      incr count
     }
-    set sum_x 0
-    set sum_y 0
-    set loads 0
-    foreach reached [registers_reached [[$inst findITerm Q] getNet]] {
-      if {[string match $unit/* [$reached getName]]} {
-        lassign [inst_centre $reached] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr loads
+    if {!$count} {
+      error "PULL_REGISTERS: no register matches $pattern"
+    }
+  }
+  return $anchored
+}
+
+# SEED HOLD
+# SEED_HOLD names patterns of seeded cells that keep their seeded places through the
+# incremental placement. In rel-33 the table's port 1 arbiter registers (the old-list
+# and confirmed-list pointers) moved from beside the table's address registers, where
+# rel-26 had them, 560 um east to the old-list compare, and the confirmed list's
+# request from the merge crossed band 2 to them and back (setup -1.04 ns at ss).
+if {$seeded} {
+  set anchored [anchor_registers]
+  foreach pattern [expr {[info exists ::env(SEED_HOLD)] ? $::env(SEED_HOLD) : ""}] {
+    set count 0
+    foreach inst $seeded_cells {
+      if {[string match $pattern [$inst getName]] && [lsearch -exact $anchored $inst] < 0} {
+        $inst setPlacementStatus FIRM
+        incr count
       }
     }
-    if {!$loads} {
-      error "PULL_REGISTERS: [$inst getName] reaches no register in $unit"
+    if {!$count} {
+      error "SEED_HOLD: no seeded cell matches $pattern"
     }
-    set x [expr {$sum_x / $loads}]
-    set y [expr {$sum_y / $loads}]
-    anchor_at $inst $x $y
-    lappend anchored $inst
-    puts [format "ANCHOR %s at the centre of the %d registers that it reaches in %s (%.1f, %.1f um)" \
-      [$inst getName] $loads $unit [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    incr count
+    puts "SEED_HOLD: $count seeded cells of $pattern held in place"
   }
-  if {!$count} {
-    error "PULL_REGISTERS: no register matches $pattern"
-  }
-}
-if {[llength $anchored] && !$seeded} {
   global_placement {*}$placement_options
-}
-if {[llength $anchored]} {
-  foreach inst $anchored {
+  foreach inst [concat $seeded_cells $anchored] {
     $inst setPlacementStatus PLACED
+  }
+} else {
+  global_placement {*}$placement_options
+  set anchored [anchor_registers]
+  if {[llength $anchored]} {
+    global_placement {*}$placement_options
+    foreach inst $anchored {
+      $inst setPlacementStatus PLACED
+    }
   }
 }
 
