@@ -263,7 +263,12 @@ proc chain_masters_of {chain} {
 }
 
 # Replaces the removable cells of a tap's chain by the given masters, placed at the
-# tap pin's cell. The inverting cell, where there is one, stays first. Cells made
+# tap pin's cell. The inverting cell, where there is one, stays first, and so do the
+# removable cells that the new chain begins with alike: the net from the branch then
+# keeps its pins, and with them its wires. On rel-33 the routed balance rebuilt two
+# macro feeds on pclk_branch_1 whole, though each kept its first cells; the branch
+# was routed again with six antenna diodes, and its nine register taps came 0.06 to
+# 0.16 ns later on the final wires than the balance had measured them. Cells made
 # after routing carry chain_tag in their names, so that no earlier extraction names
 # them.
 set chain_tag ""
@@ -277,10 +282,19 @@ proc rebuild_chain {entry chain masters} {
       }
     }
   }
+  set kept 0
+  set keeping 1
   foreach inst $chain {
     if {![removable $inst]} {
       continue
     }
+    if {$keeping && $kept < [llength $masters]
+        && [[$inst getMaster] getName] eq "sky130_fd_sc_hd__[lindex $masters $kept]"} {
+      incr kept
+      continue
+    }
+    # The first cell unlike the new chain ends the kept part.
+    set keeping 0
     set input_net [[cell_input $inst] getNet]
     set output_net [[cell_output $inst] getNet]
     foreach load [$output_net getITerms] {
@@ -292,6 +306,7 @@ proc rebuild_chain {entry chain masters} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output_net
   }
+  set masters [lrange $masters $kept end]
   set base [regsub {_driver$} [[$target getInst] getName] {}]$chain_tag
   set box [[$target getInst] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
