@@ -27,13 +27,13 @@ set gains [dict create]
 set last_errors [dict create]
 set measured [balance_measure pclk 0 0.08]
 dict with measured {}
-set planned [dict create]
-dict for {key change} $changes {
-  set chain [dict get $chains $key]
-  set entry [lindex [dict get $taps $key] 0]
-  set own [tap_cell $entry $chain]
-  if {$own ne ""} {
-    dict set planned [$own getName] [list [chain_masters_of $chain] [lindex [spread [lindex [dict get $taps $key] 1]] 2]]
+set check_planned [dict create]
+dict for {check_key check_change} $changes {
+  set check_chain [dict get $chains $check_key]
+  set check_entry [lindex [dict get $taps $check_key] 0]
+  set check_own [tap_cell $check_entry $check_chain]
+  if {$check_own ne ""} {
+    dict set check_planned [$check_own getName] [list [chain_masters_of $check_chain] [lindex [spread [lindex [dict get $taps $check_key] 1]] 2]]
   }
 }
 set rebuilt [balance_apply $taps $chains $changes]
@@ -51,25 +51,25 @@ suppress_message STA 1651
 read_corners [expr {$eco_round > 1 ? "" : "_routed"}]
 
 # CHECK OF THE REBUILT TAPS
-set undone 0
-dict for {key tap} [find_taps pclk] {
-  set entry [lindex $tap 0]
-  set chain [chain_of $entry]
-  set own [tap_cell $entry $chain]
-  if {$own eq "" || ![dict exists $planned [$own getName]]} {
+set check_undone 0
+dict for {check_key check_tap} [find_taps pclk] {
+  set check_entry [lindex $check_tap 0]
+  set check_chain [chain_of $check_entry]
+  set check_own [tap_cell $check_entry $check_chain]
+  if {$check_own eq "" || ![dict exists $check_planned [$check_own getName]]} {
     continue
   }
-  lassign [dict get $planned [$own getName]] masters before
-  set after [lindex [spread [lindex $tap 1]] 2]
-  puts $balance_report [format "pclk check %-60s latest %.3f ns before, %.3f ns after" $key $before $after]
-  if {$after > $balance_cap && $after > $before + 0.005} {
-    rebuild_chain $entry $chain $masters
-    incr undone
-    puts $balance_report "pclk check $key: old chain {$masters} restored"
+  lassign [dict get $check_planned [$check_own getName]] check_masters check_before
+  set check_after [lindex [spread [lindex $check_tap 1]] 2]
+  puts $balance_report [format "pclk check %-60s latest %.3f ns before, %.3f ns after" $check_key $check_before $check_after]
+  if {$check_after > $balance_cap && $check_after > $check_before + 0.005} {
+    rebuild_chain $check_entry $check_chain $check_masters
+    incr check_undone
+    puts $balance_report "pclk check $check_key: old chain {$check_masters} restored"
   }
 }
-puts "ECO clock balance: $undone rebuilt taps past the cap of $balance_cap ns restored"
-if {$undone} {
+puts "ECO clock balance: $check_undone rebuilt taps past the cap of $balance_cap ns restored"
+if {$check_undone} {
   estimate_parasitics -placement
   read_corners [expr {$eco_round > 1 ? "" : "_routed"}]
 }
