@@ -2,9 +2,10 @@
 # round's result, with the parasitics that the first round extracted at its end. A
 # reroute moves wires again (rel-8a: -0.035 ns estimated after the repair, -0.406 ns
 # once rerouted), which the second round repairs. The first balances pclk again on
-# the extraction (flow/clock_eco.tcl). The third to sixth put repeaters on the
-# routes of the nets that are still over a slew or capacitance limit, or over an
-# antenna ratio after the diode rounds; a round that finds none changes nothing.
+# the extraction, and the second shortens the chains of the taps that its reroute
+# left past the insertion cap (flow/clock_eco.tcl). The third to sixth put repeaters
+# on the routes of the nets that are still over a slew or capacitance limit, or over
+# an antenna ratio after the diode rounds; a round that finds none changes nothing.
 # The share of a macro output's capacitance limit that the repeater rounds keep free
 # (see MACRO OUTPUT MARGIN below).
 set ::macro_cap_margin 0.10
@@ -245,7 +246,7 @@ if {$step eq "repair"} {
     global_connect
     puts "ECO $count repeaters and isolation buffers from the plan"
   } elseif {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
-    if {$eco_round == 1} {
+    if {$eco_round <= 2} {
       source flow/clock_eco.tcl
     }
     repair_design
