@@ -701,6 +701,14 @@ three rows, and two bands of standard cells run east-west between them.
   incremental mode. Only registers and clock gates keep their RTL names through synthesis.
   Placed from scratch, the netlist with the merge's tail search (about 1,300 cells more) put
   the confirmation unit's old-list FIFO and compare in the east strip (run rel-28).
+- The registers set by rule (the port 1 capture registers, the registers at the table's and
+  the map's input pins, and the pulled det_valid) are set before that placement and held
+  through it, and so are the table's port 1 arbiter registers (the old-list and
+  confirmed-list pointers, last_old, old_slots) at their seeded places beside the table's
+  address registers. In run rel-33 the rule set the address registers only after the
+  placement, which had moved them and the pointers 560 um east into the strip; the arbiter
+  logic stayed there, and the confirmed list's request from the merge crossed band 2 to it
+  and back to the table's pins (setup -1.04 ns at ss).
 - The registers that drive the candidate table's and the static map's inputs straight (address,
   data, chip select, write enable) stand beside those pins: below the macro for a pin on its
   lower half, in the capture strip for one on its upper half. They would otherwise follow the
@@ -851,7 +859,15 @@ gate cost 0.3 to 0.45 ns apiece at the slow corner and spanned the die.
   wires' capacitance.
 - The first ECO round measures every tap again on the routed extraction and rebuilds the
   chains, or resizes the tap cells, of the taps off the target by more than 0.08 ns
-  (flow/clock_eco.tcl).
+  (flow/clock_eco.tcl). No tap is planned to end past 3.45 ns at its latest sink, and each
+  rebuilt tap is measured again: one that then ends past 3.45 ns, later than before, gets
+  its old chain back. A rebuilt chain keeps the cells that the new one begins with, so the
+  branch net keeps its pins and its wires.
+- The second ECO round measures every tap on the first round's rerouted extraction and
+  shortens the chain of each tap past 3.45 ns, trying candidate chains in turn and
+  measuring each, until the tap ends within 0.30 ns below 3.45 ns. The delay table is
+  measured on cells that drive another chain cell and misjudges a chain's last cell, which
+  drives the tap cell, by up to a factor of three (run rel-33).
 
 As built on the layout of the present RTL (run rel-33), insertion is 3.192 to 3.552 ns and skew
 0.360 ns on extracted wires, against 3.5 ns and 0.6 ns, so insertion is missed by 0.052 ns at the

@@ -10,7 +10,7 @@ BE_LOGS := $(BE)/logs
 BE_ENV := BUILD_DIR=$(BE) BACKEND_DIR=$(BE) NUM_CORES=$(BACKEND_THREADS)
 BE_COMMON := flow/load.tcl $(SETUP) $(FUNC_SDC)
 
-.PHONY: cts route eco final views pin-table signoff check-clock sram-margin
+.PHONY: cts route eco fix final views pin-table signoff check-clock sram-margin
 
 cts: $(BE)/4_cts.odb
 route: $(BE)/5_2_route.odb
@@ -86,24 +86,50 @@ $(BE)/5_2_route.odb: $(BE)/route.stamp
 $(BE)/eco.stamp: $(BE)/5_2_route.odb FORCE
 	$(call stamp,$< flow/eco.tcl flow/eco_conflicts.py flow/eco_repeaters.py flow/clock_eco.tcl flow/clock_procs.tcl $(BE_COMMON),6)
 
+# A round: its number, the log prefix, the environment and the folder it works in.
 define eco_round
-	$(call backend_run,5_3_eco_repair_$(1),$(BE_ENV) ECO_ROUND=$(1) ECO_STEP=repair $(OPENROAD) flow/eco.tcl)
-	$(call backend_run,5_3_eco_conflicts_$(1),$(OPENROAD) -python flow/eco_conflicts.py \
-	  $(BE)/5_3_eco_placed.odb $(BE)/eco/changed_cells.txt $(BE)/eco/conflict_nets.txt)
-	$(call backend_run,5_3_eco_reroute_$(1),$(BE_ENV) ECO_ROUND=$(1) ECO_STEP=reroute $(OPENROAD) flow/eco.tcl)
+	$(call backend_run,$(2)_repair_$(1),$(3) ECO_ROUND=$(1) ECO_STEP=repair $(OPENROAD) flow/eco.tcl)
+	$(call backend_run,$(2)_conflicts_$(1),$(OPENROAD) -python flow/eco_conflicts.py \
+	  $(4)/5_3_eco_placed.odb $(4)/eco/changed_cells.txt $(4)/eco/conflict_nets.txt)
+	$(call backend_run,$(2)_reroute_$(1),$(3) ECO_ROUND=$(1) ECO_STEP=reroute $(OPENROAD) flow/eco.tcl)
 endef
 
 $(BE)/5_3_eco.odb: $(BE)/eco.stamp
 	$(call backend_run,5_3_eco_extract,$(BE_ENV) ECO_STEP=extract $(OPENROAD) flow/eco.tcl)
-	$(call eco_round,1)
-	$(call eco_round,2)
-	$(call eco_round,3)
-	$(call eco_round,4)
-	$(call eco_round,5)
-	$(call eco_round,6)
+	$(call eco_round,1,5_3_eco,$(BE_ENV),$(BE))
+	$(call eco_round,2,5_3_eco,$(BE_ENV),$(BE))
+	$(call eco_round,3,5_3_eco,$(BE_ENV),$(BE))
+	$(call eco_round,4,5_3_eco,$(BE_ENV),$(BE))
+	$(call eco_round,5,5_3_eco,$(BE_ENV),$(BE))
+	$(call eco_round,6,5_3_eco,$(BE_ENV),$(BE))
+
+# LAST VIOLATIONS
+# Two more rounds on the ECO's result, in a folder of their own (build/backend/fix),
+# where that result stands as the routed database: round 0 takes round 1's part
+# (extraction of the routed database, the tree's taps past the insertion cap, setup
+# and hold repair by the resizer, reroute) and round 9 a repeater round's. The round
+# numbers keep the names of their new cells apart from the ECO's. In rel-34 the
+# ECO's second reroute left setup at -0.055 ns at ss on the confirmed-list FIFO's
+# load enable, which the repeater rounds do not mend.
+FIX := $(BE)/fix
+FIX_ENV := BUILD_DIR=$(BE) BACKEND_DIR=$(FIX) NUM_CORES=$(BACKEND_THREADS)
+
+fix: $(BE)/5_4_fix.odb
+
+$(BE)/fix.stamp: $(BE)/5_3_eco.odb FORCE
+	$(call stamp,$< flow/eco.tcl flow/eco_conflicts.py flow/eco_repeaters.py flow/clock_eco.tcl flow/clock_procs.tcl $(BE_COMMON),0 9)
+
+$(BE)/5_4_fix.odb: $(BE)/fix.stamp
+	rm -rf $(FIX)
+	mkdir -p $(FIX)/reports
+	cp $(BE)/5_3_eco.odb $(FIX)/5_2_route.odb
+	$(call backend_run,5_4_fix_extract,$(FIX_ENV) ECO_STEP=extract $(OPENROAD) flow/eco.tcl)
+	$(call eco_round,0,5_4_fix,$(FIX_ENV),$(FIX))
+	$(call eco_round,9,5_4_fix,$(FIX_ENV),$(FIX))
+	cp $(FIX)/5_3_eco.odb $@
 
 # FILL, DATABASE, NETLIST AND GDS
-$(BE)/final.stamp: $(BE)/5_3_eco.odb FORCE
+$(BE)/final.stamp: $(BE)/5_4_fix.odb FORCE
 	$(call stamp,$< flow/finish.tcl $(BE_COMMON),)
 
 $(BE)/6_final.gds: $(BE)/final.stamp

@@ -1,4 +1,4 @@
-set input_db $::env(BACKEND_DIR)/5_3_eco.odb
+set input_db $::env(BACKEND_DIR)/5_4_fix.odb
 source flow/load.tcl
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
