@@ -104,29 +104,38 @@ $(BE)/5_3_eco.odb: $(BE)/eco.stamp
 	$(call eco_round,6,5_3_eco,$(BE_ENV),$(BE))
 
 # LAST VIOLATIONS
-# Two more rounds on the ECO's result, in a folder of their own (build/backend/fix),
-# where that result stands as the routed database: round 0 takes round 1's part
-# (extraction of the routed database, the tree's taps past the insertion cap, setup
-# and hold repair by the resizer, reroute) and round 9 a repeater round's. The round
-# numbers keep the names of their new cells apart from the ECO's. In rel-34 the
-# ECO's second reroute left setup at -0.055 ns at ss on the confirmed-list FIFO's
-# load enable, which the repeater rounds do not mend.
+# Three more rounds on the ECO's result, each in a folder of its own under
+# build/backend, where the result before it stands as the routed database. Rounds 0
+# and 0.5 each take round 1's part with the second round's clock step (extraction,
+# the tree's taps past the insertion cap, setup and hold repair by the resizer,
+# reroute), since flow/eco.tcl gives that part to every round up to 1 and the clock
+# step's full balance to round 1 alone; round 9 takes a repeater round's. The round
+# numbers keep the names of their new cells apart from the ECO's and from each
+# other's. In rel-34 the ECO's second
+# reroute left setup at -0.055 ns at ss on the confirmed-list FIFO's load enable,
+# which the repeater rounds do not mend; round 0 estimated +0.362 ns and left
+# -0.027 ns once rerouted, on the merge's list_slots.
 FIX := $(BE)/fix
+FIX2 := $(BE)/fix2
 FIX_ENV := BUILD_DIR=$(BE) BACKEND_DIR=$(FIX) NUM_CORES=$(BACKEND_THREADS)
+FIX2_ENV := BUILD_DIR=$(BE) BACKEND_DIR=$(FIX2) NUM_CORES=$(BACKEND_THREADS)
 
 fix: $(BE)/5_4_fix.odb
 
 $(BE)/fix.stamp: $(BE)/5_3_eco.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/eco_conflicts.py flow/eco_repeaters.py flow/clock_eco.tcl flow/clock_procs.tcl $(BE_COMMON),0 9)
+	$(call stamp,$< flow/eco.tcl flow/eco_conflicts.py flow/eco_repeaters.py flow/clock_eco.tcl flow/clock_procs.tcl $(BE_COMMON),0 0.5 9)
 
 $(BE)/5_4_fix.odb: $(BE)/fix.stamp
-	rm -rf $(FIX)
-	mkdir -p $(FIX)/reports
+	rm -rf $(FIX) $(FIX2)
+	mkdir -p $(FIX)/reports $(FIX2)/reports
 	cp $(BE)/5_3_eco.odb $(FIX)/5_2_route.odb
 	$(call backend_run,5_4_fix_extract,$(FIX_ENV) ECO_STEP=extract $(OPENROAD) flow/eco.tcl)
 	$(call eco_round,0,5_4_fix,$(FIX_ENV),$(FIX))
-	$(call eco_round,9,5_4_fix,$(FIX_ENV),$(FIX))
-	cp $(FIX)/5_3_eco.odb $@
+	cp $(FIX)/5_3_eco.odb $(FIX2)/5_2_route.odb
+	$(call backend_run,5_4_fix2_extract,$(FIX2_ENV) ECO_STEP=extract $(OPENROAD) flow/eco.tcl)
+	$(call eco_round,0.5,5_4_fix2,$(FIX2_ENV),$(FIX2))
+	$(call eco_round,9,5_4_fix2,$(FIX2_ENV),$(FIX2))
+	cp $(FIX2)/5_3_eco.odb $@
 
 # FILL, DATABASE, NETLIST AND GDS
 $(BE)/final.stamp: $(BE)/5_4_fix.odb FORCE

@@ -1,0 +1,105 @@
+Run rel-34: the layout of the bounded frame-end drain
+=====================================================
+
+rel-34 is the layout of the RTL of c6190ff (the frame-end drain bounded by the vertical-blanking
+table, runs/rel_28.rst) after the flow changes below, which answer the two misses of rel-33: setup
+at ss on the confirmed list's request into the candidate table's port 1 arbiter, and the pclk
+insertion delay. Slack is at ss_100C_1v60 unless stated; hold is at ff. It ran at fourteen
+threads from a build folder under /var/cache that started from rel-33's synthesized netlist and
+floorplan (their stamps matched), with no other run beside it except the single-thread probes
+named here.
+
+What rel-33 showed
+------------------
+
+- The setup path ran from ``u_merge/beat_valid`` through the list head compare and the confirmed
+  list's request to ``u_confirm/table_addr1[5]``. On the final layout the arbiter's pointer
+  registers (``old_pointer``, ``list_pointer``, ``last_old``) stood at x = 2,069 to 2,123 um, in
+  the east strip beside the old-list compare, while the table's address registers stood at its
+  pins at x = 1,516 um and the merge's list logic at x = 712 to 731 um. In rel-26's placement,
+  the seed's source, the pointers stood at x = 1,479 to 1,590 um beside the address registers;
+  the incremental placement had moved them. With a seed, the registers set by rule (capture,
+  launch and pull registers) were set only after that placement, so the address registers went
+  back to the pins while their arbiter logic stayed 560 um east of them.
+- The clock: on sign-off's extraction five taps ended past 3.5 ns (3.502 to 3.567 ns). A repeat
+  of rel-33's first ECO round alone on its routed database (probe, one thread) showed why:
+
+  - tap32 (279 registers of the frame sequencer's count bank) was 0.21 ns early and got a
+    clkbuf_4, which the delay table takes as 0.20 ns; behind its branch's 0.44 ns slew it cost
+    0.34 ns and took the tap from 3.230 to 3.567 ns. The table is measured on chain cells that
+    drive another chain cell, and a clkbuf_4 always ends its chain, so its entry is never
+    measured.
+  - Of the 167 taps that the routed balance left alone, most moved by 0.01 to 0.03 ns between
+    its measurement and sign-off, but the nine register taps of ``pclk_branch_1`` came 0.06 to
+    0.16 ns later (tap2 3.385 to 3.539 ns). The balance had rebuilt two macro feeds on that
+    branch whole although their new chains began with their old first cells; the branch net
+    lost its pins, was routed again, and got six antenna diodes.
+
+Flow changes
+------------
+
+- 60f38f7 and d6bba33, placement (flow/global_place.tcl): with a seed, the capture, launch and
+  pull registers are set before the incremental placement and held through it, and SEED_HOLD
+  (flow/config.mk) holds the arbiter's registers (``old_pointer``, ``list_pointer``,
+  ``last_old``, ``old_slots``, 23 cells) at their seeded places.
+- d6bba33, routed balance (flow/clock_eco.tcl, flow/clock_procs.tcl): no tap is planned past
+  3.45 ns at its latest sink, a tap past it is brought back, and every rebuilt tap is measured
+  again after the change; one that then ends past 3.45 ns, later than before, gets its old
+  chain. On the repeat of rel-33's first round this restored four chains, tap32's among them.
+- 60f38f7: a rebuilt chain keeps the cells that the new chain begins with alike, so the branch
+  net keeps its pins and its wires.
+- 5c730e6: the check's variable ``before`` had overwritten the ECO round's own list of cell
+  masters, so every cell counted as changed (66,229 against 304 on the repeat); its names are
+  now its own.
+- 435faa1, second ECO round: every tap past 3.45 ns on the first round's rerouted extraction
+  tries candidate chains, those that keep the longest part of its present chain first, each
+  measured after the change, until it ends within 0.30 ns below the cap. A repeat of this round
+  on rel-33's final database brought 15 of its 18 taps past the cap within that window (tap2
+  3.535 to 3.197 ns); three kept chains past it, since every candidate ended them too early.
+- a45e884, last-violation stage (flow/backend.mk, ``make fix``): two more rounds on the ECO's
+  result in build/backend/fix, where it stands as the routed database. Round 0 repeats the first
+  round's steps with the second round's clock step (extraction, taps past the cap, setup and
+  hold repair, reroute), round 9 a repeater round's. The final database is read from it.
+
+Stages
+------
+
+- Global placement: seeded, 8,051 cells at rel-26's places, 23 held; converged after 1,310
+  iterations at 2.10 m of the placer's HPWL (rel-33: 2.08 m).
+- Detailed placement: +0.104 ns on placement estimates, 2,362 buffers from the electrical repair
+  (rel-33: +0.067 ns, 2,359).
+- Tree: target 3.365 ns on placement estimates (rel-33: 3.397 ns), 250 pclk taps and 198 gate
+  copies. After the post-tree repair: +0.102 ns, worst path from ``u_output/det_beat`` into the
+  confirmation unit's old-list store.
+- Global route: 227 overflowed tracks on the first route (rel-33: 167), 4.50 m of wire. The
+  balance on the global routes ended at 3.607 to 3.867 ns, skew 0.260 ns; its target was set by
+  the frame sequencer's bank clock copies, 0.53 ns later than on rel-33's global routes
+  (median over its nine taps). The stage took 23 minutes::
+
+      global route           WNS   -5.628 ns  TNS  -3094.433 ns  hold WNS  -0.149 ns
+      clock balance          WNS   -5.029 ns  TNS  -3350.655 ns  hold WNS  -0.015 ns
+      global route repair    WNS   -0.152 ns  TNS     -9.001 ns  hold WNS  -0.054 ns
+      antenna repair         WNS   -0.217 ns  TNS    -20.238 ns  hold WNS  -0.093 ns
+
+  (rel-33 after the antenna repair: -0.747 ns.)
+- Detailed route: 0 violations after six iterations (0th to 5th) in 30 minutes (rel-33: ten, 0th to 9th, in 28 minutes).
+- ECO, six rounds::
+
+      routed                 WNS   -0.590 ns  TNS    -68.290 ns  hold WNS  -0.410 ns
+      round 1 repaired, estimated WNS    0.301 ns  TNS      0.000 ns  hold WNS   0.055 ns
+      after round 1          WNS    0.038 ns  TNS      0.000 ns  hold WNS   0.055 ns
+      round 2 repaired, estimated WNS    0.301 ns  TNS      0.000 ns  hold WNS   0.058 ns
+      after round 2          WNS   -0.055 ns  TNS     -0.490 ns  hold WNS   0.049 ns
+      after round 3          WNS   -0.136 ns  TNS     -0.568 ns  hold WNS   0.053 ns
+      after round 6          WNS   -0.147 ns  TNS     -0.682 ns  hold WNS   0.054 ns
+
+  The arbiter path of rel-33 no longer appears. The first round measured the taps at 2.977 to
+  3.794 ns on the routed extraction (target 3.298 ns, 248 taps off) and rebuilt 247 chains; the
+  check restored one, tap32's, which a clkbuf_4 took from 3.146 to 3.465 ns. The second round
+  found 51 taps past the cap on the first round's rerouted extraction (up to 3.694 ns) and
+  brought each within the window on its first candidate (3.189 to 3.433 ns). On the second
+  round's rerouted extraction (probe, flow/clock_procs.tcl on the ECO's own SPEF) the taps ended
+  at 2.985 to 3.478 ns. The worst setup path after the second reroute ran from
+  ``u_frame/drain_stop`` in the east strip to the confirmed-list FIFO's load enable in the merge
+  at the west end of band 2, with its capture tap 0.39 ns earlier than its launch tap; the
+  repeater rounds do not mend setup.
