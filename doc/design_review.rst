@@ -177,15 +177,18 @@ open, signoff/pending holds its row and best figure.
    * - C1
      - The routing reserve lay in channels and strips, not in the bands where the global route
        overflowed.
-     - fixed
+     - open on the present RTL (rel-33, rel-34)
      - Channels sized for their counted nets, the rest moved into the bands (band heights, pin
        strips, keep-out stripes); met4 straps at three times the pitch; the channels between
        macros hold no rows but for the port 1 capture strip. Global-route overflow 10,486 on the
        rel-1 floorplan (probe base), 87 in rel-5 and rel-6, 37 in rel-8a and rel-11, 34 in
        rel-14 to rel-24 (one gcell edge over bank 1 after the repair), and none on rel-26, whose
-       every global route ends without overflow; the detailed route ends at 0 violations.
+       every global route ends without overflow; the detailed route ends at 0 violations. The
+       netlist of c6190ff (about 1,300 cells more in the merge) overflowed 167 tracks on rel-33's
+       first global route and 227 on rel-34's; both detailed routes converged to 0 violations.
      - probes in runs/routing_reserve.rst and runs/routing_capacity.rst; runs rel-5, rel-6,
-       rel-11 (runs/rel_8.rst), rel-18 (runs/rel_14.rst), rel-26 (runs/rel_25.rst)
+       rel-11 (runs/rel_8.rst), rel-18 (runs/rel_14.rst), rel-26 (runs/rel_25.rst), rel-33
+       (runs/rel_28.rst), rel-34 (runs/rel_34.rst)
    * - C2
      - u_confirm's insert-buffer store clustered below the flag store and held 43% of the
        router violations.
@@ -212,12 +215,14 @@ open, signoff/pending holds its row and best figure.
        route with that ECO, ended at 0). rel-23's detailed route, with the clock guides lifted,
        ended at 0 violations after nine iterations, and every ECO reroute at 0 (the sixth round
        had nothing to reroute). rel-26 started its detailed route from zero overflow and ended
-       at 0 violations after nine iterations, and every ECO reroute at 0.
+       at 0 violations after nine iterations, and every ECO reroute at 0. rel-34's detailed
+       route ended at 0 violations after six iterations, and every reroute of its ECO and
+       last-violation stage at 0 (the sixth round and round 9 had nothing to reroute).
      - runs rel-6c, rel-8d, rel-11 (runs/rel_8.rst), rel-18 (runs/rel_14.rst), rel-23
-       (runs/rel_22.rst), rel-26 (runs/rel_25.rst)
+       (runs/rel_22.rst), rel-26 (runs/rel_25.rst), rel-34 (runs/rel_34.rst)
    * - C5
      - The pclk tree was balanced on placement estimates and grew on routed wires.
-     - open
+     - closed on the present RTL (rel-34)
      - Clock nets that drive clock cells route on met3 and met4; the taps are balanced again on
        the global routes, and a tap whose error changes sign there halves its correction; a
        macro clock pin follows the capture registers of its own port. The global router left
@@ -234,27 +239,38 @@ open, signoff/pending holds its row and best figure.
        capacitance, so from rel-24 the inner clock nets get twice the minimum spacing on met3
        and met4, set after the global route (which had stripped such a rule): rel-24 3.210 to
        3.475 ns, skew 0.265 ns, macros within 0.133 ns, all three met (insertion by 0.025 ns).
-       On the layout of the present RTL, rel-26, two lane 2 gate copies that each drive one leaf
+       On rel-26, the layout of d9b4b47, two lane 2 gate copies that each drive one leaf
        about 200 um away set the routed balance's aim at 3.508 ns, and the reroute did not keep
        what it estimated: 3.107 to 3.713 ns, skew 0.606 ns, macros within 0.155 ns,
        so insertion and skew are missed. Copies of their own for those leaves (rel-27) lowered
        the aim to 3.351 ns but left 3.126 to 3.690 ns after 245 chains were rebuilt at once.
-       Such leaves now get copies of their own at the tree step; on rel-33, the layout of the
-       present RTL, the routed balance aimed at 3.373 ns and the final tree reads 3.192 to
-       3.552 ns, skew 0.360 ns, macros within 0.163 ns: insertion missed by 0.052 ns.
+       Such leaves now get copies of their own at the tree step; on rel-33, the first layout
+       of the present RTL, the routed balance aimed at 3.373 ns and the final tree read 3.192 to
+       3.552 ns, skew 0.360 ns, macros within 0.163 ns: insertion missed by 0.052 ns, from a
+       clkbuf_4 that the delay table took as 0.20 ns and that cost 0.34 ns, and from a branch
+       rerouted after two of its chains were rebuilt whole. The routed balance now plans no tap
+       past 3.45 ns, measures every rebuilt tap again and restores any that then ends past it,
+       keeps the part of a chain that the new one begins with, and the ECO's second round and
+       the last-violation stage's repair rounds shorten the chains of the taps past 3.45 ns,
+       each candidate measured. rel-34: 3.004 to 3.459 ns, skew 0.455 ns, macros within
+       0.199 ns, all three met (runs/rel_34.rst).
      - tests/clock/check_clock_tree.tcl on runs rel-4, rel-5, rel-6b, rel-8a, rel-11, rel-14,
-       rel-18 to rel-21, rel-22i, rel-23, rel-24, rel-26, rel-27 and rel-33 (runs/clock_routed.rst,
-       runs/rel_6.rst, runs/rel_8.rst, runs/rel_14.rst, runs/rel_19.rst, runs/rel_22.rst,
-       runs/rel_25.rst, runs/rel_28.rst)
+       rel-18 to rel-21, rel-22i, rel-23, rel-24, rel-26, rel-27, rel-33 and rel-34
+       (runs/clock_routed.rst, runs/rel_6.rst, runs/rel_8.rst, runs/rel_14.rst, runs/rel_19.rst,
+       runs/rel_22.rst, runs/rel_25.rst, runs/rel_28.rst, runs/rel_34.rst)
    * - C6
      - Setup and hold at ss after C1 to C5.
-     - open on the present RTL
+     - closed on the present RTL (rel-34)
      - Met at ss, tt and ff in both modes on rel-14, rel-16 to rel-21, rel-22i, rel-23, rel-24
        and rel-26 (rel-26, the layout of d9b4b47: setup +0.308 ns in functional mode at ss, hold
        +0.061 ns; through the SRAM macros an estimate on their typical view). On rel-33, the
-       layout of the present RTL, setup at ss in functional mode misses by 1.037 ns on the
-       confirmed list's request into the table's port 1 arbiter, which every ECO reroute
-       lengthened again (runs/rel_28.rst); hold and the other corners and modes are met. rel-6b's misses went with the
+       first layout of the present RTL, setup at ss in functional mode missed by 1.037 ns on the
+       confirmed list's request into the table's port 1 arbiter, whose registers the seeded
+       placement had moved 560 um from the table's address registers (runs/rel_28.rst). With
+       the anchored and arbiter registers held through that placement, rel-34 meets setup and
+       hold at ss, tt and ff in both modes: +0.206 ns functional at ss, after the last-violation
+       stage mended -0.147 ns on the path from the frame sequencer's drain_stop into the merge;
+       hold +0.043 ns at ff (runs/rel_34.rst). rel-6b's misses went with the
        port 1 capture strip and det_valid's place; rel-11's last misses (-0.555 ns into the
        merge's list_slots) ran round the table's read arbiter, whose registers stood in the east
        strip with the table's and the static map's launch registers. Those registers now stand
@@ -263,11 +279,12 @@ open, signoff/pending holds its row and best figure.
        round keeps its gain (rel-14: -0.185, +0.015, +0.234 ns). No register was added.
      - runs rel-6b, rel-8a, rel-8d, rel-11 (runs/rel_8.rst); probes eco-est, grt-ra10,
        grt-ra30; runs rel-14, rel-16, rel-18 (runs/rel_14.rst); rel-19 (runs/rel_19.rst);
-       rel-22i, rel-23, rel-24 (runs/rel_22.rst)
+       rel-22i, rel-23, rel-24 (runs/rel_22.rst); rel-26 (runs/rel_25.rst); rel-33
+       (runs/rel_28.rst); rel-34 (runs/rel_34.rst)
    * - C7
      - Antenna, electrical, DRC and LVS shorts followed the unfinished route.
      - fixed
-     - On rel-19, rel-22i, rel-23, rel-24 and rel-26: DRC clean, LVS clean, no antenna net, no slew or
+     - On rel-19, rel-22i, rel-23, rel-24, rel-26 and rel-34: DRC clean, LVS clean, no antenna net, no slew or
        capacitance miss at any corner. After the routed balance (rel-20, rel-21) the repeater
        rounds had left a met1 antenna pin whose diodes the router joined on met2, and a
        repeater input on a route through a channel without rows that the plan had skipped

@@ -276,10 +276,8 @@ the final database. The receiver abuts the west edge, the downstream
 stage lies across the die to the east, and the APB bus and the tester reach the south edge. The
 north edge has no pins.
 
-Measured figures in this section come from run rel-26, the last signed-off layout, and from the
-views written from it (runs/rel_25.rst). Its RTL (d9b4b47) is that of the present one but for the
-bounded frame-end drain of c6190ff, which changes no port. The layout of the present RTL, run
-rel-33, is not signed off, and no views were written from it (runs/rel_28.rst).
+Measured figures in this section come from run rel-34, the signed-off layout of the present RTL
+(release 1.5), and from the views written from it (runs/rel_34.rst).
 
 Pin order
 ~~~~~~~~~
@@ -564,29 +562,27 @@ on each ``m_axis_*`` output and 10 fF on the APB and scan outputs, with a transi
 1.0 ns.
 
 ========================================  ==============  ==============  ==============
-Clock figure (run rel-26)                 ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
+Clock figure (run rel-34)                 ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
 ========================================  ==============  ==============  ==============
-pclk mean arrival at registers            3.387 ns        1.908 ns        1.280 ns
-apb_clk mean arrival at registers         1.950 ns        1.077 ns        0.718 ns
-pclk arrival, earliest to latest sink     3.107 to        not measured    not measured
-                                          3.713 ns
-pclk skew                                 0.606 ns        not measured    not measured
+pclk mean arrival at registers            3.173 ns        1.796 ns        1.207 ns
+apb_clk mean arrival at registers         1.984 ns        1.096 ns        0.729 ns
+pclk arrival, earliest to latest sink     3.004 to        not measured    not measured
+                                          3.459 ns
+pclk skew                                 0.455 ns        not measured    not measured
 ========================================  ==============  ==============  ==============
 
 The mean arrivals are sign-off's. The range and skew come from our own clock-tree check on the
-extracted routed wires, over 7,541 sinks with the macro clock pins, and sign-off reads a skew of
-0.520 ns. Run rel-26 misses both limits of the specification, so a neighbour that clocks its
-port registers at the specification's bound must allow for the later and wider arrival above.
-The registers on port paths stay within sign-off's band round the mean arrival (port skew
-0.140 ns at ss), so the port budgets above hold against the mean arrival.
+extracted routed wires, over 7,638 sinks with the macro clock pins, and sign-off reads a skew of
+0.445 ns. Run rel-34 meets both limits of the specification. The registers on port paths stay
+within sign-off's band round the mean arrival (port skew 0.305 ns at ss), so the port budgets
+above hold against the mean arrival.
 
 Seen from the clock ports, the Liberty views carry that insertion delay in every arc. In the views
-of rel-26 (``make views``, read by flow/liberty_ranges.py) the ``s_axis_*`` inputs need at most 2.84
-ns of setup and 1.95 ns of hold at ss_100C_1v60 (1.48 ns and 1.16 ns at tt, 0.80 ns and 0.77 ns at
-ff), and ``m_axis_*`` switch 4.17 to 4.80 ns after the pclk edge at the smallest load of the table
-(2.34 to 2.66 ns at tt, 1.57 to 1.76 ns at ff), later than rel-24's by about as much as the later
-clock arrival. rel-26's ECO repaired hold with a margin of 0.05 ns; the input paths behind the
-figures were not read.
+of rel-34 (``make views``, read by flow/liberty_ranges.py) the ``s_axis_*`` inputs need at most 2.78
+ns of setup and 2.09 ns of hold at ss_100C_1v60 (1.31 ns and 1.17 ns at tt, 0.73 ns and 0.81 ns at
+ff), and ``m_axis_*`` switch 3.92 to 4.40 ns after the pclk edge at the smallest load of the table
+(2.22 to 2.45 ns at tt, 1.50 to 1.62 ns at ff). rel-34's ECO repaired hold with a margin of
+0.05 ns; the input paths behind the figures were not read.
 
 Power
 ~~~~~
@@ -600,13 +596,13 @@ of the LEF, and the chip grid joins them at their ends on the west edge (x = 0) 
 whole die.
 
 ====================================================  ===================
-Figure (run rel-26)                                   Value
+Figure (run rel-34)                                   Value
 ====================================================  ===================
-power, functional mode, tt_025C_1v80                  152.5 mW
+power, functional mode, tt_025C_1v80                  152.9 mW
 of which the nine SRAM macros                         97.6 mW
-of which the clock network                            18.5 mW
-static IR drop, VDD                                   0.353% (6.35 mV)
-static IR drop, VSS                                   0.350% (6.30 mV)
+of which the clock network                            18.1 mW
+static IR drop, VDD                                   0.345% (6.22 mV)
+static IR drop, VSS                                   0.345% (6.21 mV)
 ====================================================  ===================
 
 The activity comes from the testbench's sustained workload (run ``test=workload``), which streams
@@ -642,18 +638,18 @@ port only while the clocks are stopped.
 Every flop is a mux-D scan flop in one of eight chains, stitched by placement. No chain mixes
 clocks or has a lockup latch, and none ends on the first stage of a synchronizer. The chain
 lengths follow the placement, so they change with every layout. Those below were counted in the
-final netlist of run rel-26, where the scan shift simulation passed through all eight chains.
+final netlist of run rel-34, where the scan shift simulation passed through all eight chains.
 
 =====  =========  ===============  ================  ================
-Chain  Clock      Input            Output            Flops (rel-26)
+Chain  Clock      Input            Output            Flops (rel-34)
 =====  =========  ===============  ================  ================
-0      pclk       ``scan_in[0]``   ``scan_out[0]``   1,083
-1      pclk       ``scan_in[1]``   ``scan_out[1]``   1,076
-2      pclk       ``scan_in[2]``   ``scan_out[2]``   1,076
-3      pclk       ``scan_in[3]``   ``scan_out[3]``   1,077
-4      pclk       ``scan_in[4]``   ``scan_out[4]``   1,077
-5      pclk       ``scan_in[5]``   ``scan_out[5]``   1,076
-6      pclk       ``scan_in[6]``   ``scan_out[6]``   1,064
+0      pclk       ``scan_in[0]``   ``scan_out[0]``   1,090
+1      pclk       ``scan_in[1]``   ``scan_out[1]``   1,091
+2      pclk       ``scan_in[2]``   ``scan_out[2]``   1,090
+3      pclk       ``scan_in[3]``   ``scan_out[3]``   1,092
+4      pclk       ``scan_in[4]``   ``scan_out[4]``   1,093
+5      pclk       ``scan_in[5]``   ``scan_out[5]``   1,092
+6      pclk       ``scan_in[6]``   ``scan_out[6]``   1,078
 7      apb_clk    ``scan_in[7]``   ``scan_out[7]``   529
 =====  =========  ===============  ================  ================
 
@@ -710,7 +706,7 @@ written from the functional constraints without ``set_driving_cell``, since the 
 clock port would otherwise be counted into every arc, and the chip adds its own. The arcs carry
 no OCV derate, so the chip's derates apply to them as to any cell. The SRAMs have a typical view
 only, so every view that times through them is an estimate. ``make views`` took about 4 min on
-four threads for rel-26.
+four threads for rel-34.
 
 Changing the configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -8,7 +8,7 @@ with the median of its unflagged neighbours. New outliers are detected against t
 neighbourhood in every frame and become candidates, which are promoted after N frames in a row.
 
 The block is hardened flat as ``cuckoo_dpc`` on sky130 hd cells. It holds 38,040 cells after
-synthesis and about 49,500 placed at the end (49,490 in run rel-33), with nine SRAM macros, all of
+synthesis and about 49,200 placed at the end (49,193 in run rel-34), with nine SRAM macros, all of
 them shapes of the installed sky130 SRAM release. The plan's 35,000 placed cells was an estimate
 made before the first synthesis; the count above is measured with the insert buffer at 32
 entries, the bottom of its range, and with every register that has a load enable on the kit's
@@ -617,7 +617,7 @@ slow corner (run rel-6b).
 The installed release has one Liberty view of each SRAM shape, typical at 1.8 V and 25 C. The
 flow takes it for the slow and the fast corner, and the constraints derate the macros by 10%.
 Setup at ss and hold at ff on every path through a macro pin are therefore estimates, and so is
-the slack below. On run rel-26 (flow/sram_margin.tcl, on the routed extraction at ss_100C_1v60)
+the slack below. On run rel-34 (flow/sram_margin.tcl, on the routed extraction at ss_100C_1v60)
 the worst half-cycle reads come out as follows. The last two columns give the macro's clock to
 output after the falling edge at which that slack reaches zero, as timed with the derate and as
 the view would have to give it. Sign-off times these paths on the same view and passes them.
@@ -626,10 +626,10 @@ the view would have to give it. Sign-off times these paths on the same view and 
 Read                      Worst slack  Clock to output,     Zero-slack clock    Zero-slack clock
                                        as timed             to output, timed    to output, view
 ========================  ===========  ===================  ==================  ==================
-line store, port 0        +2.223 ns    0.439 ns             2.662 ns            2.420 ns
-flag store, port 1        +4.791 ns    0.444 ns             5.235 ns            4.759 ns
-static map, port 0        +3.145 ns    0.439 ns             3.585 ns            3.259 ns
-candidate table, port 1   +3.358 ns    0.498 ns             3.856 ns            3.505 ns
+line store, port 0        +2.960 ns    0.466 ns             3.426 ns            3.115 ns
+flag store, port 1        +4.597 ns    0.414 ns             5.011 ns            4.555 ns
+static map, port 0        +3.715 ns    0.529 ns             4.244 ns            3.858 ns
+candidate table, port 1   +3.658 ns    0.453 ns             4.111 ns            3.737 ns
 ========================  ===========  ===================  ==================  ==================
 
 IR drop
@@ -867,13 +867,14 @@ gate cost 0.3 to 0.45 ns apiece at the slow corner and spanned the die.
   shortens the chain of each tap past 3.45 ns, trying candidate chains in turn and
   measuring each, until the tap ends within 0.30 ns below 3.45 ns. The delay table is
   measured on cells that drive another chain cell and misjudges a chain's last cell, which
-  drives the tap cell, by up to a factor of three (run rel-33).
+  drives the tap cell, by up to a factor of three (run rel-33). The two repair rounds of the
+  last-violation stage that follows the ECO (flow/backend.mk) take the same step.
 
-As built on the layout of the present RTL (run rel-33), insertion is 3.192 to 3.552 ns and skew
-0.360 ns on extracted wires, against 3.5 ns and 0.6 ns, so insertion is missed by 0.052 ns at the
-frame sequencer's count bank, and every line-store macro is within 0.2 ns of its capture
-registers (worst 0.163 ns). The balance's target is set by the taps that no chain delays: 3.373 ns
-on rel-33's routed wires.
+As built on the layout of the present RTL (run rel-34), insertion is 3.004 to 3.459 ns and skew
+0.455 ns on extracted wires, against 3.5 ns and 0.6 ns, and every line-store macro is within
+0.2 ns of its capture registers (worst 0.199 ns). The routed balance's target, set by the taps that
+no chain delays, was 3.298 ns on rel-34's routed wires; the latest tap at the end is a lane 1 gate
+copy that has no chain.
 
 Power grid
 ~~~~~~~~~~
@@ -955,7 +956,7 @@ Faults found against the interface and this specification changed the RTL after 
 MAP_ADDR advanced on a map write that ended in PSLVERR (421f059), entries of the last row that
 the merge had not retired were not counted in MISSED_ENTRIES (d89856b, d9b4b47), and the drain
 that counts them held the frame-end step past the vertical-blanking table (c6190ff; section
-Ordered merge). None changes the pixel path, the latency or the throughput. The layout of the
-present RTL, run rel-33, is not signed off: setup at ss misses by 1.037 ns on the confirmed
-list's request into the candidate table's port 1 arbiter, and insertion by 0.052 ns (Clock
-tree).
+Ordered merge). None changes the pixel path, the latency or the throughput. Release 1.5 (run
+rel-34) is the signed-off layout of the present RTL, and its clock tree meets the insertion and
+skew targets (3.459 ns, 0.455 ns) with every line-store macro within 0.2 ns of its capture
+registers (Clock tree).

@@ -738,3 +738,23 @@ fast corner. A dash means the stage did not produce the figure.
      - 0 (router), 0 (DRC deck)
      - 500,903 final
      - rel_28
+   * - p5 (probe)
+     - 5c730e6 with SEED_HOLD empty
+     - detailed placement, stopped in the tree step
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rel_34
+   * - rel-34
+     - 60f38f7 to d9a6254 (runs/rel_34.rst)
+     - whole sign-off, with --record (SIGNOFF PASS)
+     - +0.206
+     - 0
+     - +0.043 (ff)
+     - 227 (first global route)
+     - 0 (router), 0 (DRC deck)
+     - 503,201 final
+     - rel_34

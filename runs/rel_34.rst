@@ -4,10 +4,13 @@ Run rel-34: the layout of the bounded frame-end drain
 rel-34 is the layout of the RTL of c6190ff (the frame-end drain bounded by the vertical-blanking
 table, runs/rel_28.rst) after the flow changes below, which answer the two misses of rel-33: setup
 at ss on the confirmed list's request into the candidate table's port 1 arbiter, and the pclk
-insertion delay. Slack is at ss_100C_1v60 unless stated; hold is at ff. It ran at fourteen
-threads from a build folder under /var/cache that started from rel-33's synthesized netlist and
-floorplan (their stamps matched), with no other run beside it except the single-thread probes
-named here.
+insertion delay. Slack is at ss_100C_1v60 unless stated; hold is at ff. It is ``make signoff
+SIGNOFF_FLAGS=--record`` at fourteen threads, 23:08 to 03:18 UTC, from a build folder under
+/var/cache that started from rel-33's synthesized netlist and floorplan (their stamps matched).
+It started at d6bba33; its checkout moved to 60f38f7 (and the run started again, from the
+detailed placement), to 5c730e6 and 435faa1 before the ECO, and to a45e884 and d9a6254 after it,
+each before the first stage that the commit changed, so every stage ran with the files of
+d9a6254. Beside it ran the probes below, a CI clone and the views.
 
 What rel-33 showed
 ------------------
@@ -61,6 +64,16 @@ Flow changes
   round's steps with the second round's clock step (extraction, taps past the cap, setup and
   hold repair, reroute), round 9 a repeater round's. The final database is read from it.
 
+Probes
+------
+
+- Repeats of rel-33's first and second ECO rounds on its routed and final databases (one thread,
+  in scratch folders, each with the flow change it tested), whose figures are quoted above and
+  in the commit messages of d6bba33, 5c730e6 and 435faa1.
+- p5: the placement of rel-34 without SEED_HOLD (anchors before the placement only), at four
+  threads beside rel-34, as a fallback in case rel-34's held registers did harm. It was stopped
+  in its tree step once rel-34's global route had come to -0.217 ns, and gave no figure.
+
 Stages
 ------
 
@@ -103,3 +116,64 @@ Stages
   ``u_frame/drain_stop`` in the east strip to the confirmed-list FIFO's load enable in the merge
   at the west end of band 2, with its capture tap 0.39 ns earlier than its launch tap; the
   repeater rounds do not mend setup.
+- Last-violation stage (a45e884, d9a6254, ``make fix``): the run stopped at its final step once
+  a45e884 had moved the final database's input to the stage, and ``make signoff
+  SIGNOFF_FLAGS=--record`` went on from the ECO's result with d9a6254 (the ECO's stamp held, so it
+  did not run again). The first try of the stage had round 0 and round 9 alone; round 0 repeated
+  exactly in the second::
+
+      routed                 WNS   -0.147 ns  TNS     -0.682 ns  hold WNS   0.054 ns
+      round 0 repaired, estimated WNS    0.362 ns  TNS      0.000 ns  hold WNS   0.054 ns
+      after round 0          WNS   -0.027 ns  TNS     -0.027 ns  hold WNS   0.054 ns
+      round 0.5 repaired, estimated WNS    0.353 ns  TNS      0.000 ns  hold WNS   0.054 ns
+      after round 0.5        WNS    0.212 ns  TNS      0.000 ns  hold WNS   0.054 ns
+      after round 9          WNS    0.212 ns  TNS      0.000 ns  hold WNS   0.054 ns
+
+  Round 0's clock step rebuilt six chains of the seven taps past 3.45 ns (3.004 to 3.481 ns on
+  the ECO's last extraction); round 0.5 found 3.003 to 3.459 ns and changed none (the tap at
+  3.459 ns, a lane 1 gate copy, has no chain). Round 0 left one endpoint at -0.027 ns,
+  ``u_merge/list_slots[3]``, on a path from ``u_frame/drain_stop`` in the east strip through the
+  merge, the table's port 1 arbiter and back to the merge, whose capture tap was 0.50 ns earlier
+  than its launch tap with the 5% derate; round 0.5 resized one cell on it
+  (``u_merge/_05848_``).
+
+Sign-off
+--------
+
+``signoff run`` of the final database, 02:47 to 03:14 UTC, ends ``SIGNOFF PASS cuckoo_dpc: 29
+passed; not applicable: frozen, rebuilt, levels, faults, record``. Its figures:
+
+- Setup at ss: +0.206 ns in functional mode, on ``u_frame/drain_stop`` to
+  ``u_merge/list_slots[3]`` (the next endpoints, the confirmed-list FIFO's load enables, at
+  +0.291 ns), and +0.707 ns in shift mode; at tt +3.303 ns, at ff +4.614 ns. Hold +0.043 ns at ff,
+  on ``u_lane0/u_correct.stage1_pix[7]`` to ``stage2_pix[7]``. Paths through the SRAMs are
+  estimates on their typical view.
+- Clocks: mean pclk arrival 3.173 ns at ss (1.796 ns at tt, 1.207 ns at ff), apb_clk 1.984 ns;
+  skew 0.445 ns, port skew 0.305 ns, clock-pin slew 144.9 ps.
+- Power 152.9 mW in functional mode at tt on the workload run (97.6 mW in the SRAMs, 18.1 mW in
+  the clock network), static IR drop 0.345% (6.22 mV).
+- 49,193 placed cells, 503,201 um2 of cells, 3.48 m of wire, 0 router violations and 0 DRC
+  markers; LVS, antenna, electrical limits at every corner, the bench (twelve runs), gate-level
+  runs, mutants (28 of 30, 18 of 20, the survivors 19, 20, 92 and 96 of before) and coverage
+  (99.7% of lines, 98.8% of branches) pass.
+
+Our checks, run by the same ``make signoff``:
+
+- Clock tree (tests/clock on the final database, extracted at max RC): pclk insertion 3.004 to
+  3.459 ns over 7,638 sinks (latest ``u_lane1/u_correct.stage1_pix[3]``), skew 0.455 ns, every
+  line-store macro within 0.2 ns of its capture registers (worst u_bank0_m1 at +0.199 ns):
+  ``CLOCK TREE PASS``.
+- Floorplan and scan targets on the global placement: starting utilization 45.3%, 8,155 scan
+  flops in eight chains: ``FLOORPLAN CHECK PASSED``.
+- Scan shift through all eight chains of the final netlist (1,090, 1,091, 1,090, 1,092, 1,093,
+  1,092 and 1,078 flops on pclk, 529 on apb_clk): ``SCAN PASS``.
+
+Beside sign-off: ``make views`` at four threads wrote the twelve hand-off views in about 4
+minutes, and its pin tables of the DEF and the LEF agree; flow/sram_margin.tcl (the script of
+``make sram-margin``, run directly at one thread) finds that the half-cycle reads keep +2.960 ns (line store), +4.597 ns (flag store port 1), +3.658 ns
+(candidate table port 1) and +3.715 ns (static map) at ss, and the first reaches zero at a
+clock to output of 3.426 ns after the falling edge (0.466 ns as timed).
+runs/signoff.csv is rel-34's record, doc/layout.png its final layout (flow/layout_picture.py).
+
+What stays thin: setup +0.206 ns, hold +0.043 ns, insertion 0.041 ns and the worst macro offset
+0.001 ns under their limits. The first global route overflowed 227 tracks.
