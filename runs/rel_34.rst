@@ -41,7 +41,7 @@ What rel-33 showed
 Flow changes
 ------------
 
-- 60f38f7 and d6bba33, placement (flow/global_place.tcl): with a seed, the capture, launch and
+- d6bba33, placement (flow/global_place.tcl): with a seed, the capture, launch and
   pull registers are set before the incremental placement and held through it, and SEED_HOLD
   (flow/config.mk) holds the arbiter's registers (``old_pointer``, ``list_pointer``,
   ``last_old``, ``old_slots``, 23 cells) at their seeded places.
@@ -59,10 +59,12 @@ Flow changes
   measured after the change, until it ends within 0.30 ns below the cap. A repeat of this round
   on rel-33's final database brought 15 of its 18 taps past the cap within that window (tap2
   3.535 to 3.197 ns); three kept chains past it, since every candidate ended them too early.
-- a45e884, last-violation stage (flow/backend.mk, ``make fix``): two more rounds on the ECO's
-  result in build/backend/fix, where it stands as the routed database. Round 0 repeats the first
-  round's steps with the second round's clock step (extraction, taps past the cap, setup and
-  hold repair, reroute), round 9 a repeater round's. The final database is read from it.
+- a45e884 and d9a6254, last-violation stage (flow/backend.mk, ``make fix``): three more rounds
+  on the ECO's result in build/backend/fix and fix2, where the result before each stands as the
+  routed database. Rounds 0 and 0.5 repeat the first round's steps with the second round's clock
+  step (extraction, taps past the cap, setup and hold repair, reroute), round 9 a repeater
+  round's. The final database is read from it. a45e884 had round 0 and round 9 alone;
+  d9a6254 added round 0.5 after that first try (below).
 
 Probes
 ------
@@ -95,7 +97,8 @@ Stages
       antenna repair         WNS   -0.217 ns  TNS    -20.238 ns  hold WNS  -0.093 ns
 
   (rel-33 after the antenna repair: -0.747 ns.)
-- Detailed route: 0 violations after six iterations (0th to 5th) in 30 minutes (rel-33: ten, 0th to 9th, in 28 minutes).
+- Detailed route: 0 violations after six iterations (0th to 5th) in 30 minutes (rel-33: ten,
+  0th to 9th, in 28 minutes).
 - ECO, six rounds::
 
       routed                 WNS   -0.590 ns  TNS    -68.290 ns  hold WNS  -0.410 ns
