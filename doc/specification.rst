@@ -303,8 +303,9 @@ beat's first pixel is retired as missed and counted in MISSED_ENTRIES. An entry 
 flags its lane and is retired. Retiring stops at the first entry beyond the beat, so at most four
 entries of each list retire in one beat. Merge flags are computed only on valid beats in cycle k+2.
 
-An entry out of raster order waits behind its predecessor and is then counted missed, so software
-must load the map in strictly increasing order. The candidate table is always in order.
+An entry out of raster order waits behind its predecessor, so software must load the map in
+strictly increasing order. With the map out of order, MISSED_ENTRIES is not specified. The
+candidate table is always in order.
 
 The FIFO depth covers the macro's read latency and, for the candidate table, the round robin on
 port 1. Within any run of k beats of one row, the static map may hold at most 8 + k entries that
@@ -319,7 +320,8 @@ early start of frame retire at row 1 in the same way.
   confirmation in time.
 - Beyond them entries may be missed, and which ones is not specified. Every static-map or
   confirmed-list entry that the frame reaches either flags its pixel or is counted in
-  MISSED_ENTRIES. Row 0 after an early start of frame is the exception described under Framing.
+  MISSED_ENTRIES. Row 0 after an early start of frame (section Framing) and the frame-end entries
+  listed below are the exceptions.
 - A missed old-list entry is dropped and counted in DROPS.
 
 The last row has no next row, so the merge counts the entries that a frame leaves behind itself.
@@ -489,8 +491,9 @@ Limitations
 - The interior pixel of a 3x3 cluster listed in the static map has no unflagged neighbour, so it
   passes uncorrected and is counted in UNCORRECTABLE. An unlisted 3x3 hot cluster is never detected
   at its centre, because all eight neighbours are hot or flagged.
-- A list entry beyond the burst limit, or out of raster order, may be missed. It is counted, and
-  its pixel is not flagged in that frame.
+- A list entry beyond the burst limit, or out of raster order, may be missed, and its pixel is not
+  flagged in that frame. It is counted, except at a frame end as listed in section Ordered merge,
+  and with a static map out of raster order MISSED_ENTRIES is not specified.
 - Rows of one frame must have one length. A change of length is counted, and the pixels of the
   output rows around it are not specified.
 - A row with a gap is output late by the gap, so the latency figure holds only for rows without
