@@ -186,9 +186,12 @@ open, signoff/pending holds its row and best figure.
        every global route ends without overflow; the detailed route ends at 0 violations. The
        netlist of c6190ff (about 1,300 cells more in the merge) overflowed 167 tracks on rel-33's
        first global route and 227 on rel-34's; both detailed routes converged to 0 violations.
+       On rel-34's, half lies one cell over the top edges of bank 1 and the band 2 macros and a
+       third in band 2's corner beside the flag store, which holds more of the insert-buffer
+       store's read logic than on rel-26; 100 congestion iterations left 178 of the probe's 207.
      - probes in runs/routing_reserve.rst and runs/routing_capacity.rst; runs rel-5, rel-6,
        rel-11 (runs/rel_8.rst), rel-18 (runs/rel_14.rst), rel-26 (runs/rel_25.rst), rel-33
-       (runs/rel_28.rst), rel-34 (runs/rel_34.rst)
+       (runs/rel_28.rst), rel-34 and probes grt-34-30 and grt-34-100 (runs/rel_34.rst)
    * - C2
      - u_confirm's insert-buffer store clustered below the flag store and held 43% of the
        router violations.

@@ -758,3 +758,13 @@ fast corner. A dash means the stage did not produce the figure.
      - 0 (router), 0 (DRC deck)
      - 503,201 final
      - rel_34
+   * - grt-34-30, grt-34-100 (probes)
+     - flow/probe/grt_probe.tcl of 5ebcfdc on rel-34's tree database
+     - first global route, 30 and 100 congestion iterations
+     - -
+     - -
+     - -
+     - 207, 178
+     - -
+     - -
+     - rel_34

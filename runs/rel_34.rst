@@ -180,3 +180,38 @@ runs/signoff.csv is rel-34's record, doc/layout.png its final layout (flow/layou
 
 What stays thin: setup +0.206 ns, hold +0.043 ns, insertion 0.041 ns and the worst macro offset
 0.001 ns under their limits. The first global route overflowed 227 tracks.
+
+Global-route overflow, read after sign-off
+------------------------------------------
+
+flow/probe/grt_probe.tcl of 5ebcfdc (``PROBE_FLOW_NETS=1``, four threads) repeated the first
+global route on rel-34's tree database (4_cts.odb) with the flow's layer adjustments, and
+flow/probe/overflow_bins.py read its congestion report::
+
+    congestion iterations    overflowed tracks    wire       runtime
+    30 (the flow's)          207                  4.52 m     6 min
+    100                      178                  4.56 m     15 min
+
+(The stage itself, at fourteen threads: 227 and 4.50 m; the router's result depends on the
+thread count.) More iterations leave most of it, so the count is not the cure. Read by place,
+as the overflow of the congestion report's global-route cells (181 in the stage's report, 188
+and 147 in the probes'):
+
+- 54 in the cell row over the top edge of line-store bank 1 (y = 1,090 um), where its pins
+  face band 1, and 38 in the row over the top edge of the band 2 macros (y = 607 um), where
+  their port 1 pins face the channel: one track over on edges that the macro leaves 0 to 3
+  tracks, spread along each row; 53 of these 90 cells carry a macro pin net;
+- 67 in the corner of band 2 west of and below the flag store (x = 1,530 to 1,760 um, y = 0
+  to 310 um), up to 4 tracks on one edge;
+- 22 elsewhere, most in band 1 at x = 1,600 to 1,700 um.
+
+flow/probe/corner_census.tcl on the tree databases finds the same cell area in that corner as
+rel-26 had (21,419 against 21,333 um²), but more of it is the insert-buffer store and its read
+multiplexers, the wiring-dense mix of design review C2: 306 store registers and 590 store
+readers against rel-26's 229 and 326. flow/probe/hpwl_units.py finds 2.72 m of half-perimeter
+wire against rel-26's 2.66 m (the merge unit's nets 373 mm against 278 mm, for its 1,400 more
+nets), while the first global route's wire grew from 4.05 m to 4.50 m: the routes detour more.
+
+Nothing in the flow changed for this. Curing it needs a placement that keeps the store's read
+logic out of that corner and fewer nets over the macro edges, judged at global route and then
+taken through a new layout run; none was run.

@@ -168,7 +168,10 @@ Open:
 
 - Global-route overflow: rel-34's first global route overflowed 227 tracks (rel-33: 167, rel-26:
   none). The detailed route converged to 0 violations and sign-off's routing check passes, but
-  the target of no overflow is missed.
+  the target of no overflow is missed. Half of it lies one cell over the top edges of bank 1 and
+  the band 2 macros, a third in band 2's corner beside the flag store, where more of the
+  insert-buffer store's read logic sits than on rel-26; 100 congestion iterations leave 178 of a
+  repeat's 207, so a cure lies in placement and needs a new layout run (runs/rel_34.rst).
 - Setup at ss and hold at ff through the SRAM macros rest on the typical SRAM view with a 10%
   derate; no slow or fast view of the installed shapes exists, so these stay estimates.
 - Margins on rel-34 are thin: setup +0.206 ns at ss, hold +0.043 ns at ff, insertion 0.041 ns
